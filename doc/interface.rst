@@ -1,0 +1,211 @@
+..
+   ===========================================================================
+   interface.rst          Hollyhock-XMISR ports, registers and rules
+   ===========================================================================
+
+========================================
+Hollyhock-XMISR interface specification
+========================================
+
+1 Ports
+=======
+
+All ports are listed below. Inputs on the channel link and the result outputs
+belong to the ``core_clk`` domain, APB ports to the ``apb_pclk`` domain.
+
+======================  =====  =====  =====  ===================================
+Port                    Dir    Width  Edge   Function
+======================  =====  =====  =====  ===================================
+core_clk                in     1      west   core clock, 140 MHz, from a clock pad
+core_rst_n              in     1      west   core reset, active low, asynchronous
+chan_valid              in     1      south  a beat is offered
+chan_ready              out    1      south  the block takes a beat; a flop
+chan_data               in     128    south  response bits, slice s on 32s+31:32s
+chan_xflag              in     128    south  unknown flags, as chan_data
+chan_pattern_end        in     1      south  the beat is the last of a pattern
+apb_pclk                in     1      west   APB clock, 50 MHz
+apb_presetn             in     1      west   APB reset, active low, asynchronous
+apb_psel                in     1      west   APB3 select
+apb_penable             in     1      west   APB3 enable
+apb_pwrite              in     1      west   APB3 write
+apb_paddr               in     12     west   APB3 byte address
+apb_pwdata              in     32     west   APB3 write data
+apb_prdata              out    32     west   APB3 read data
+apb_pready              out    1      west   APB3 ready
+apb_pslverr             out    1      west   APB3 error
+result_pass             out    1      west   the run passed
+result_fail             out    1      west   the run failed
+result_done             out    1      west   the run has ended
+scan_mode               in     1      west   test mode; 0 in func
+scan_en                 in     1      west   scan shift enable; 0 in func
+scan_in                 in     8      west   scan chain inputs
+scan_out                out    8      west   scan chain outputs
+======================  =====  =====  =====  ===================================
+
+2 Channel link
+==============
+
+A beat is transferred on a rising edge of ``core_clk`` where ``chan_valid`` and
+``chan_ready`` are both high. ``chan_data``, ``chan_xflag`` and
+``chan_pattern_end`` are sampled on that edge. The sender may change or drop
+``chan_valid`` at any time, and ``chan_ready`` does not depend on
+``chan_valid``.
+
+``chan_ready`` is low:
+
+- while ``core_rst_n`` is low and until the first run starts;
+- outside a run, from the cycle after the beat that ends the run's last pattern
+  is accepted until the next run starts;
+- while any slice's input buffer cannot take another beat;
+- from the cycle after a close takes the last free store slot of any slice,
+  until a slot of that slice is freed.
+
+A run starts in the core cycle in which the core accepts START (section 4).
+``chan_ready`` can rise in the next cycle.
+
+3 Result outputs
+================
+
+``result_done``, ``result_pass`` and ``result_fail`` are flops in the core
+domain. All three are low after ``core_rst_n`` and fall in the cycle in which a
+run starts. When the run ends, ``result_done`` rises together with exactly one
+of ``result_pass`` and ``result_fail``, and all three hold until the next run
+starts or the core is reset. ``result_pass`` is high if every slice's
+accumulator equals its GOLDEN register as copied at START, and no slice set its
+X-overflow flag during the run.
+
+4 APB register map
+==================
+
+The register file is an APB3 slave. Addresses are byte addresses, and only
+word-aligned accesses are decoded (bits 1:0 of ``apb_paddr`` are ignored). Local
+registers are in the APB domain and complete with no wait state. Core-side
+registers are read from the core domain through the handshake, and hold
+``apb_pready`` low until the core has answered.
+
+=========  ==========  ======  ==========  ======================================
+Offset     Name        Access  Side        Content
+=========  ==========  ======  ==========  ======================================
+0x000      CTRL        W       core        bit 0 START
+0x004      PATTERNS    RW      local       bits 15:0 patterns in a run
+0x008      APBSTAT     R       local       bit 0 CORE_RESET
+0x010      GOLDEN0     RW      local       golden signature of slice 0
+0x014      GOLDEN1     RW      local       golden signature of slice 1
+0x018      GOLDEN2     RW      local       golden signature of slice 2
+0x01C      GOLDEN3     RW      local       golden signature of slice 3
+0x020      STATUS      R       core        run status, below
+0x030      ACC0        R       core        accumulator of slice 0
+0x034      ACC1        R       core        accumulator of slice 1
+0x038      ACC2        R       core        accumulator of slice 2
+0x03C      ACC3        R       core        accumulator of slice 3
+0x400      LOG         R       core        256 words, log word w at 0x400+4w
+=========  ==========  ======  ==========  ======================================
+
+The fields of STATUS are:
+
+=======  ============  =========================================================
+Bits     Name          Meaning
+=======  ============  =========================================================
+0        BUSY          a run is active
+1        DONE          result_done
+2        PASS          result_pass
+3        FAIL          result_fail
+7:4      XOVF          sticky X-overflow flag of slices 3 to 0
+11:8     PERR          parity error flags of slices 3 to 0; read 0 in this revision
+12       LOG_FULL      the 64th interval has been written
+22:16    LOG_COUNT     intervals written in this run, 0 to 64
+31:23    (zero)
+=======  ============  =========================================================
+
+Bits of a register that the table does not name read 0. PATTERNS and the GOLDEN
+registers have no reset. Their values are undefined until written.
+
+4.1 Access outcomes
+-------------------
+
+=========================================  ===========================================
+Access                                     Outcome
+=========================================  ===========================================
+write CTRL, START = 1, core idle           OKAY; a run starts, with PATTERNS and
+                                           GOLDEN0 to GOLDEN3 copied by the core
+write CTRL, START = 1, run active          PSLVERR; no effect
+write CTRL, START = 1, PATTERNS = 0        PSLVERR; no run starts
+write CTRL, START = 0                      OKAY; no effect
+write PATTERNS or GOLDENn                  OKAY at any time; takes effect at the
+                                           next START, never in a run in progress
+read STATUS, ACCn or LOG                   OKAY with the value at the time the core
+                                           answers
+any core-side access while CORE_RESET = 1  PSLVERR, PRDATA 0
+core reset while a core-side access waits  PSLVERR, PRDATA 0; a START so ended may
+                                           have started a run, which the reset ended
+write to APBSTAT, STATUS, ACCn or LOG      PSLVERR; no effect
+read CTRL                                  OKAY, 0
+any other offset                           PSLVERR, PRDATA 0
+=========================================  ===========================================
+
+4.2 Requests that meet on one resource
+--------------------------------------
+
+==============================================  ==================================
+Case                                            Outcome
+==============================================  ==================================
+START while a run is active                     refused with PSLVERR, as above
+PATTERNS or GOLDEN written during a run         the run uses the values copied at
+                                                its START
+LOG read while interval log writes are pending  the read waits for the writes; it
+                                                returns the word as written, or as
+                                                before if its interval is not
+                                                written yet (order free)
+LOG read of a word not written in this run      undefined data, OKAY
+ACC read during a run                           the accumulator value at some cycle
+                                                during the access (order free)
+drains and eliminator on one macro              cannot happen; phases differ
+four slices logging in one cycle                entries are written one a cycle,
+                                                slice 0 first; result_done waits
+                                                for the last
+==============================================  ==================================
+
+5 Resets
+========
+
+5.1 Effect of each reset alone
+------------------------------
+
+=================  ==============================================================
+Reset              Effect
+=================  ==============================================================
+core_rst_n         Every core flop with a reset returns to it. A run in progress
+                   ends without result; chan_ready and result_* go low.
+                   Accumulators and X-overflow flags clear, every slot is free.
+                   The log macro's contents are kept but LOG_COUNT is 0. In the
+                   APB domain, CORE_RESET goes to 1, a waiting core-side access
+                   ends with PSLVERR, and new core-side accesses end with PSLVERR
+                   until CORE_RESET is 0 again. APB registers keep their values.
+apb_presetn        APB control flops return to their reset. apb_pready,
+                   apb_pslverr and apb_prdata are 0. PATTERNS and GOLDEN keep
+                   their values. The core is not disturbed: a run in progress
+                   continues. A START that was waiting may or may not start a
+                   run (order free); either way the core is left consistent and
+                   a later START is refused while that run is active.
+=================  ==============================================================
+
+CORE_RESET is 1 from no later than three ``apb_pclk`` cycles after
+``core_rst_n`` falls until at most five ``apb_pclk`` cycles after it rises.
+In ``scan_mode`` the synchronized resets follow the reset pins.
+
+5.2 Minimum lengths
+-------------------
+
+=================  =============================  ===============================
+Reset              Minimum assertion              Reason
+=================  =============================  ===============================
+core_rst_n         3 apb_pclk cycles (60 ns)      the APB side's flag and every
+                                                  core pipeline and handshake
+                                                  stage must clear
+apb_presetn        3 apb_pclk cycles (60 ns)      the core must see the request
+                                                  fall before a new one
+=================  =============================  ===============================
+
+An access may start in the first ``apb_pclk`` cycle after ``apb_presetn`` rises.
+A core-side access that starts before CORE_RESET has fallen ends with PSLVERR.
+After ``core_rst_n`` rises, ``chan_ready`` stays low until START.

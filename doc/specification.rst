@@ -1,0 +1,380 @@
+..
+   ===========================================================================
+   specification.rst      Hollyhock-XMISR block specification
+   ===========================================================================
+
+==============================================
+Hollyhock-XMISR X-canceling response compactor
+==============================================
+
+1 Overview
+==========
+
+Hollyhock-XMISR is the response compactor of the in-field logic BIST of an
+automotive safety controller. Every shift cycle the BIST controller sends 128
+scan-channel response bits, 128 unknown (X) flags and a pattern-end mark over a
+valid/ready link. Four slices of 32 channels compact the responses in MISR
+planes that track each unknown separately, remove every unknown by Gaussian
+elimination, and fold the X-free bits into one 32-bit signature a slice. At run
+end the four signatures are compared with golden values loaded over APB, and
+pass, fail and done are driven to the adjacent safety manager. An interval log
+keeps the signatures every 64 patterns for diagnosis.
+
+The block is one flat level, ``hollyhock_xmisr``, in IHP SG13G2, clocked at
+140 MHz. It holds 13 single-port SRAM macros of 256 words by 32 bits: three a
+slice for the matrix store and one for the interval log.
+
+The ports and registers, and every rule that can be seen at them, are given in
+the interface specification (Hollyhock-XMISR interface specification). This
+document gives the function, the pipeline, the sizes and the physical plan.
+
+2 Parameters
+============
+
+The parameters below are fixed in the package ``xmisr_pkg``.
+
+========================  =======  ================================================
+Name                      Value    Meaning
+========================  =======  ================================================
+``SLICES``                4        slices, 32 channels each
+``K``                     18       unknowns per batch (section 4.6)
+``ROWS``                  32       rows per batch, one per MISR bit
+``SLOTS``                 24       batch slots per slice, striped over 3 macros
+``LOG_INTERVAL``          64       patterns between interval log entries
+``LOG_ENTRIES``           64       intervals that the log holds
+``POLY``                  0x00400007  feedback taps of x^32+x^22+x^2+x+1
+========================  =======  ================================================
+
+3 Function
+==========
+
+3.1 Beats and slices
+--------------------
+
+A beat is accepted on a rising edge of ``core_clk`` where ``chan_valid`` and
+``chan_ready`` are both high. Slice s takes channels 32s to 32s+31 of
+``chan_data`` and ``chan_xflag``. Channel c of a slice is bit c of its 32-bit
+part. ``chan_pattern_end`` marks the last beat of a pattern and applies to all
+four slices.
+
+3.2 MISR planes
+---------------
+
+Every slice holds K+1 MISR planes of 32 bits, P0 to PK. P0 is the signature of
+the current batch, and Pk (k = 1 to K) is the dependence of every signature bit
+on unknown k of the batch. All planes use the same linear next-state function
+with the feedback polynomial x^32 + x^22 + x^2 + x + 1::
+
+   L(p) = {p[30:0], 1'b0} ^ (p[31] ? POLY : 32'h0)
+
+When a beat updates the planes, with data d and X flags x of the slice::
+
+   P0 <= L(P0) ^ (d & ~x)
+   Pk <= L(Pk) ^ injk            (k = 1 to K)
+
+where injk has a one at the channel of unknown k if the beat brought unknown k,
+and is zero otherwise. Channels flagged X count as 0 in P0.
+
+3.3 Unknown allocation
+----------------------
+
+Each unknown of a beat takes the next free index of the batch, in ascending
+channel order. The slice allocates two unknowns a cycle, so a beat that
+allocates a unknowns holds the slice for max(1, ceil(a/2)) cycles and updates
+the planes once, in its last cycle. The unknown count of the open batch is
+called n_batch below, and the number of unknowns of the beat n_beat.
+
+3.4 Batch close
+---------------
+
+A batch closes:
+
+1. before a beat, if the batch already holds a beat and n_batch + n_beat > K;
+2. after the beat that brings n_batch to K;
+3. after a beat marked ``chan_pattern_end``.
+
+At a close the planes are copied into a free snapshot buffer, cleared, and the
+batch takes the next store slot. A close before a beat happens in the beat's
+first cycle. A beat that closes both before and after needs two closes, and
+takes at least two cycles.
+
+A beat with more than K unknowns (X overflow) cannot be represented. If the
+batch holds a beat it is closed first. The beat then enters an empty batch, its
+first K unknowns in channel order take indices 1 to K, the remaining ones are
+tracked nowhere (they still count as 0 in P0), the batch closes after the beat,
+and the slice's sticky X-overflow flag is set. The flag forces the run to fail.
+
+A batch is never empty: every close follows at least one beat.
+
+3.5 Store rows
+--------------
+
+Row i (0 to 31) of a closed batch is bit i of every plane. In the store word
+written for it, bit 0 is P0[i], bit k is Pk[i] (k = 1 to K), bit K+1 is the
+parity bit, written 0 in this revision, and bits K+2 to 31 are 0.
+
+3.6 Elimination
+---------------
+
+Each slice's eliminator reduces the rows of each batch, in row order, against
+a basis B of up to K rows held in reduced echelon form. B[j] is the basis row
+with pivot column j (1 to K). The dependence of a row is its bits 1 to K. For
+each row r:
+
+1. r2 = r ^ (xor of B[j] over every valid j with r[j] = 1);
+2. if the dependence of r2 is zero, bit 0 of r2 is an X-free bit of the slice;
+3. otherwise, with q the lowest set bit of the dependence of r2, every valid
+   B[j] with B[j][q] = 1 becomes B[j] ^ r2, and r2 becomes B[q].
+
+B is empty at the start of every batch. Because the basis is kept reduced, the
+outcome of each row does not depend on the order of the xor in step 1, and a
+batch with u unknowns gives at least 32 - u X-free bits.
+
+The pipelined eliminator (section 5.5) computes exactly this result.
+
+3.7 Accumulator
+---------------
+
+Each slice folds its X-free bits, in the order in which they are produced, into
+a 32-bit serial-input signature register::
+
+   ACC <= {ACC[30:0], 1'b0} ^ (ACC[31] ? POLY : 32'h0) ^ {31'b0, bit}
+
+The accumulators are cleared when a run starts.
+
+3.8 Patterns, interval log and result
+-------------------------------------
+
+Patterns are numbered from 0 within a run. A run has PATTERNS patterns (the
+register of that name, at least 1). The batch closed by the end of pattern p is
+the last batch of pattern p.
+
+Interval m (m = 1 to 64) ends with pattern 64m-1. When slice s has folded in
+the X-free bits of the last batch of pattern 64m-1, its accumulator value is
+the log entry of slice s for interval m, written to word 4(m-1)+s of the
+interval log. Intervals after the 64th are not logged, and the status flag
+LOG_FULL is set when the 64th interval has been written. Patterns after the
+last multiple of 64 are not logged, and their effect is only in the final
+accumulators.
+
+The run ends when every slice has folded in its last batch of pattern
+PATTERNS-1 and every log entry of the run has been written. ``result_done``
+then rises, with ``result_pass`` high if every accumulator equals its golden
+value and no X-overflow flag is set, and ``result_fail`` high otherwise.
+
+4 Throughput
+============
+
+4.1 Rate
+--------
+
+A slice closes at most one batch every 32 cycles on average, because its
+eliminator reads one row a cycle. The link takes one beat per clock as long as
+each slice averages at most one unknown per two cycles, with at most two in
+any cycle, for patterns of 512 beats or more.
+
+4.2 The choice of K
+-------------------
+
+Every batch but the last of a pattern holds at least K-1 unknowns, since a
+close before a beat needs n_batch + n_beat > K with n_beat at most 2. A pattern
+of L beats at one unknown per two cycles then makes at most
+ceil(L/(2(K-1))) + 1 batches in the worst alignment, and the eliminator must
+clear them in L cycles. The cycle model in ``model/`` runs every throughput
+case below for K from 16 up. K = 18 is the smallest value at which none of them
+stalls (section 4.3). Each step of K adds a plane, two snapshot copies and a
+basis row a slice, about 520 flops and 1,600 cells for the block.
+
+4.3 Cases and figures
+---------------------
+
+The cases and the rates that the cycle model gives are listed below. The rate
+is the number of beats accepted per 100 clocks from the first beat to the last.
+The figures are filled in from ``make model``; see ``model/README.rst``.
+
+====================================================  ======  ======  ======
+Case                                                  K=16    K=17    K=18
+====================================================  ======  ======  ======
+64 patterns of 512 beats, one unknown on even beats   (model) (model) (model)
+paired unknowns on every fourth beat, 520 beats       (model) (model) (model)
+staggered bursts at the burst bound                   (model) (model) (model)
+====================================================  ======  ======  ======
+
+4.4 Burst bound
+---------------
+
+The burst bound is the largest excess of unknowns over the average of one per
+two cycles that a slice can take in any window without stalling the link. It is
+found by the cycle model (section 4.3).
+
+5 Pipeline
+==========
+
+5.1 Link receiver
+-----------------
+
+Each slice has its own two-entry input buffer at the south edge, written
+straight from the link inputs. ``chan_ready`` is a flop. Its next state is
+high only if a run is active and accepting beats, every buffer holds at most
+one beat after this cycle's transfers, and every slice still has a free store
+slot after this cycle's closes and frees. Each slice pops its own buffer, so
+the slices may drift apart by up to two beats.
+
+After the beat that ends pattern PATTERNS-1 is accepted, ``chan_ready`` is low
+from the next cycle on until the next run starts.
+
+5.2 Front end
+-------------
+
+The beat at the head of a slice's buffer enters a precompute stage, which
+registers the unknown count of the beat and the rank of every flagged channel
+among the beat's flags. The update stage then decides the closes, allocates
+indices, updates the planes and drives the snapshot load. A close needs a free
+snapshot buffer and a free store slot, and the update stage waits while either
+is missing.
+
+5.3 Snapshot buffers and drains
+-------------------------------
+
+Each slice has two snapshot buffers of (K+1) x 32 bits. A buffer shifts out one
+row per cycle to its drain, which writes it to the store. A buffer is free
+again when its last row has been written.
+
+5.4 Store
+---------
+
+Each slice has three macros. Row i of slot s has the linear index
+l = 32s + i, and is word floor(l/3) of macro l mod 3, so each slot is striped
+over all three macros.
+
+Three agents use a slice's store: two drains (one per snapshot buffer) and the
+eliminator. An agent that starts slot s with row 0 at cycle t0 uses macro
+(32s + t - t0) mod 3 at cycle t. Its phase is (32s - t0) mod 3. An agent starts
+only at a cycle that gives it a phase that no other active agent has, so the
+agents never meet on a macro. With three phases and two other agents, an agent
+waits at most two cycles to start. The eliminator starts a batch only after its
+drain has written row 0, so it reads at least one cycle behind the drain.
+
+Slots are taken in rotation at each close and freed in the same order when the
+eliminator has read their last row. A slice has 24 slots, so up to 24 closed
+batches wait for elimination.
+
+5.5 Eliminator
+--------------
+
+The eliminator is a two-stage pipeline behind the read capture flops. Stage 1
+reduces the incoming row r against the basis as it stood before the previous
+row's update::
+
+   r1 = r ^ (xor of B[j] over valid j with r[j] = 1)
+
+Stage 2 applies the previous row's new basis row n with pivot p, then performs
+steps 2 and 3 of section 3.6::
+
+   r2 = r1 ^ (r1[p] ? n : 0)
+
+r2 is reduced against the basis after the previous row's update, so the result
+equals plain elimination. The first row of a batch is reduced against an empty
+basis and takes no forwarded row, and clearing the basis for the new batch
+takes priority over the last update of the previous batch, so batches follow
+each other without a bubble.
+
+5.6 Clocking of the store
+-------------------------
+
+Every macro's address, write data and enables come from flops beside its pins,
+and its read data is captured in flops beside its pins, including the parity
+bit K+1. Read data takes 5.1 to 5.4 ns at the slow corner, so no logic lies
+between the macro and the capture flops. The macros are clocked about 0.3 ns
+ahead of the register tree.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The clocks are defined as below.
+
+==========  ============  =======  ========  ==================================
+Clock       Port          Mode     Period    Domain
+==========  ============  =======  ========  ==================================
+core_clk    core_clk      func     7.14 ns   link, slices, store, log, run
+apb_clk     apb_pclk      func     20 ns     APB register file
+scan_clk    core_clk      shift    40 ns     every flop, through the test mux
+==========  ============  =======  ========  ==================================
+
+apb_clk is asynchronous to core_clk. A test clock mux, selected by
+``scan_mode``, puts the APB domain on ``core_clk`` in test.
+
+6.2 Crossings
+-------------
+
+All transfers between the domains use one four-phase request and acknowledge
+handshake (``xmisr_cdc_handshake``). Request and acknowledge each cross through
+a two-flop synchronizer. The request carries the address and write data, which
+are held stable in the APB domain while the request is high. The response
+carries read data and a status, which are held stable in the core domain while
+the acknowledge is high. Registers whose values cross a domain have no reset,
+so a reset of either side can abort a transfer but never change data that the
+other side is sampling.
+
+``core_rst_n`` also sets a core-in-reset flag in the APB domain asynchronously.
+The flag is released through a synchronizer in the APB domain and is then
+passed through a second two-flop ``apb_pclk`` synchronizer before any APB logic
+reads it, so that no APB flop samples it while it changes.
+
+6.3 Resets
+----------
+
+Each reset is asserted asynchronously and released through a reset
+synchronizer in its own domain. In ``scan_mode`` the synchronized resets follow
+the reset pins. The effect of each reset alone and its minimum length are given
+in the interface specification.
+
+6.4 Modes
+---------
+
+==========  ===========  =========  =============================================
+Mode        scan_mode    scan_en    Clocks
+==========  ===========  =========  =============================================
+func        0            0          core_clk and apb_clk
+shift       1            1          scan_clk on every flop
+capture     1            0          scan_clk on every flop (test only)
+==========  ===========  =========  =============================================
+
+Every flop is a scan flop, in eight chains balanced within one flop, stitched by
+location. No chain ends on the first stage of a synchronizer. Clock gates with
+a test enable sit on the MISR planes, the snapshot buffers, the basis, the
+accumulators and the APB register groups, and ``scan_en`` forces them on. The
+SRAM BIST pins are tied off.
+
+7 Units
+=======
+
+Each unit is one module in one file under ``rtl/``. SRAMs, clock gates, the
+test clock mux and synchronizers are instantiated only through their wrappers.
+
+========================  ======================================================
+Module                    Function
+========================  ======================================================
+hollyhock_xmisr           top level
+xmisr_pkg                 parameters and word formats
+xmisr_link_rx             input buffers and chan_ready
+xmisr_slice               one slice
+xmisr_xalloc              unknown ranks, index allocation and batch close
+xmisr_misr                K+1 MISR planes
+xmisr_snapshot            snapshot buffers and their drains
+xmisr_store               slots, agent phases, macro muxes, read capture
+xmisr_elim                two-stage eliminator
+xmisr_accum               serial-input signature register and log capture
+xmisr_log                 interval log writer and core-side log reads
+xmisr_run_ctrl            run sequencing, compare, result outputs
+xmisr_apb_regs            APB register file and status
+xmisr_cdc_handshake       request and acknowledge transfer between domains
+xmisr_sync                two-flop synchronizer
+xmisr_rst_sync            reset synchronizer
+xmisr_clk_gate            clock gate with test enable
+xmisr_clk_mux             test clock mux
+xmisr_sram_256x32         wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
+========================  ======================================================
