@@ -1,0 +1,58 @@
+// ============================================================================
+// xmisr_misr.sv       signature and dependence planes
+// ============================================================================
+
+module xmisr_misr
+  import xmisr_pkg::*;
+(
+  input  logic                clk,
+  input  logic                scan_en,
+  input  logic                run_start,
+
+  input  logic                plane_enable,
+  input  logic                plane_close_before,
+  input  logic                plane_inject,
+  input  logic                plane_close_after,
+  input  logic [31:0]         beat_data,
+  input  logic [31:0]         beat_xflag,
+  input  logic [K:1][31:0]    inject,
+
+  output logic [K:0][31:0]    snapshot_data
+);
+
+  logic [K:0][31:0] plane;
+  logic [K:0][31:0] injection;
+  logic [K:0][31:0] stepped;
+  logic             plane_clk;
+
+  assign injection[0]   = beat_data & ~beat_xflag;
+  assign injection[K:1] = inject;
+
+  // The selects take the close decisions before the stall check, because a
+  // stalled cycle does not clock the planes
+  always_comb begin
+    for (int k = 0; k <= K; k++) begin
+      stepped[k] = plane_close_before ? '0 : misr_step(plane[k]);
+      if (plane_inject) begin
+        stepped[k] = stepped[k] ^ injection[k];
+      end
+      snapshot_data[k] = plane_close_before ? plane[k] : stepped[k];
+    end
+  end
+
+  xmisr_clk_gate u_plane_gate (
+    .clk         (clk),
+    .enable      (plane_enable || run_start),
+    .test_enable (scan_en),
+    .gated_clk   (plane_clk)
+  );
+
+  always_ff @(posedge plane_clk) begin
+    if (run_start || plane_close_after) begin
+      plane <= '0;
+    end else begin
+      plane <= stepped;
+    end
+  end
+
+endmodule

@@ -1,0 +1,373 @@
+// ============================================================================
+// xmisr_store.sv      batch slots, store agents and macros
+// ============================================================================
+
+module xmisr_store
+  import xmisr_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             run_start,
+
+  input  logic             close,
+  input  logic             close_log_point,
+  input  logic             close_run_last,
+  output logic             close_ready,
+  output logic             slot_free_next,
+
+  output logic [1:0]       buffer_load,
+  output logic [1:0]       buffer_shift,
+  input  logic [1:0][K:0]  buffer_row,
+
+  output logic             row_valid,
+  output logic             row_first,
+  output logic             row_final,
+  output logic             row_log_point,
+  output logic             row_run_last,
+  output logic [K:0]       row_data
+);
+
+  localparam int SLOT_WORDS  = ROWS / MACROS;
+  localparam int SLOT_MACROS = ROWS % MACROS;
+
+  // Linear store position as word and macro
+  typedef struct packed {
+    logic [7:0] word;
+    logic [1:0] macro;
+  } position_t;
+
+  function automatic position_t next_row(input position_t at);
+    next_row = at;
+    if (at.macro == 2'(MACROS - 1)) begin
+      next_row.macro = 2'd0;
+      next_row.word  = at.word + 8'd1;
+    end else begin
+      next_row.macro = at.macro + 2'd1;
+    end
+  endfunction
+
+  // The next slot starts ROWS rows on, which is SLOT_WORDS words and
+  // SLOT_MACROS macros further, with a carry
+  function automatic position_t next_slot(input position_t at);
+    logic [2:0] macro_sum;
+    macro_sum = 3'(at.macro) + 3'(SLOT_MACROS);
+    if (macro_sum >= 3'(MACROS)) begin
+      next_slot.macro = 2'(macro_sum - 3'(MACROS));
+      next_slot.word  = at.word + 8'(SLOT_WORDS + 1);
+    end else begin
+      next_slot.macro = macro_sum[1:0];
+      next_slot.word  = at.word + 8'(SLOT_WORDS);
+    end
+  endfunction
+
+  function automatic logic [4:0] slot_after(input logic [4:0] slot);
+    if (slot == 5'(SLOTS - 1)) begin
+      slot_after = '0;
+    end else begin
+      slot_after = slot + 5'd1;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Slot ring and tags
+  // --------------------------------------------------------------------------
+
+  logic [4:0]       alloc_slot;
+  position_t        alloc_at;
+  logic [4:0]       free_count;
+  logic [4:0]       closed_count;
+  logic [SLOTS-1:0] tag_log_point;
+  logic [SLOTS-1:0] tag_run_last;
+
+  logic [1:0]       buffer_pending;
+  logic [1:0]       buffer_draining;
+  logic [1:0]       buffer_busy;
+
+  logic             elim_active;
+  logic             elim_start;
+  logic [4:0]       elim_row;
+  logic [4:0]       elim_slot;
+  position_t        elim_at;
+  logic             slot_freed;
+
+  assign buffer_busy    = buffer_pending | buffer_draining;
+  assign close_ready    = (buffer_busy != 2'b11) && (free_count != '0);
+  assign slot_freed     = elim_active && (elim_row == 5'(ROWS - 1));
+  assign slot_free_next = (free_count > 5'd1) || slot_freed || ((free_count == 5'd1) && !close);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_slot   <= '0;
+      alloc_at     <= '0;
+      free_count   <= 5'(SLOTS);
+      closed_count <= '0;
+    end else if (run_start) begin
+      alloc_slot   <= '0;
+      alloc_at     <= '0;
+      free_count   <= 5'(SLOTS);
+      closed_count <= '0;
+    end else begin
+      if (close) begin
+        alloc_slot <= slot_after(alloc_slot);
+        alloc_at   <= next_slot(alloc_at);
+      end
+      free_count   <= free_count - 5'(close) + 5'(slot_freed);
+      closed_count <= closed_count + 5'(close) - 5'(elim_start);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (close && (alloc_slot == 5'(slot))) begin
+        tag_log_point[slot] <= close_log_point;
+        tag_run_last[slot]  <= close_run_last;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Store agents
+  // --------------------------------------------------------------------------
+
+  logic [1:0]      drain_start;
+  logic [1:0]      drain_use;
+  logic [1:0][4:0] drain_row;
+  logic [1:0][4:0] drain_slot;
+  position_t [1:0] drain_at;
+  logic            elim_ready;
+  logic            elim_blocked;
+  logic            elim_use;
+
+  // The eliminator reads a slot only after its drain has written row 0
+  assign elim_ready   = (closed_count != '0)
+                     && !(buffer_pending[0] && (drain_slot[0] == elim_slot))
+                     && !(buffer_pending[1] && (drain_slot[1] == elim_slot));
+  assign elim_blocked = (buffer_draining[0] && (drain_at[0].macro == elim_at.macro))
+                     || (buffer_draining[1] && (drain_at[1].macro == elim_at.macro));
+  assign elim_start   = !elim_active && elim_ready && !elim_blocked;
+  assign elim_use     = elim_active || elim_start;
+
+  // A drain starts only on a macro phase that no other agent holds
+  assign drain_start[0] = buffer_pending[0]
+                       && !(elim_use && (elim_at.macro == drain_at[0].macro))
+                       && !(buffer_draining[1] && (drain_at[1].macro == drain_at[0].macro));
+  assign drain_start[1] = buffer_pending[1]
+                       && !(elim_use && (elim_at.macro == drain_at[1].macro))
+                       && !(drain_use[0] && (drain_at[0].macro == drain_at[1].macro));
+  assign drain_use      = buffer_draining | drain_start;
+
+  assign buffer_load[0] = close && !buffer_busy[0];
+  assign buffer_load[1] = close && buffer_busy[0];
+  assign buffer_shift   = drain_use;
+
+  for (genvar b = 0; b < 2; b++) begin : g_drain
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer_pending[b]  <= 1'b0;
+        buffer_draining[b] <= 1'b0;
+        drain_row[b]       <= '0;
+      end else if (run_start) begin
+        buffer_pending[b]  <= 1'b0;
+        buffer_draining[b] <= 1'b0;
+        drain_row[b]       <= '0;
+      end else begin
+        if (buffer_load[b]) begin
+          buffer_pending[b] <= 1'b1;
+        end else if (drain_start[b]) begin
+          buffer_pending[b] <= 1'b0;
+        end
+        if (drain_start[b]) begin
+          buffer_draining[b] <= 1'b1;
+        end else if (drain_row[b] == 5'(ROWS - 1)) begin
+          buffer_draining[b] <= 1'b0;
+        end
+        if (drain_use[b]) begin
+          drain_row[b] <= drain_row[b] + 5'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (buffer_load[b]) begin
+        drain_at[b]   <= alloc_at;
+        drain_slot[b] <= alloc_slot;
+      end else if (drain_use[b]) begin
+        drain_at[b]   <= next_row(drain_at[b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      elim_active <= 1'b0;
+      elim_row    <= '0;
+      elim_slot   <= '0;
+      elim_at     <= '0;
+    end else if (run_start) begin
+      elim_active <= 1'b0;
+      elim_row    <= '0;
+      elim_slot   <= '0;
+      elim_at     <= '0;
+    end else begin
+      if (elim_start) begin
+        elim_active <= 1'b1;
+      end else if (slot_freed) begin
+        elim_active <= 1'b0;
+      end
+      if (elim_use) begin
+        elim_row <= elim_row + 5'd1;
+        elim_at  <= next_row(elim_at);
+      end
+      if (slot_freed) begin
+        elim_slot <= slot_after(elim_slot);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Macros with their pin and capture flops
+  // --------------------------------------------------------------------------
+
+  logic [MACROS-1:0]        macro_enable;
+  logic [MACROS-1:0]        macro_write;
+  logic [MACROS-1:0][7:0]   macro_address;
+  logic [MACROS-1:0][K:0]   macro_data;
+  logic [MACROS-1:0]        write_parity;
+  logic [MACROS-1:0][31:0]  read_data;
+  logic [MACROS-1:0][K:0]   read_capture;
+  logic [MACROS-1:0]        read_parity;
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+
+    logic drain0_on;
+    logic drain1_on;
+    logic elim_on;
+
+    assign drain0_on = drain_use[0] && (drain_at[0].macro == 2'(m));
+    assign drain1_on = drain_use[1] && (drain_at[1].macro == 2'(m));
+    assign elim_on   = elim_use && (elim_at.macro == 2'(m));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        macro_enable[m] <= 1'b0;
+        macro_write[m]  <= 1'b0;
+      end else begin
+        macro_enable[m] <= drain0_on || drain1_on || elim_on;
+        macro_write[m]  <= drain0_on || drain1_on;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (drain0_on) begin
+        macro_address[m] <= drain_at[0].word;
+      end else if (drain1_on) begin
+        macro_address[m] <= drain_at[1].word;
+      end else begin
+        macro_address[m] <= elim_at.word;
+      end
+      if (drain0_on) begin
+        macro_data[m] <= buffer_row[0];
+      end else begin
+        macro_data[m] <= buffer_row[1];
+      end
+      write_parity[m] <= 1'b0;
+    end
+
+    xmisr_sram_256x32 u_macro (
+      .clk        (clk),
+      .enable     (macro_enable[m]),
+      .write      (macro_write[m]),
+      .address    (macro_address[m]),
+      .write_data ({{(WORD_BITS - K - 2){1'b0}}, write_parity[m], macro_data[m]}),
+      .read_data  (read_data[m])
+    );
+
+    always_ff @(posedge clk) begin
+      read_capture[m] <= read_data[m][K:0];
+      read_parity[m]  <= read_data[m][PARITY_BIT];
+    end
+
+    no_macro_conflict: assert property (@(posedge clk) disable iff (!rst_n)
+      32'(drain0_on) + 32'(drain1_on) + 32'(elim_on) <= 1)
+      else $error("two store agents on macro %0d", m);
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Read track
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] macro;
+    logic       first;
+    logic       final_row;
+    logic       log_point;
+    logic       run_last;
+  } read_track_t;
+
+  // The tag of a read follows it to the macro pins, through the access and
+  // into the capture flops
+  read_track_t request;
+  read_track_t at_pins;
+  read_track_t in_access;
+  read_track_t captured;
+
+  always_comb begin
+    request.valid     = elim_use;
+    request.macro     = elim_at.macro;
+    request.first     = elim_row == '0;
+    request.final_row = elim_row == 5'(ROWS - 1);
+    request.log_point = 1'b0;
+    request.run_last  = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (elim_slot == 5'(slot)) begin
+        request.log_point = tag_log_point[slot];
+        request.run_last  = tag_run_last[slot];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      at_pins   <= '0;
+      in_access <= '0;
+      captured  <= '0;
+    end else if (run_start) begin
+      at_pins   <= '0;
+      in_access <= '0;
+      captured  <= '0;
+    end else begin
+      at_pins   <= request;
+      in_access <= at_pins;
+      captured  <= in_access;
+    end
+  end
+
+  assign row_valid     = captured.valid;
+  assign row_first     = captured.first;
+  assign row_final     = captured.final_row;
+  assign row_log_point = captured.log_point && captured.final_row;
+  assign row_run_last  = captured.run_last && captured.final_row;
+
+  always_comb begin
+    case (captured.macro)
+      2'd1:    row_data = read_capture[1];
+      2'd2:    row_data = read_capture[2];
+      default: row_data = read_capture[0];
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  no_slot_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+    !(close && !close_ready))
+    else $error("a batch closes without a free slot and buffer");
+
+  slot_count_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    (free_count <= 5'(SLOTS)) && (closed_count <= 5'(SLOTS)))
+    else $error("slot counters out of range");
+
+endmodule
