@@ -1,0 +1,760 @@
+# ============================================================================
+# check_floorplan.tcl floorplan and scan targets of a placed design
+# ============================================================================
+
+# openroad -exit -no_init scripts/check_floorplan.tcl, with CHECK_DESIGN
+# naming a placed DEF or OpenROAD database and CHECK_START_DESIGN the DEF at
+# the start of placement. The flow settings are read from the environment
+# where the make file exports them, else from flow/config.mk and the
+# platform's settings behind it (CHECK_CONFIG overrides the path).
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+set target_aspect      [expr {4.0 / 3.0}]
+set aspect_margin      0.002
+set target_utilization 0.52
+set utilization_margin 0.01
+set keepout_size       260.0
+set chain_count        8
+set lowest_layer       Metal1
+set highest_layer      Metal5
+set forbidden_layer    TopMetal2
+set keepout_layers     {Metal1 Metal2 Metal3 Metal4}
+set store_orients      {MX R0 MX R0}
+
+# Placement snaps macros to sites and rows, so gaps may differ by that much
+set column_margin 1.0
+set row_margin    4.0
+
+# Cells that the flow adds after placement starts, by the names its repair
+# and clock tree steps give them
+set inserted_names {^(input|output|split|wire|rebuffer|hold|fanout|load_slew|max_cap|max_length|place|clkload|delaybuf)[0-9]+$
+                    ^clkbuf_ ^cts_}
+set physical_cells {^sg13g2_(fill|decap|antenna)}
+
+# ============================================================================
+# Results
+# ============================================================================
+
+set ::check_failures 0
+
+proc check {passed text} {
+  if {$passed} {
+    puts "PASS  $text"
+  } else {
+    puts "FAIL  $text"
+    incr ::check_failures
+  }
+}
+
+proc fail {text} {
+  check 0 $text
+}
+
+# The first few names of a list, for the end of a line
+proc first_few {names} {
+  if {![llength $names]} {
+    return ""
+  }
+  set shown [lrange $names 0 4]
+  if {[llength $names] > 5} {
+    lappend shown "and [expr {[llength $names] - 5}] more"
+  }
+  return "([join $shown {, }])"
+}
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+set script_dir [file dirname [file normalize [info script]]]
+set config [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG)
+                  : [file join $script_dir .. flow config.mk]}]
+
+set setting_names {DIE_AREA CORE_AREA START_UTILIZATION FUSE_KEEPOUT MACRO_PLACE_HALO
+                   STORE_MACRO STORE_COLUMN_GAP STORE_CHANNEL STORE_BACK_GAP
+                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER TECH_LEF SC_LEF ADDITIONAL_LEFS}
+
+# make reads the settings as the flow does, platform defaults included
+proc read_config {config names} {
+  if {![file exists $config]} {
+    error "check_floorplan: no flow settings at $config"
+  }
+  if {![info exists ::env(FLOW_HOME)]} {
+    error "check_floorplan: FLOW_HOME is not set, so the platform settings can't be read"
+  }
+  set helper [file tempfile helper_path check_floorplan.mk]
+  puts $helper {PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)}
+  puts $helper {include $(PLATFORM_DIR)/config.mk}
+  puts $helper {print-settings:}
+  puts $helper "\t@\$(foreach name,\$(SETTING_NAMES),echo '\$(name)=\$(\$(name))';)"
+  close $helper
+  set text [exec make -s --no-print-directory -f $config -f $helper_path print-settings \
+              SETTING_NAMES=$names 2>@1]
+  file delete $helper_path
+  set values [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^([A-Z_]+)=(.*)$} $line -> name value]} {
+      dict set values $name [string trim $value]
+    }
+  }
+  return $values
+}
+
+set settings [read_config $config $setting_names]
+foreach name $setting_names {
+  if {[info exists ::env($name)]} {
+    dict set settings $name $::env($name)
+  }
+}
+
+proc setting {name} {
+  set value [dict get $::settings $name]
+  if {$value eq ""} {
+    error "check_floorplan: the flow settings give no $name"
+  }
+  return $value
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+if {![info exists ::env(CHECK_DESIGN)] || ![file exists $::env(CHECK_DESIGN)]} {
+  error "check_floorplan: set CHECK_DESIGN to a placed DEF or database"
+}
+set design $::env(CHECK_DESIGN)
+
+if {[file extension $design] eq ".odb"} {
+  read_db $design
+} else {
+  read_lef [setting TECH_LEF]
+  read_lef [setting SC_LEF]
+  foreach lef [setting ADDITIONAL_LEFS] {
+    read_lef $lef
+  }
+  read_def $design
+}
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+puts "check_floorplan: $design against $config"
+
+proc microns {box} {
+  set dbu $::dbu
+  list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+       [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}
+}
+
+proc covers {outer inner} {
+  lassign $outer ox0 oy0 ox1 oy1
+  lassign $inner ix0 iy0 ix1 iy1
+  expr {$ox0 <= $ix0 + 1e-6 && $oy0 <= $iy0 + 1e-6 && $ox1 >= $ix1 - 1e-6 && $oy1 >= $iy1 - 1e-6}
+}
+
+# Area of a union of boxes clipped to a box, by coordinate compression
+proc union_area {boxes clip} {
+  lassign $clip cx0 cy0 cx1 cy1
+  set parts {}
+  set xs [list $cx0 $cx1]
+  set ys [list $cy0 $cy1]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {max($x0, $cx0)}]
+    set y0 [expr {max($y0, $cy0)}]
+    set x1 [expr {min($x1, $cx1)}]
+    set y1 [expr {min($y1, $cy1)}]
+    if {$x1 <= $x0 || $y1 <= $y0} continue
+    lappend parts [list $x0 $y0 $x1 $y1]
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs $i+1]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set ya [lindex $ys $j]
+      set yb [lindex $ys $j+1]
+      foreach part $parts {
+        if {[covers $part [list $xa $ya $xb $yb]]} {
+          set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+proc layer_level {name} {
+  set layer [$::tech findLayer $name]
+  if {$layer eq "NULL"} {
+    error "check_floorplan: the technology has no layer $name"
+  }
+  $layer getRoutingLevel
+}
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+set die [microns [$block getDieArea]]
+lassign $die die_x0 die_y0 die_x1 die_y1
+set width  [expr {$die_x1 - $die_x0}]
+set height [expr {$die_y1 - $die_y0}]
+set aspect [expr {$width / $height}]
+check [expr {abs($aspect - $target_aspect) <= $aspect_margin * $target_aspect}] \
+  [format "die %.2f x %.2f um, aspect %.4f (4:3 is %.4f)" $width $height $aspect $target_aspect]
+
+set die_setting [setting DIE_AREA]
+set same 1
+foreach value $die wanted $die_setting {
+  if {$wanted eq "" || abs($value - $wanted) > 0.005} {
+    set same 0
+  }
+}
+check $same "die equals DIE_AREA of the settings ($die_setting)"
+
+set core [setting CORE_AREA]
+check [covers $die $core] "core $core lies inside the die"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set store_master [setting STORE_MACRO]
+set halo [setting MACRO_PLACE_HALO]
+lassign $halo halo_x halo_y
+if {$halo_y eq ""} {
+  set halo_y $halo_x
+}
+
+set macros {}
+set rows [dict create]
+set log_macros {}
+set turned {}
+set outside {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    lappend outside "$name (not placed)"
+    continue
+  }
+  if {[$inst getOrient] ni {R0 MX}} {
+    lappend turned "$name [$inst getOrient]"
+  }
+  if {![covers $core [microns [$inst getBBox]]]} {
+    lappend outside $name
+  }
+  if {[[$inst getMaster] getName] ne $store_master} continue
+  if {[regexp {slice[^0-9./]*([0-3])} $name -> slice]} {
+    dict lappend rows $slice $inst
+  } else {
+    lappend log_macros $inst
+  }
+}
+check [expr {![llength $turned]}] "[llength $macros] macros in R0 or MX [first_few $turned]"
+check [expr {![llength $outside]}] "macros placed inside the core [first_few $outside]"
+
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set a [lindex $macros $i]
+    set b [lindex $macros $j]
+    if {[overlaps [microns [$a getBBox]] [microns [$b getBBox]]]} {
+      fail "macros [$a getName] and [$b getName] overlap"
+    }
+  }
+}
+
+# Store block, a row of three a slice with slice 0 at the south, every row
+# facing its channel, at the northwest of the core
+set block_ok 1
+set row_boxes {}
+set columns {}
+foreach slice {0 1 2 3} orient $store_orients {
+  if {![dict exists $rows $slice] || [llength [dict get $rows $slice]] != 3} {
+    fail "slice $slice has [expr {[dict exists $rows $slice] ? [llength [dict get $rows $slice]] : 0}] store macros, not 3"
+    set block_ok 0
+    continue
+  }
+  set boxes [lsort -real -index 0 [lmap inst [dict get $rows $slice] {microns [$inst getBBox]}]]
+  set ys [lsort -unique [lmap box $boxes {format %.3f [lindex $box 1]}]]
+  check [expr {[llength $ys] == 1}] "slice $slice's store macros share one row"
+  set facing [lsort -unique [lmap inst [dict get $rows $slice] {$inst getOrient}]]
+  check [expr {$facing eq $orient}] "slice $slice's store macros are $facing ($orient faces its channel)"
+  set gaps {}
+  set even 1
+  for {set column 1} {$column < 3} {incr column} {
+    set gap [expr {[lindex $boxes $column 0] - [lindex $boxes $column-1 2]}]
+    lappend gaps [format %.2f $gap]
+    if {abs($gap - [setting STORE_COLUMN_GAP]) > $column_margin} {
+      set even 0
+    }
+  }
+  check $even "slice $slice's store macros [join $gaps { and }] um apart ([setting STORE_COLUMN_GAP] um)"
+  lappend row_boxes [list [lindex $boxes 0 0] [lindex $boxes 0 1] [lindex $boxes 2 2] [lindex $boxes 0 3]]
+  lappend columns [lmap box $boxes {lindex $box 0}]
+}
+
+if {$block_ok} {
+  foreach lower {0 1 2} wanted [list [setting STORE_CHANNEL] [setting STORE_BACK_GAP] [setting STORE_CHANNEL]] {
+    set gap [expr {[lindex $row_boxes $lower+1 1] - [lindex $row_boxes $lower 3]}]
+    check [expr {abs($gap - $wanted) <= $row_margin}] \
+      [format "store rows %d and %d are %.2f um apart (%s um)" $lower [expr {$lower + 1}] $gap $wanted]
+  }
+  set aligned 1
+  foreach row $columns {
+    foreach x $row x0 [lindex $columns 0] {
+      if {abs($x - $x0) > $column_margin} {
+        set aligned 0
+      }
+    }
+  }
+  check $aligned "store macros stand in three columns"
+  lassign $core core_x0 core_y0 core_x1 core_y1
+  set west  [expr {[lindex $row_boxes 0 0] - $core_x0}]
+  set north [expr {$core_y1 - [lindex $row_boxes 3 3]}]
+  check [expr {$west <= $halo_x + $column_margin && $north <= $halo_y + $row_margin}] \
+    [format "store block at the northwest corner of the core (%.2f um from the west edge, %.2f um from the north edge)" $west $north]
+}
+
+# ============================================================================
+# Keep-out
+# ============================================================================
+
+check [expr {abs([setting FUSE_KEEPOUT] - $keepout_size) < 1e-6}] "FUSE_KEEPOUT is [setting FUSE_KEEPOUT] um ($keepout_size um)"
+set keepout [list [expr {$die_x1 - $keepout_size}] [expr {$die_y1 - $keepout_size}] $die_x1 $die_y1]
+
+check [expr {[llength $log_macros] == 1}] "one log macro beside the store block ([llength $log_macros] found)"
+foreach inst $log_macros {
+  set box [microns [$inst getBBox]]
+  set store_east [expr {[llength $row_boxes] ? [tcl::mathfunc::max {*}[lmap row $row_boxes {lindex $row 2}]] : 0}]
+  check [expr {[lindex $box 0] >= $store_east && [lindex $box 3] <= [lindex $keepout 1]}] \
+    "log macro [$inst getName] lies east of the store block and south of the keep-out"
+}
+
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  if {[overlaps [microns [$inst getBBox]] $keepout]} {
+    lappend intruders [$inst getName]
+  }
+}
+check [expr {![llength $intruders]}] "no cell in the keep-out [first_few $intruders]"
+
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+  if {[covers [microns [$blockage getBBox]] $keepout]} {
+    set placement_blocked 1
+  }
+}
+check $placement_blocked "a placement blockage covers the keep-out"
+
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
+  if {[covers [microns $box] $keepout]} {
+    lappend obstructed $layer
+  }
+}
+foreach layer $keepout_layers {
+  check [expr {$layer in $obstructed}] "a $layer obstruction covers the keep-out"
+}
+
+# ============================================================================
+# Shapes on the layers
+# ============================================================================
+
+set keepout_levels [lmap layer $keepout_layers {layer_level $layer}]
+set keepout_top    [tcl::mathfunc::max {*}$keepout_levels]
+set forbidden      [$tech findLayer $forbidden_layer]
+
+# Layers that a box of a special wire touches, vias by both their metals
+proc box_layers {box} {
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+    }
+    return [list [$via getBottomLayer] [$via getTopLayer]]
+  }
+  list [$box getTechLayer]
+}
+
+set keepout_shapes {}
+set forbidden_shapes {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      foreach layer [box_layers $box] {
+        if {$layer eq $forbidden} {
+          lappend forbidden_shapes [$net getName]
+        }
+        if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $keepout_top
+            && [overlaps [microns $box] $keepout]} {
+          lappend keepout_shapes "[$net getName] on [$layer getName]"
+        }
+      }
+    }
+  }
+
+  # Signal wiring by its extent. A net whose wires reach into the keep-out
+  # may do so only above Metal4
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lappend layers [$via getBottomLayer] [$via getTopLayer]
+    } else {
+      lappend layers [$decoder getLayer]
+    }
+  }
+  set reach [overlaps [microns [$wire getBBox]] $keepout]
+  foreach layer [lsort -unique $layers] {
+    if {$layer eq "NULL"} continue
+    if {$layer eq $forbidden} {
+      lappend forbidden_shapes [$net getName]
+    }
+    if {$reach && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $keepout_top} {
+      lappend keepout_shapes "[$net getName] on [$layer getName]"
+    }
+  }
+}
+
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer eq $forbidden} {
+        lappend forbidden_shapes "pin [$bterm getName]"
+      }
+      if {[$layer getRoutingLevel] <= $keepout_top && [overlaps [microns $box] $keepout]} {
+        lappend keepout_shapes "pin [$bterm getName] on [$layer getName]"
+      }
+    }
+  }
+}
+
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq $forbidden_layer} {
+    lappend forbidden_shapes "an obstruction"
+  }
+}
+
+set keepout_shapes [lsort -unique $keepout_shapes]
+check [expr {![llength $keepout_shapes]}] "no $keepout_layers shape in the keep-out but its blockage [first_few $keepout_shapes]"
+set forbidden_shapes [lsort -unique $forbidden_shapes]
+check [expr {![llength $forbidden_shapes]}] "no $forbidden_layer shape [first_few $forbidden_shapes]"
+
+set low  [setting MIN_ROUTING_LAYER]
+set high [setting MAX_ROUTING_LAYER]
+check [expr {[layer_level $low] >= [layer_level $lowest_layer] && [layer_level $high] <= [layer_level $highest_layer]}] \
+  "signal layers $low to $high in the settings ($lowest_layer to $highest_layer)"
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set side [expr {[string match chan_* $name] ? "south" : "west"}]
+  if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+    lappend misplaced "$name (not placed)"
+    continue
+  }
+  lassign [microns [$bterm getBBox]] x0 y0 x1 y1
+  if {($side eq "south" && abs($y0 - $die_y0) > 1e-6) || ($side eq "west" && abs($x0 - $die_x0) > 1e-6)} {
+    lappend misplaced "$name (not on the $side edge)"
+  }
+}
+check [expr {![llength $misplaced]}] "chan_* pins on the south edge, the others on the west edge [first_few $misplaced]"
+
+# ============================================================================
+# Utilization at placement start
+# ============================================================================
+
+# Cell area of a DEF's components, by their masters in the loaded libraries
+proc def_cell_area {path} {
+  set area    0.0
+  set inside  0
+  set channel [open $path r]
+  while {[gets $channel line] >= 0} {
+    if {!$inside} {
+      set inside [regexp {^COMPONENTS } $line]
+      continue
+    }
+    if {[string match "END COMPONENTS*" $line]} break
+    if {![regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} continue
+    set master [$::db findMaster $name]
+    if {$master eq "NULL"} {
+      close $channel
+      error "check_floorplan: $path places a $name, which no library holds"
+    }
+    if {[$master isBlock] || [regexp $::physical_cells $name]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+  }
+  close $channel
+  return $area
+}
+
+# Repair merges the tie cells of the floorplan and adds buffers, so the area
+# at placement start is read from that stage's DEF where one is given, and
+# else estimated from the cells that the flow did not add
+set db [ord::get_db]
+if {[info exists ::env(CHECK_START_DESIGN)]} {
+  set start $::env(CHECK_START_DESIGN)
+  set cell_area [def_cell_area $start]
+  set counted "the cells of $start"
+} else {
+  set cell_area 0.0
+  set inserted 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[regexp $physical_cells [$master getName]]} continue
+    set late 0
+    foreach pattern $inserted_names {
+      if {[regexp $pattern [$inst getName]]} {
+        set late 1
+      }
+    }
+    if {$late} {
+      incr inserted
+      continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set counted "$inserted cells that the flow added left out"
+}
+
+set boxes [list $keepout]
+foreach inst $macros {
+  lassign [microns [$inst getBBox]] x0 y0 x1 y1
+  lappend boxes [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]]
+}
+lassign $core core_x0 core_y0 core_x1 core_y1
+set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - [union_area $boxes $core]}]
+set utilization [expr {$cell_area / $free_area}]
+check [expr {abs([setting START_UTILIZATION] - $target_utilization) < 1e-6}] \
+  "START_UTILIZATION is [setting START_UTILIZATION] ($target_utilization)"
+check [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
+  [format "utilization %.2f %% of %.0f um2 left by macros, %s um halos and the keep-out (%.0f +/- %.0f %%, %s)" \
+     [expr {100 * $utilization}] $free_area $halo [expr {100 * $target_utilization}] [expr {100 * $utilization_margin}] $counted]
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+proc is_flop {inst} {
+  regexp {^sg13g2_s?df} [[$inst getMaster] getName]
+}
+
+proc is_latch {inst} {
+  regexp {^sg13g2_dl} [[$inst getMaster] getName]
+}
+
+proc is_buffer {inst} {
+  regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# What a chain net feeds through buffers, as scan data pins, lockup latches and
+# scan outputs
+proc chain_loads {net} {
+  set found {}
+  set queue [list $net]
+  set seen  [dict create]
+  for {set next 0} {$next < [llength $queue]} {incr next} {
+    set net [lindex $queue $next]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found port [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" && [is_flop $inst]} {
+        lappend found flop $inst
+      } elseif {$pin eq "D" && [is_latch $inst]} {
+        lappend found latch $inst
+      } elseif {[is_buffer $inst]} {
+        lappend queue [output_net $inst]
+      }
+    }
+  }
+  return $found
+}
+
+# Registers whose clock pin the port reaches through the tree, gates and muxes
+proc clocked_by {port} {
+  set reached [dict create]
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return $reached
+  }
+  set queue [list [$bterm getNet]]
+  set seen  [dict create]
+  for {set next 0} {$next < [llength $queue]} {incr next} {
+    set net [lindex $queue $next]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[is_flop $inst] || [is_latch $inst]} {
+        dict set reached $inst 1
+      } elseif {![[$inst getMaster] isBlock] && [output_net $inst] ne "NULL"} {
+        lappend queue [output_net $inst]
+      }
+    }
+  }
+  return $reached
+}
+
+proc is_first_stage {inst} {
+  if {![is_flop $inst] || ![regexp {^(.*?)stage1($|[^0-9])} [$inst getName] -> scope]} {
+    return 0
+  }
+  if {$scope ne "" && ![regexp {[./]$} $scope]} {
+    return 0
+  }
+  set q [[$inst findITerm Q] getNet]
+  foreach iterm [$q getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [string first "${scope}stage2" [[$iterm getInst] getName]] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set apb_registers [clocked_by apb_pclk]
+
+set flops {}
+set plain {}
+foreach inst [$block getInsts] {
+  if {![is_flop $inst]} continue
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    lappend plain [$inst getName]
+  } else {
+    lappend flops $inst
+  }
+}
+check [expr {![llength $plain]}] "every flop is a scan flop [first_few $plain]"
+
+set member  [dict create]
+set lengths {}
+set chain_faults {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend chain_faults "scan_in\[$chain\] is missing"
+    lappend lengths 0
+    continue
+  }
+  set net    [$bterm getNet]
+  set length 0
+  set last   NULL
+  set latch  0
+  while {1} {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 2} {
+      set after [expr {$last eq "NULL" ? "scan_in\[$chain\]" : [$last getName]}]
+      if {![llength $loads]} {
+        lappend chain_faults "chain $chain ends after $after without a scan output"
+      } else {
+        lappend chain_faults "chain $chain branches after $after"
+      }
+      break
+    }
+    lassign $loads kind next
+    if {$kind eq "port"} {
+      if {$next ne "scan_out\[$chain\]"} {
+        lappend chain_faults "chain $chain ends on $next"
+      }
+      if {$last ne "NULL" && [is_first_stage $last]} {
+        lappend chain_faults "chain $chain ends on the first stage [$last getName]"
+      }
+      break
+    }
+    if {$kind eq "latch"} {
+      set latch 1
+      set net [[$next findITerm Q] getNet]
+      continue
+    }
+    if {[dict exists $member $next]} {
+      lappend chain_faults "chain $chain runs into [$next getName] again"
+      break
+    }
+    dict set member $next $chain
+    if {$last ne "NULL" && !$latch
+        && [dict exists $apb_registers $last] != [dict exists $apb_registers $next]} {
+      lappend chain_faults "chain $chain passes from [$last getName] to [$next getName] between clock domains without a lockup latch"
+    }
+    set latch 0
+    set last $next
+    incr length
+    set net [[$next findITerm Q] getNet]
+  }
+  lappend lengths $length
+}
+
+foreach fault $chain_faults {
+  fail $fault
+}
+set missing {}
+foreach inst $flops {
+  if {![dict exists $member $inst]} {
+    lappend missing [$inst getName]
+  }
+}
+check [expr {![llength $missing]}] "every scan flop is in a chain ([dict size $member] of [llength $flops]) [first_few $missing]"
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+check [expr {$longest - $shortest <= 1 && $shortest > 0}] "$chain_count chains of $shortest to $longest flops ([join $lengths {, }])"
+check [expr {![llength $chain_faults]}] "chains run from scan_in to scan_out, with lockup latches between domains, and none ends on a first stage"
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+if {$::check_failures} {
+  puts "check_floorplan: $::check_failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"
+exit 0

@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check_floorplan_bad.sh  floorplan check fails on damaged layouts
+# ============================================================================
+
+# Usage: tests/check_floorplan_bad.sh [PLACED.def]
+# The placed DEF of the flow is the default. Each damaged copy must make the
+# check exit non-zero with the line that names the damage, which the
+# undamaged copy passes.
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+design=${1:-$root/build/flow/3_place.def}
+check=$root/scripts/check_floorplan.tcl
+
+if [[ ! -s $design ]]; then
+  echo "check_floorplan_bad: no placed DEF at $design (run make place first)"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+passed=0
+failed=0
+
+run_check() {
+  (cd "$root" && CHECK_DESIGN=$1 openroad -exit -no_init "$check" >"$2" 2>&1)
+}
+
+# ----------------------------------------------------------------------------
+# Undamaged copy
+# ----------------------------------------------------------------------------
+
+cp "$design" "$work/good.def"
+run_check "$work/good.def" "$work/good.log"
+if ! grep -q '^check_floorplan: ' "$work/good.log"; then
+  echo "check_floorplan_bad: the check did not run on the undamaged copy"
+  tail -5 "$work/good.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# Damages
+# ----------------------------------------------------------------------------
+
+die_width=$(awk '/^DIEAREA/ { print $7; exit }' "$design")
+
+# core_rst_n moved from the west edge to the east edge
+awk -v x="$die_width" '
+  /^    - core_rst_n / { pin = 1 }
+  pin && /\+ (FIXED|PLACED) \(/ { sub(/\( -?[0-9]+ /, "( " x - 360 " "); pin = 0 }
+  { print }' "$design" >"$work/pin_east.def"
+
+# The first store macro of slice 0 turned to R90
+awk '
+  !done && /RM_IHPSG13_1P_256x32_c2_bm_bist \+ (FIXED|PLACED|FIRM)/ && /slice.*0/ {
+    sub(/ (N|FS|S|FN) ;$/, " W ;"); done = 1 }
+  { print }' "$design" >"$work/macro_r90.def"
+
+expect_failure() {
+  local name=$1 pattern=$2
+  if cmp -s "$design" "$work/$name.def"; then
+    echo "FAIL  $name: the damage did not change the DEF"
+    failed=$((failed + 1))
+    return
+  fi
+  run_check "$work/$name.def" "$work/$name.log"
+  local status=$?
+  if ! grep -q "^PASS  $pattern" "$work/good.log"; then
+    echo "FAIL  $name: the undamaged copy does not pass '$pattern'"
+    failed=$((failed + 1))
+  elif [[ $status -eq 0 ]]; then
+    echo "FAIL  $name: the check exited 0"
+    failed=$((failed + 1))
+  elif ! grep -q "^FAIL  $pattern" "$work/$name.log"; then
+    echo "FAIL  $name: no failure line for '$pattern'"
+    failed=$((failed + 1))
+  else
+    echo "PASS  $name: $(grep -m1 "^FAIL  $pattern" "$work/$name.log")"
+    passed=$((passed + 1))
+  fi
+}
+
+expect_failure pin_east  'chan_\* pins on the south edge'
+expect_failure macro_r90 '[0-9]* macros in R0 or MX'
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
