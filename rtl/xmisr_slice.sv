@@ -42,9 +42,9 @@ module xmisr_slice
 
   // Planes to snapshot buffers to store
   logic [K:0][31:0] snapshot_data;
-  logic [1:0]       buffer_load;
-  logic [1:0]       buffer_shift;
-  logic [1:0][K:0]  buffer_row;
+  logic [2:0]       buffer_load;
+  logic [2:0]       buffer_shift;
+  logic [2:0][K:0]  buffer_row;
 
   // Store to eliminator
   logic             row_valid;

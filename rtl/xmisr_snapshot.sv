@@ -8,13 +8,13 @@ module xmisr_snapshot
   input  logic                clk,
   input  logic                scan_en,
 
-  input  logic [1:0]          buffer_load,
-  input  logic [1:0]          buffer_shift,
+  input  logic [2:0]          buffer_load,
+  input  logic [2:0]          buffer_shift,
   input  logic [K:0][31:0]    snapshot_data,
-  output logic [1:0][K:0]     buffer_row
+  output logic [2:0][K:0]     buffer_row
 );
 
-  for (genvar b = 0; b < 2; b++) begin : g_buffer
+  for (genvar b = 0; b < 3; b++) begin : g_buffer
 
     logic [K:0][31:0] rows;
     logic             buffer_clk;

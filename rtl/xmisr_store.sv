@@ -15,9 +15,9 @@ module xmisr_store
   output logic             close_ready,
   output logic             slot_free_next,
 
-  output logic [1:0]       buffer_load,
-  output logic [1:0]       buffer_shift,
-  input  logic [1:0][K:0]  buffer_row,
+  output logic [2:0]       buffer_load,
+  output logic [2:0]       buffer_shift,
+  input  logic [2:0][K:0]  buffer_row,
 
   output logic             row_valid,
   output logic             row_first,
@@ -79,9 +79,7 @@ module xmisr_store
   logic [SLOTS-1:0] tag_log_point;
   logic [SLOTS-1:0] tag_run_last;
 
-  logic [1:0]       buffer_pending;
-  logic [1:0]       buffer_draining;
-  logic [1:0]       buffer_busy;
+  logic [2:0]       buffer_busy;
 
   logic             elim_active;
   logic             elim_start;
@@ -90,8 +88,7 @@ module xmisr_store
   position_t        elim_at;
   logic             slot_freed;
 
-  assign buffer_busy    = buffer_pending | buffer_draining;
-  assign close_ready    = (buffer_busy != 2'b11) && (free_count != '0);
+  assign close_ready    = (buffer_busy != 3'b111) && (free_count != '0);
   assign slot_freed     = elim_active && (elim_row == 5'(ROWS - 1));
   assign slot_free_next = (free_count > 5'd1) || slot_freed || ((free_count == 5'd1) && !close);
 
@@ -126,74 +123,158 @@ module xmisr_store
   end
 
   // --------------------------------------------------------------------------
-  // Store agents
+  // Snapshot buffers and drain engines
   // --------------------------------------------------------------------------
 
+  logic [1:0]      load_buffer;
+  logic            waiting;
+  logic [1:0]      waiting_buffer;
+  logic [4:0]      waiting_slot;
+  position_t       waiting_at;
+  logic            offer;
+  logic [1:0]      offer_buffer;
+  logic [4:0]      offer_slot;
+  position_t       offer_at;
+
+  logic [1:0]      drain_pending;
+  logic [1:0]      drain_active;
+  logic [1:0]      drain_done;
+  logic [1:0]      drain_free;
+  logic [1:0]      drain_take;
   logic [1:0]      drain_start;
   logic [1:0]      drain_use;
+  logic [1:0][1:0] drain_buffer;
   logic [1:0][4:0] drain_row;
   logic [1:0][4:0] drain_slot;
   position_t [1:0] drain_at;
+  logic [1:0][K:0] drain_data;
+
+  // A close loads the lowest free buffer
+  assign buffer_load[0] = close && !buffer_busy[0];
+  assign buffer_load[1] = close && buffer_busy[0] && !buffer_busy[1];
+  assign buffer_load[2] = close && buffer_busy[0] && buffer_busy[1];
+  assign load_buffer    = buffer_busy[0] ? (buffer_busy[1] ? 2'd2 : 2'd1) : 2'd0;
+
+  // Engines take buffers in load order. With both engines held, the newest
+  // buffer waits, and all three buffers are then busy, so no close can come
+  // until an engine takes it.
+  assign offer        = waiting || close;
+  assign offer_buffer = waiting ? waiting_buffer : load_buffer;
+  assign offer_slot   = waiting ? waiting_slot : alloc_slot;
+  assign offer_at     = waiting ? waiting_at : alloc_at;
+
+  for (genvar e = 0; e < 2; e++) begin : g_engine
+    assign drain_done[e] = drain_active[e] && (drain_row[e] == 5'(ROWS - 1));
+    assign drain_free[e] = !(drain_pending[e] || drain_active[e]) || drain_done[e];
+  end
+
+  assign drain_take[0] = offer && drain_free[0];
+  assign drain_take[1] = offer && drain_free[1] && !drain_free[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_busy <= '0;
+      waiting     <= 1'b0;
+    end else if (run_start) begin
+      buffer_busy <= '0;
+      waiting     <= 1'b0;
+    end else begin
+      for (int b = 0; b < 3; b++) begin
+        if (buffer_load[b]) begin
+          buffer_busy[b] <= 1'b1;
+        end else if ((drain_done[0] && (drain_buffer[0] == 2'(b)))
+                  || (drain_done[1] && (drain_buffer[1] == 2'(b)))) begin
+          buffer_busy[b] <= 1'b0;
+        end
+      end
+      waiting <= offer && !drain_free[0] && !drain_free[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close) begin
+      waiting_buffer <= load_buffer;
+      waiting_slot   <= alloc_slot;
+      waiting_at     <= alloc_at;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Store agents
+  // --------------------------------------------------------------------------
+
   logic            elim_ready;
   logic            elim_blocked;
   logic            elim_use;
 
   // The eliminator reads a slot only after its drain has written row 0
   assign elim_ready   = (closed_count != '0)
-                     && !(buffer_pending[0] && (drain_slot[0] == elim_slot))
-                     && !(buffer_pending[1] && (drain_slot[1] == elim_slot));
-  assign elim_blocked = (buffer_draining[0] && (drain_at[0].macro == elim_at.macro))
-                     || (buffer_draining[1] && (drain_at[1].macro == elim_at.macro));
+                     && !(drain_pending[0] && (drain_slot[0] == elim_slot))
+                     && !(drain_pending[1] && (drain_slot[1] == elim_slot));
+  assign elim_blocked = (drain_active[0] && (drain_at[0].macro == elim_at.macro))
+                     || (drain_active[1] && (drain_at[1].macro == elim_at.macro));
   assign elim_start   = !elim_active && elim_ready && !elim_blocked;
   assign elim_use     = elim_active || elim_start;
 
   // A drain starts only on a macro phase that no other agent holds
-  assign drain_start[0] = buffer_pending[0]
+  assign drain_start[0] = drain_pending[0]
                        && !(elim_use && (elim_at.macro == drain_at[0].macro))
-                       && !(buffer_draining[1] && (drain_at[1].macro == drain_at[0].macro));
-  assign drain_start[1] = buffer_pending[1]
+                       && !(drain_active[1] && (drain_at[1].macro == drain_at[0].macro));
+  assign drain_start[1] = drain_pending[1]
                        && !(elim_use && (elim_at.macro == drain_at[1].macro))
                        && !(drain_use[0] && (drain_at[0].macro == drain_at[1].macro));
-  assign drain_use      = buffer_draining | drain_start;
+  assign drain_use      = drain_active | drain_start;
 
-  assign buffer_load[0] = close && !buffer_busy[0];
-  assign buffer_load[1] = close && buffer_busy[0];
-  assign buffer_shift   = drain_use;
+  for (genvar b = 0; b < 3; b++) begin : g_shift
+    assign buffer_shift[b] = (drain_use[0] && (drain_buffer[0] == 2'(b)))
+                          || (drain_use[1] && (drain_buffer[1] == 2'(b)));
+  end
 
-  for (genvar b = 0; b < 2; b++) begin : g_drain
+  for (genvar e = 0; e < 2; e++) begin : g_drain
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        buffer_pending[b]  <= 1'b0;
-        buffer_draining[b] <= 1'b0;
-        drain_row[b]       <= '0;
+        drain_pending[e] <= 1'b0;
+        drain_active[e]  <= 1'b0;
+        drain_row[e]     <= '0;
+        drain_buffer[e]  <= '0;
       end else if (run_start) begin
-        buffer_pending[b]  <= 1'b0;
-        buffer_draining[b] <= 1'b0;
-        drain_row[b]       <= '0;
+        drain_pending[e] <= 1'b0;
+        drain_active[e]  <= 1'b0;
+        drain_row[e]     <= '0;
       end else begin
-        if (buffer_load[b]) begin
-          buffer_pending[b] <= 1'b1;
-        end else if (drain_start[b]) begin
-          buffer_pending[b] <= 1'b0;
+        if (drain_take[e]) begin
+          drain_buffer[e]  <= offer_buffer;
+          drain_pending[e] <= 1'b1;
+        end else if (drain_start[e]) begin
+          drain_pending[e] <= 1'b0;
         end
-        if (drain_start[b]) begin
-          buffer_draining[b] <= 1'b1;
-        end else if (drain_row[b] == 5'(ROWS - 1)) begin
-          buffer_draining[b] <= 1'b0;
+        if (drain_start[e]) begin
+          drain_active[e] <= 1'b1;
+        end else if (drain_done[e]) begin
+          drain_active[e] <= 1'b0;
         end
-        if (drain_use[b]) begin
-          drain_row[b] <= drain_row[b] + 5'd1;
+        if (drain_use[e]) begin
+          drain_row[e] <= drain_row[e] + 5'd1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (buffer_load[b]) begin
-        drain_at[b]   <= alloc_at;
-        drain_slot[b] <= alloc_slot;
-      end else if (drain_use[b]) begin
-        drain_at[b]   <= next_row(drain_at[b]);
+      if (drain_take[e]) begin
+        drain_at[e]   <= offer_at;
+        drain_slot[e] <= offer_slot;
+      end else if (drain_use[e]) begin
+        drain_at[e]   <= next_row(drain_at[e]);
       end
+    end
+
+    // The select is reset so that gates and source agree on the first writes
+    always_comb begin
+      case (drain_buffer[e])
+        2'd1:    drain_data[e] = buffer_row[1];
+        2'd2:    drain_data[e] = buffer_row[2];
+        default: drain_data[e] = buffer_row[0];
+      endcase
     end
   end
 
@@ -266,9 +347,9 @@ module xmisr_store
         macro_address[m] <= elim_at.word;
       end
       if (drain0_on) begin
-        macro_data[m] <= buffer_row[0];
+        macro_data[m] <= drain_data[0];
       end else begin
-        macro_data[m] <= buffer_row[1];
+        macro_data[m] <= drain_data[1];
       end
       write_parity[m] <= 1'b0;
     end
@@ -365,6 +446,14 @@ module xmisr_store
   no_slot_overrun: assert property (@(posedge clk) disable iff (!rst_n)
     !(close && !close_ready))
     else $error("a batch closes without a free slot and buffer");
+
+  one_waiting: assert property (@(posedge clk) disable iff (!rst_n)
+    !(close && waiting))
+    else $error("a batch closes while a buffer waits for a drain engine");
+
+  waiting_not_read: assert property (@(posedge clk) disable iff (!rst_n)
+    !(waiting && !elim_active && (closed_count != '0) && (waiting_slot == elim_slot)))
+    else $error("the eliminator's next slot waits for a drain engine");
 
   slot_count_bound: assert property (@(posedge clk) disable iff (!rst_n)
     (free_count <= 5'(SLOTS)) && (closed_count <= 5'(SLOTS)))

@@ -60,6 +60,7 @@ module xmisr_slice_tb;
     DENSE,
     PAIRS,
     OVERFLOW,
+    LATE_PAIR,
     MIXED
   } workload_t;
 
@@ -86,7 +87,8 @@ module xmisr_slice_tb;
     return flags;
   endfunction
 
-  function automatic logic [31:0] unknowns(input workload_t workload, input int index);
+  function automatic logic [31:0] unknowns(input workload_t workload, input int index,
+                                           input int position);
     int pick;
     pick = $urandom_range(0, 99);
     case (workload)
@@ -108,6 +110,18 @@ module xmisr_slice_tb;
         end
         return (pick < 30) ? flags_of($urandom_range(1, 2)) : '0;
       end
+      LATE_PAIR: begin
+        // At K = 18 the pair closes a batch of 17, the next batch reaches K
+        // on beat 510, and the pattern end closes a third within 33 cycles
+        if (position == 479) begin
+          return flags_of(2);
+        end
+        if (((position >= 13) && (position < 479) && (position % 2 == 1))
+            || ((position > 479) && (position < 511) && (position % 2 == 0))) begin
+          return flags_of(1);
+        end
+        return '0;
+      end
       default: begin
         if (pick < 2) begin
           return flags_of($urandom_range(10, 32));
@@ -128,7 +142,7 @@ module xmisr_slice_tb;
       length = $urandom_range(min_length, max_length);
       for (int i = 0; i < length; i++) begin
         beat.data        = $urandom();
-        beat.xflag       = unknowns(workload, index);
+        beat.xflag       = unknowns(workload, index, i);
         beat.pattern_end = i == length - 1;
         beat.log_point   = beat.pattern_end && (p % LOG_INTERVAL == LOG_INTERVAL - 1);
         beat.last        = beat.pattern_end && (p == patterns - 1);
@@ -278,6 +292,16 @@ module xmisr_slice_tb;
   int  double_closes;
   int  drain_waits;
   int  elim_waits;
+  int  full_buffers;
+  int  handovers;
+  int  third_loads;
+  int  triple_closes;
+  int  third_before;
+  int  triple_before;
+
+  // Close cycles, and loaded buffers not yet taken by an engine
+  int  close_cycles [$];
+  int  load_order [$];
 
   // Inputs change and outputs are read at the falling edge
   task automatic drive_cycle();
@@ -300,17 +324,54 @@ module xmisr_slice_tb;
     if (u_dut.u_xalloc.stall && (u_dut.u_store.free_count == 0)) begin
       slot_stalls++;
     end
-    if (u_dut.u_xalloc.stall && (u_dut.u_store.buffer_busy == 2'b11)) begin
+    if (u_dut.u_xalloc.stall && (u_dut.u_store.buffer_busy == 3'b111)) begin
       buffer_stalls++;
     end
     if (u_dut.u_xalloc.close && u_dut.u_xalloc.before_needed && u_dut.u_xalloc.after_needed) begin
       double_closes++;
     end
-    if (|(u_dut.u_store.buffer_pending & ~u_dut.u_store.drain_start)) begin
+    if (|(u_dut.u_store.drain_pending & ~u_dut.u_store.drain_start)) begin
       drain_waits++;
     end
     if (!u_dut.u_store.elim_active && u_dut.u_store.elim_ready && u_dut.u_store.elim_blocked) begin
       elim_waits++;
+    end
+    if (u_dut.u_store.buffer_busy == 3'b111) begin
+      full_buffers++;
+    end
+    if (u_dut.u_store.waiting && (|u_dut.u_store.drain_take)) begin
+      handovers++;
+    end
+
+    // Buffer choice at a close, and engines taking buffers in load order
+    if (u_dut.u_xalloc.close) begin
+      if ($countones(u_dut.u_store.buffer_busy) == 2) begin
+        third_loads++;
+      end
+      if (u_dut.u_store.buffer_load != (~u_dut.u_store.buffer_busy & (u_dut.u_store.buffer_busy + 3'd1))) begin
+        $error("close loads buffers %b with %b busy", u_dut.u_store.buffer_load,
+               u_dut.u_store.buffer_busy);
+        errors++;
+      end
+      load_order.push_back(32 * int'(u_dut.u_store.load_buffer) + int'(u_dut.u_store.alloc_slot));
+      close_cycles.push_back(cycles);
+      if (close_cycles.size() > 3) begin
+        void'(close_cycles.pop_front());
+      end
+      if ((close_cycles.size() == 3) && (close_cycles[2] - close_cycles[0] < 33)) begin
+        triple_closes++;
+      end
+    end
+    if (|u_dut.u_store.drain_take) begin
+      if (load_order.size() == 0) begin
+        $error("a drain engine takes buffer %0d, which was never loaded", u_dut.u_store.offer_buffer);
+        errors++;
+      end else if (load_order.pop_front()
+                   != 32 * int'(u_dut.u_store.offer_buffer) + int'(u_dut.u_store.offer_slot)) begin
+        $error("a drain engine takes buffer %0d with slot %0d out of load order",
+               u_dut.u_store.offer_buffer, u_dut.u_store.offer_slot);
+        errors++;
+      end
     end
 
     // Free slot prediction
@@ -367,6 +428,8 @@ module xmisr_slice_tb;
   endtask
 
   task automatic start_run();
+    load_order.delete();
+    close_cycles.delete();
     run_start = 1'b1;
     drive_cycle();
     run_start = 1'b0;
@@ -459,6 +522,10 @@ module xmisr_slice_tb;
     double_closes    = 0;
     drain_waits      = 0;
     elim_waits       = 0;
+    full_buffers     = 0;
+    handovers        = 0;
+    third_loads      = 0;
+    triple_closes    = 0;
     repeat (3) drive_cycle();
     rst_n = 1'b1;
     repeat (2) drive_cycle();
@@ -469,6 +536,16 @@ module xmisr_slice_tb;
     run_case("pairs",    PAIRS,    130,      1,       30,      5,     0);
     run_case("dense",    DENSE,    20,       100,     300,     0,     0);
     run_case("overflow", OVERFLOW, 70,       1,       50,      20,    0);
+
+    // Three closes within 33 cycles once a pattern, taken without a stall
+    third_before  = third_loads;
+    triple_before = triple_closes;
+    run_case("late pair", LATE_PAIR, 8,     512,     512,     0,     1);
+    if ((third_loads - third_before < 8) || (triple_closes - triple_before < 8)) begin
+      $error("late pair: %0d closes into the third buffer and %0d of three closes within 33 cycles, expected 8 each",
+             third_loads - third_before, triple_closes - triple_before);
+      errors++;
+    end
 
     // A run cut short by reset, then a clean run
     make_run(MIXED, 40, 20, 60);
@@ -492,6 +569,12 @@ module xmisr_slice_tb;
 
     $display("corners: %0d slot stalls, %0d buffer stalls, %0d double closes, %0d drain waits, %0d eliminator waits",
              slot_stalls, buffer_stalls, double_closes, drain_waits, elim_waits);
+    $display("buffers: %0d cycles all three full, %0d waiting buffers handed to an engine, %0d closes into the third buffer, %0d of three closes within 33 cycles",
+             full_buffers, handovers, third_loads, triple_closes);
+    if ((full_buffers == 0) || (handovers == 0) || (buffer_stalls == 0)) begin
+      $error("the three buffers were never all full, handed over or the cause of a stall");
+      errors++;
+    end
     if (errors == 0) begin
       $display("1 passed, 0 failed: xmisr_slice_tb");
     end else begin
