@@ -33,17 +33,17 @@ document gives the function, the pipeline, the sizes and the physical plan.
 
 The parameters below are fixed in the package ``xmisr_pkg``.
 
-========================  =======  ================================================
-Name                      Value    Meaning
-========================  =======  ================================================
-``SLICES``                4        slices, 32 channels each
-``K``                     18       unknowns per batch (section 4.6)
-``ROWS``                  32       rows per batch, one per MISR bit
-``SLOTS``                 24       batch slots per slice, striped over 3 macros
-``LOG_INTERVAL``          64       patterns between interval log entries
-``LOG_ENTRIES``           64       intervals that the log holds
+========================  ==========  ================================================
+Name                      Value       Meaning
+========================  ==========  ================================================
+``SLICES``                4           slices, 32 channels each
+``K``                     18          unknowns per batch (section 4.2)
+``ROWS``                  32          rows per batch, one per MISR bit
+``SLOTS``                 24          batch slots per slice, striped over 3 macros
+``LOG_INTERVAL``          64          patterns between interval log entries
+``LOG_ENTRIES``           64          intervals that the log holds
 ``POLY``                  0x00400007  feedback taps of x^32+x^22+x^2+x+1
-========================  =======  ================================================
+========================  ==========  ================================================
 
 3 Function
 ==========
@@ -176,36 +176,141 @@ any cycle, for patterns of 512 beats or more.
 4.2 The choice of K
 -------------------
 
-Every batch but the last of a pattern holds at least K-1 unknowns, since a
+Every batch but the last of a pattern holds at least K-1 unknowns, because a
 close before a beat needs n_batch + n_beat > K with n_beat at most 2. A pattern
-of L beats at one unknown per two cycles then makes at most
-ceil(L/(2(K-1))) + 1 batches in the worst alignment, and the eliminator must
-clear them in L cycles. The cycle model in ``model/`` runs every throughput
-case below for K from 16 up. K = 18 is the smallest value at which none of them
-stalls (section 4.3). Each step of K adds a plane, two snapshot copies and a
-basis row a slice, about 520 flops and 1,600 cells for the block.
+of L beats with L/2 unknowns therefore makes at most floor(L/(2(K-1))) + 1
+batches, and the eliminator takes 32 cycles for each. For L = 512 this gives
+17 batches (544 cycles) at K = 17 and 16 batches (512 cycles) at K = 18. K = 18
+is thus the smallest value at which the eliminator keeps up in the worst
+alignment, and this holds for every L of 512 or more.
+
+The cycle model confirms the choice. The second case of section 4.3 reaches
+the worst alignment at K = 17 (16 unknowns a batch) and stalls, and the fourth
+reaches it at K = 18 (17 unknowns a batch) and runs at the full rate. At K = 16
+the first case stalls because 256 unknowns fill exactly 16 batches and the
+pattern end adds a 17th. K = 18 is the smallest value at which none of the
+first four cases stalls, with three snapshot buffers as with two, so the third
+buffer does not allow a smaller K.
+
+Each step of K adds a plane, three snapshot copies and a basis row a slice,
+about 650 flops and 2,000 cells for the block.
 
 4.3 Cases and figures
 ---------------------
 
-The cases and the rates that the cycle model gives are listed below. The rate
-is the number of beats accepted per 100 clocks from the first beat to the last.
-The figures are filled in from ``make model``; see ``model/README.rst``.
+The cycle model of the block follows every beat through the link buffers, the
+front end, the snapshot buffers, the drain engines, the store agents and the
+eliminator, with ``chan_valid`` always high. The cycle details that section 5
+leaves open are fixed as given in the model description (Hollyhock-XMISR
+reference and cycle models, section 4). Each case runs for 64 patterns, and the
+rate is the number of beats accepted per 100 clocks from the first beat to the
+last. Each slice takes the same unknown counts, except in the fifth case.
 
-====================================================  ======  ======  ======
-Case                                                  K=16    K=17    K=18
-====================================================  ======  ======  ======
-64 patterns of 512 beats, one unknown on even beats   (model) (model) (model)
-paired unknowns on every fourth beat, 520 beats       (model) (model) (model)
-staggered bursts at the burst bound                   (model) (model) (model)
-====================================================  ======  ======  ======
+The rates of the block, with three snapshot buffers and two drain engines a
+slice, are given below. They were produced by ``python3 model/run_models.py``.
+
+====================================================  =====  =====  =====  =====  =====
+Case                                                  K=16   K=17   K=18   K=19   K=20
+====================================================  =====  =====  =====  =====  =====
+512 beats, one unknown on even beats                  96.15  100    100    100    100
+520 beats, two unknowns on every fourth beat          97.63  97.62  100    100    100
+520 beats, one unknown on even beats                  97.63  100    100    100    100
+512 beats, a pair after every 15 single unknowns      96.14  100    100    100    100
+512 beats, staggered bursts of excess 24 at beat 479  96.05  99.43  100    100    100
+512 beats, one pair 33 beats before the end           100    100    100    100    100
+512 beats, a pair on the last beat                    100    100    99.81  100    100
+512 beats, four closes within 33 beats                100    100    99.81  100    100
+====================================================  =====  =====  =====  =====  =====
+
+The first revision had two snapshot buffers with a drain each. The same
+command gives its rates, which are listed below. The sixth case stalls it at
+K = 18 with an excess of only 2, because the close before the pair at beat 479,
+the close at K at beat 510 and the pattern-end close fall within 33 cycles,
+while a buffer is busy for 33 to 35 cycles after its close. This is the reason
+for the third buffer.
+
+====================================================  =====  =====  =====  =====  =====
+Case                                                  K=16   K=17   K=18   K=19   K=20
+====================================================  =====  =====  =====  =====  =====
+512 beats, one unknown on even beats                  96.15  100    100    100    100
+520 beats, two unknowns on every fourth beat          97.63  97.62  100    100    100
+520 beats, one unknown on even beats                  97.63  100    100    100    100
+512 beats, a pair after every 15 single unknowns      96.14  100    100    100    100
+512 beats, staggered bursts of excess 6 at beat 479   96.14  99.62  100    100    100
+512 beats, one pair 33 beats before the end           100    100    99.81  100    100
+512 beats, a pair on the last beat                    100    100    99.81  100    100
+512 beats, four closes within 33 beats                98.67  99.05  97.93  98.30  99.43
+====================================================  =====  =====  =====  =====  =====
+
+In the fourth case every unit of 34 beats holds a pair and 15 single unknowns on
+every second beat. In the sixth, single unknowns fall on the odd beats 13 to
+477, a pair on beat 479 and single unknowns on the even beats 480 to 510, so
+that at K = 18 the pair closes a batch of 17 unknowns. In the seventh, single
+unknowns fall on the odd beats 1 to 501 and a pair on beat 511. In the eighth,
+single unknowns fall on the odd beats 49 to 477, a pair on beat 479, a single
+unknown on beat 480, pairs on beats 481 to 488 and single unknowns on beats
+495 to 510. The fifth case is defined in section 4.4.
 
 4.4 Burst bound
 ---------------
 
-The burst bound is the largest excess of unknowns over the average of one per
-two cycles that a slice can take in any window without stalling the link. It is
-found by the cycle model (section 4.3).
+The excess of a window of W beats in which a slice takes U unknowns is
+U - W/2, and the excess of a stream is the largest excess of any of its windows.
+A stream with one unknown on every second beat has an excess of 0.5.
+
+A burst of excess E is defined on a pattern of 512 beats with 256 unknowns.
+After n beats, counted from the first beat of the burst, the slice has taken
+min(2n, floor(n/2) + E, 256) unknowns: two a beat until the excess reaches E,
+then one on every second beat, and none in the last beats of the pattern, which
+repay the excess. The pattern repeats, and the stream has an excess of exactly
+E for E of 1 or more. The shape stops changing at E = 192 (two unknowns on each
+of 128 beats). In the staggered case the burst of slice s starts at beat
+(b + 128s) mod 512 of every pattern, so b from 0 to 127 covers every placement
+of a burst in a pattern. The burst bound is the largest E at which no
+placement stalls the link.
+
+The cycle model raises E from 0 until the link stalls, up to 192. Each run ends
+at the first stall, or when the state of the block at the start of a pattern
+repeats an earlier one, so the outcome holds for the pattern repeated without
+end. The command of section 4.3 runs b = 3, 7, ..., 127 at every K and every
+b at K = 18 with three buffers. It confirms the bound at K = 18 on 64 patterns.
+With ``--full-sweep`` it runs every b at every K and gives the same bounds,
+which are listed below.
+
+=========================================  =====  =====  =====  =====  =====
+Figure                                     K=16   K=17   K=18   K=19   K=20
+=========================================  =====  =====  =====  =====  =====
+burst bound, three buffers (unknowns)      none   1      24     31     40
+burst bound, two buffers (unknowns)        none   1      6      12     20
+first burst beat of the worst placement    \-     511    479    479    479
+=========================================  =====  =====  =====  =====  =====
+
+At K = 18 the burst bound is 24 unknowns. The snapshot buffers set it. A close
+waits when all three buffers are busy, and because two drains serve three
+buffers, the third buffer waits for a drain to finish before its own drain
+starts. The worst burst starts at beat 479, 33 beats before the pattern end, in
+both configurations. Bursts that start with a pattern can hold 37 unknowns.
+
+The bound applies to bursts of this shape only. Two streams of lower excess
+stall the link at K = 18 with three buffers, one cycle a pattern:
+
+1. The seventh case of section 4.3 (excess 1.5) puts a pair on the pattern-end
+   beat while the batch holds 17 unknowns. The beat closes before and after,
+   so it holds the update stage for two cycles (section 3.4), whatever the
+   number of buffers. Every stream that holds a pair has an excess of at least
+   1.5.
+2. The eighth case (excess 19) closes four batches within 32 cycles. A pair
+   closes a batch of 17 at beat 479, a pair closes the next one at beat 488,
+   the batch after reaches K at beat 510 and the pattern ends at beat 511. The
+   fourth close then finds all three buffers busy. Four closes within 32 cycles
+   need at least 35 unknowns in 32 beats, and no buffer stall of lower excess
+   has been found.
+
+A stream with an excess of 1 or less holds no pair, so no batch closes before
+a beat, batches that close at K lie at least 34 beats apart, and three buffers
+absorb every close. The rate of section 4.1 is therefore kept for such streams
+and for bursts of the shape above with an excess of 24 or less. Other streams
+with a pair are not covered, as the two cases above show.
 
 5 Pipeline
 ==========
@@ -231,14 +336,16 @@ registers the unknown count of the beat and the rank of every flagged channel
 among the beat's flags. The update stage then decides the closes, allocates
 indices, updates the planes and drives the snapshot load. A close needs a free
 snapshot buffer and a free store slot, and the update stage waits while either
-is missing.
+is missing. The planes are loaded into the free buffer with the lowest index.
 
 5.3 Snapshot buffers and drains
 -------------------------------
 
-Each slice has two snapshot buffers of (K+1) x 32 bits. A buffer shifts out one
-row per cycle to its drain, which writes it to the store. A buffer is free
-again when its last row has been written.
+Each slice has three snapshot buffers of (K+1) x 32 bits, served by two drains.
+An idle drain takes the oldest loaded buffer that no drain holds, so buffers
+reach the drains in load order and every batch is written to the slot taken at
+its close. The buffer shifts out one row per cycle to its drain, which writes it
+to the store, and is free again from the cycle after its last row.
 
 5.4 Store
 ---------
@@ -247,13 +354,13 @@ Each slice has three macros. Row i of slot s has the linear index
 l = 32s + i, and is word floor(l/3) of macro l mod 3, so each slot is striped
 over all three macros.
 
-Three agents use a slice's store: two drains (one per snapshot buffer) and the
-eliminator. An agent that starts slot s with row 0 at cycle t0 uses macro
-(32s + t - t0) mod 3 at cycle t. Its phase is (32s - t0) mod 3. An agent starts
-only at a cycle that gives it a phase that no other active agent has, so the
-agents never meet on a macro. With three phases and two other agents, an agent
-waits at most two cycles to start. The eliminator starts a batch only after its
-drain has written row 0, so it reads at least one cycle behind the drain.
+Three agents use a slice's store: the two drains and the eliminator. An agent
+that starts slot s with row 0 at cycle t0 uses macro (32s + t - t0) mod 3 at
+cycle t. Its phase is (32s - t0) mod 3. An agent starts only at a cycle that
+gives it a phase that no other active agent has, so the agents never meet on a
+macro. With three phases and two other agents, an agent waits at most two
+cycles to start. The eliminator starts a batch only after its drain has
+written row 0, so it reads at least one cycle behind the drain.
 
 Slots are taken in rotation at each close and freed in the same order when the
 eliminator has read their last row. A slice has 24 slots, so up to 24 closed

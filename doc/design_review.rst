@@ -1,0 +1,156 @@
+..
+   ===========================================================================
+   design_review.rst      review findings on the plan and their tests
+   ===========================================================================
+
+=============================
+Hollyhock-XMISR design review
+=============================
+
+1 Findings on the plan
+======================
+
+The plan was worked through by reviewers who had only the requirements and the
+plan, with small cycle and timing models. Each finding below names the failing
+case, its severity, the fix now in the specification, and the test or run that
+covers it. Bench runs are named by their plusargs. Run records are in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Drain and eliminator both moved one row a cycle, so a batch was read
+       as soon as it was written and at most two slots were used. Two
+       unknowns a beat on the first 128 beats of each 512-beat pattern
+       stalled the link to 59%, and to 28% staggered over the slices.
+     - serious
+     - Slots striped over the three macros; two drains and the eliminator
+       on distinct phases (specification section 5.4); burst bound stated
+       (section 4.4).
+     - Cycle model cases (``make model``); bench runs ``test=burst`` and
+       ``test=fill`` (all 24 slots, chan_ready checked by assertion).
+   * - R2
+     - At K = 16, one unknown on every even beat of a 512-beat pattern makes
+       17 batches, 544 eliminator cycles for 512 beats (94%).
+     - serious
+     - K is at least 18 (specification section 4.2); the workload uses the
+       even phase, and paired and 520-beat cases are added.
+     - Bench ``test=workload`` (FIGURE link_rate_pct, goal 100) and
+       ``test=paired``; the cycle model table per K.
+   * - R3
+     - With equal traffic all four slices finish pattern 63 in one cycle,
+       and the single-port log could keep only one entry.
+     - serious
+     - Log capture register per slice, written in turn, APB log reads
+       wait behind them, result_done after the last write.
+     - Bench ``test=log`` (identical traffic, 128 patterns and more, every
+       log word checked, APB log read during the writes).
+   * - R4
+     - A reset of one domain cleared data that the other was sampling
+       (pattern count, golden values, read data).
+     - serious
+     - Crossing data registers have no reset; core-in-reset flag with
+       PSLVERR (specification section 6.2, interface section 5).
+     - Bench ``test=core_reset``, ``test=apb_reset`` and
+       ``test=both_resets`` (every cycle of START and of a core-side read,
+       minimum length, random start).
+   * - R5
+     - Four macro columns did not fit the outline, and the log and keep-out
+       crowded the edge columns.
+     - serious
+     - Four rows of three at the northwest, two channels, spine east of the
+       block under the keep-out (specification section 7).
+     - Trial placement and its global route with the layout picture
+       (``runs/``).
+   * - R6
+     - Each step of K was costed at 700 flops instead of about 520 flops and
+       1,600 cells.
+     - moderate
+     - Size table corrected.
+     - Cell count of the first synthesis (``runs/``).
+   * - R7
+     - SRAM input hold of 0.92 to 1.00 ns at the slow corner exceeds what a
+       0.3 ns early macro clock covers.
+     - moderate
+     - Hold delay budgeted in the channels.
+     - Hold at slow and fast in the first full sign-off run.
+   * - R8
+     - Forwarding is exact only if the first row of a batch uses an empty
+       basis, takes no forwarded row, and the clear wins over the previous
+       batch's last update.
+     - moderate
+     - Stated in specification section 5.5.
+     - Model self-check against plain elimination on back-to-back batches;
+       bench ``test=overflow`` with one-beat batches.
+   * - R9
+     - Eliminator stage 2 was estimated at 6.55 ns of 7.14 ns at K = 18.
+     - moderate
+     - Basis placed as one cluster; stage 2 holds only the loop.
+     - Placed timing of the basis loop in the trial placement record.
+   * - R10
+     - Found by the cycle model after the review: with two snapshot
+       buffers, a close before a pair, a close at K and a pattern-end close
+       within 33 cycles stalled the link although the stream kept one
+       unknown per two beats with an excess of only 2 (99.81% in the late
+       pair case at K = 18).
+     - serious
+     - Three snapshot buffers served by two drains, in load order
+       (specification sections 4 and 5.3).
+     - Cycle model cases ``late_pair`` and bursts over every offset;
+       slice unit bench with three closes inside 33 cycles.
+
+2 Cases from a second reading
+=============================
+
+A second reading of the plan and the requirements raised the cases below. Each
+was turned into a test or a check and run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - No.
+     - Case
+     - Resolution
+     - Test or run
+   * - S1
+     - chan_ready stayed high after the last pattern, so the next run's
+       beats were taken into the current run.
+     - chan_ready is low from the cycle after the last pattern's end beat
+       is accepted until the next START (interface section 2).
+     - Bench ``test=regs``: the bench keeps offering beats after the last
+       pattern and checks that none is accepted.
+   * - S2
+     - Scan capture (scan_mode 1, scan_en 0) was timed by neither mode, so
+       paths between the two domains had no hold check in capture.
+     - A third timing mode, capture, with both domains on scan_clk and no
+       asynchronous exceptions; the reset synchronizers follow their pins in
+       scan_mode.
+     - Sign-off mode ``capture`` (constraints for capture).
+   * - S3
+     - The core-in-reset flag was set asynchronously and read directly by
+       APB flops, which could disagree or go metastable.
+     - The flag passes a two-flop apb_pclk synchronizer before any APB
+       logic reads it (specification section 6.2).
+     - Bench ``test=core_reset`` (core reset in every cycle of a core-side
+       read); crossings check.
+   * - S4
+     - Synthesis removed the constant parity write-data flops and the unread
+       parity capture flops, which the parity change needs.
+     - Bit K+1 is carried through the write-data and read-capture flops of
+       every store macro, kept by the synthesis script.
+     - Netlist check of the kept registers after synthesis.
+   * - S5
+     - The log entry for the end of pattern 64m-1 went to word 4m+s, so
+       words 0 to 3 were never written and the 64th entry fell outside the
+       macro.
+     - Word 4(m-1)+s for m = 1 to 64 (specification section 3.8).
+     - Bench ``test=log``: a run of 4,160 patterns checks words 0 to 255,
+       LOG_FULL and LOG_COUNT.
