@@ -28,6 +28,13 @@ SYNTH_RUN = $(SYNTH_ENV) gatesyn tools/synth.tcl
 
 PNR_EXE = /usr/local/bin/laypnr
 
+# The tree builder takes the flow's clock settings as options of its own.
+# -max_skew keeps it from spending skew on timing, and the flow's values
+# are read where the stage runs.
+PNR_FLOW_ARGS = CTS_ARGS='-sink_clustering_size $$(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $$(CTS_BUF_DISTANCE) -buf_list {$$(CTS_BUF_LIST)} \
+  -root_buf $$(CTS_ROOT_BUF) -max_skew $$(CTS_MAX_SKEW)'
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -64,3 +71,11 @@ cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
   echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
 cd $(EQUIV_DIR) && eqcheck --config job.yaml
 endef
+
+# ----------------------------------------------------------------------------
+# Own checks in the simulator
+# ----------------------------------------------------------------------------
+
+# {top} and {files} are filled in by the scan shift and four-state scripts
+SIM_RUN = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --top {top} -f {files}
+export SIM_RUN
