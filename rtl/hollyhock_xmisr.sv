@@ -87,7 +87,7 @@ module hollyhock_xmisr
 
   xmisr_apb_regs u_apb_regs (
     .clk            (apb_clk),
-    .rst_pin_n      (apb_presetn),
+    .rst_n          (apb_rst_sync_n),
     .scan_en        (scan_en),
     .psel           (apb_psel),
     .penable        (apb_penable),

@@ -6,7 +6,7 @@ module xmisr_apb_regs
   import xmisr_pkg::*;
 (
   input  logic                     clk,
-  input  logic                     rst_pin_n,
+  input  logic                     rst_n,
   input  logic                     scan_en,
 
   // APB3 slave
@@ -105,12 +105,10 @@ module xmisr_apb_regs
   // Response flops
   // ==========================================================================
 
-  // Released by the reset pin rather than the synchronizer, so that a transfer
-  // set up in the cycle in which apb_presetn rises completes with no wait
-  // state. While psel is low their next state equals their reset value, so a
-  // release with the bus idle cannot upset them.
-  always_ff @(posedge clk or negedge rst_pin_n) begin
-    if (!rst_pin_n) begin
+  // A transfer whose setup cycle falls in the reset is taken up in its access
+  // phase once the synchronized reset has been released, with wait states
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pready  <= 1'b0;
       pslverr <= 1'b0;
       prdata  <= 32'h0;

@@ -12,7 +12,6 @@ module xmisr_misr
   input  logic                plane_enable,
   input  logic                plane_close_before,
   input  logic                plane_inject,
-  input  logic                plane_close_after,
   input  logic [31:0]         beat_data,
   input  logic [31:0]         beat_xflag,
   input  logic [K:1][31:0]    inject,
@@ -36,9 +35,10 @@ module xmisr_misr
       if (plane_inject) begin
         stepped[k] = stepped[k] ^ injection[k];
       end
-      snapshot_data[k] = plane_close_before ? plane[k] : stepped[k];
     end
   end
+
+  assign snapshot_data = plane;
 
   xmisr_clk_gate u_plane_gate (
     .clk         (clk),
@@ -48,7 +48,7 @@ module xmisr_misr
   );
 
   always_ff @(posedge plane_clk) begin
-    if (run_start || plane_close_after) begin
+    if (run_start) begin
       plane <= '0;
     end else begin
       plane <= stepped;

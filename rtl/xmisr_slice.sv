@@ -35,7 +35,6 @@ module xmisr_slice
   logic             plane_enable;
   logic             plane_close_before;
   logic             plane_inject;
-  logic             plane_close_after;
   logic [31:0]      beat_data;
   logic [31:0]      beat_xflag;
   logic [K:1][31:0] inject;
@@ -80,7 +79,6 @@ module xmisr_slice
     .plane_enable       (plane_enable),
     .plane_close_before (plane_close_before),
     .plane_inject       (plane_inject),
-    .plane_close_after  (plane_close_after),
     .beat_data          (beat_data),
     .beat_xflag         (beat_xflag),
     .inject             (inject),
@@ -94,7 +92,6 @@ module xmisr_slice
     .plane_enable       (plane_enable),
     .plane_close_before (plane_close_before),
     .plane_inject       (plane_inject),
-    .plane_close_after  (plane_close_after),
     .beat_data          (beat_data),
     .beat_xflag         (beat_xflag),
     .inject             (inject),

@@ -25,7 +25,6 @@ module xmisr_xalloc
   output logic                plane_enable,
   output logic                plane_close_before,
   output logic                plane_inject,
-  output logic                plane_close_after,
   output logic [31:0]         beat_data,
   output logic [31:0]         beat_xflag,
   output logic [K:1][31:0]    inject,
@@ -104,8 +103,12 @@ module xmisr_xalloc
   logic [4:0] room;
   logic       batch_open;
   logic [3:0] step;
+  logic       pending;
+  logic       pending_log_point;
+  logic       pending_last;
 
   logic [4:0] alloc;
+  logic       spill;
   logic       before_needed;
   logic       fills;
   logic       after_needed;
@@ -116,26 +119,29 @@ module xmisr_xalloc
 
   // room is K - batch_count, kept as a register to shorten the close decision
   assign alloc         = pre_over ? 5'(K) : pre_count[4:0];
-  assign before_needed = batch_open && (pre_count > 6'(room));
-  assign fills         = before_needed ? pre_full : (pre_count >= 6'(room));
+  assign spill         = batch_open && (pre_count > 6'(room));
+  assign before_needed = pending || spill;
+  assign fills         = spill ? pre_full : (pre_count >= 6'(room));
   assign after_needed  = pre_pattern_end || fills;
 
-  // Two unknowns a cycle, and at least two cycles for a beat with both closes
+  // Two unknowns a cycle
   assign paired        = {step, 1'b0} + 5'd2;
-  assign last          = (paired >= alloc) && !((step == '0) && before_needed && after_needed);
+  assign last          = paired >= alloc;
 
-  assign stall         = (before_needed || (last && after_needed)) && !close_ready;
+  assign stall         = before_needed && !close_ready;
   assign go            = pre_valid && !stall;
-  assign update        = pre_valid && last && (close_ready || !(before_needed || after_needed));
+  assign update        = pre_valid && last && (close_ready || !before_needed);
 
-  assign close           = go && (before_needed || (last && after_needed));
-  assign close_log_point = pre_log_point && !before_needed;
-  assign close_run_last  = pre_last && !before_needed;
+  // A close after a beat is only marked pending. It is made in front of the
+  // next beat, or alone when no beat is there, so every close loads the
+  // snapshot from the plane registers and a cycle makes at most one close.
+  assign close           = close_ready && (pending || (pre_valid && spill));
+  assign close_log_point = pending && pending_log_point;
+  assign close_run_last  = pending && pending_last;
 
-  assign plane_enable       = go && (before_needed || last);
+  assign plane_enable       = close || (go && last);
   assign plane_close_before = before_needed;
-  assign plane_inject       = last;
-  assign plane_close_after  = last && after_needed;
+  assign plane_inject       = pre_valid && last;
   assign beat_data          = pre_data;
   assign beat_xflag         = pre_xflag;
 
@@ -145,35 +151,52 @@ module xmisr_xalloc
       room        <= 5'(K);
       batch_open  <= 1'b0;
       step        <= '0;
+      pending     <= 1'b0;
       x_overflow  <= 1'b0;
     end else if (run_start) begin
       batch_count <= '0;
       room        <= 5'(K);
       batch_open  <= 1'b0;
       step        <= '0;
+      pending     <= 1'b0;
       x_overflow  <= 1'b0;
-    end else if (go) begin
-      if (last) begin
-        step <= '0;
-      end else begin
-        step <= step + 4'd1;
+    end else begin
+      if (go) begin
+        if (last) begin
+          step <= '0;
+        end else begin
+          step <= step + 4'd1;
+        end
+        if (last && after_needed) begin
+          batch_count <= '0;
+          room        <= 5'(K);
+          batch_open  <= 1'b0;
+        end else if (last) begin
+          batch_count <= (spill ? 5'd0 : batch_count) + alloc;
+          room        <= (spill ? 5'(K) : room) - alloc;
+          batch_open  <= 1'b1;
+        end else if (spill) begin
+          batch_count <= '0;
+          room        <= 5'(K);
+          batch_open  <= 1'b0;
+        end
+        if (last && pre_over) begin
+          x_overflow <= 1'b1;
+        end
       end
-      if (last && after_needed) begin
-        batch_count <= '0;
-        room        <= 5'(K);
-        batch_open  <= 1'b0;
-      end else if (last) begin
-        batch_count <= (before_needed ? 5'd0 : batch_count) + alloc;
-        room        <= (before_needed ? 5'(K) : room) - alloc;
-        batch_open  <= 1'b1;
-      end else if (before_needed) begin
-        batch_count <= '0;
-        room        <= 5'(K);
-        batch_open  <= 1'b0;
+      if (go && last && after_needed) begin
+        pending <= 1'b1;
+      end else if (close) begin
+        pending <= 1'b0;
       end
-      if (last && pre_over) begin
-        x_overflow <= 1'b1;
-      end
+    end
+  end
+
+  // Tags of the batch that the pending close will end
+  always_ff @(posedge clk) begin
+    if (go && last) begin
+      pending_log_point <= pre_log_point;
+      pending_last      <= pre_last;
     end
   end
 
@@ -182,7 +205,8 @@ module xmisr_xalloc
   // --------------------------------------------------------------------------
 
   // Unknown k goes to the channel of rank k-1-base. Both bases are compared
-  // and the close decision picks between them late.
+  // and the close decision picks between them late. batch_count is already 0
+  // while a close is pending, so spill alone selects.
   logic [K:1][5:0] open_target;
 
   always_comb begin
@@ -194,7 +218,7 @@ module xmisr_xalloc
   always_comb begin
     for (int k = 1; k <= K; k++) begin
       for (int c = 0; c < 32; c++) begin
-        if (before_needed) begin
+        if (spill) begin
           inject[k][c] = pre_xflag[c] && (pre_rank[c] == 5'(k - 1));
         end else begin
           inject[k][c] = pre_xflag[c] && (open_target[k] == {1'b0, pre_rank[c]});
@@ -208,12 +232,16 @@ module xmisr_xalloc
   // --------------------------------------------------------------------------
 
   quiet_at_start: assert property (@(posedge clk) disable iff (!rst_n)
-    !(run_start && (head_valid || pre_valid)))
-    else $error("a beat is pending when a run starts");
+    !(run_start && (head_valid || pre_valid || pending)))
+    else $error("a beat or a close is pending when a run starts");
 
   close_first: assert property (@(posedge clk) disable iff (!rst_n)
     !(pre_valid && before_needed && (step != '0)))
     else $error("a close before a beat comes after its first cycle");
+
+  pending_empty: assert property (@(posedge clk) disable iff (!rst_n)
+    !(pending && (batch_open || (batch_count != '0))))
+    else $error("a batch is open while a close is pending");
 
   batch_bound: assert property (@(posedge clk) disable iff (!rst_n)
     (batch_count < 5'(K)) && (room == 5'(K) - batch_count))

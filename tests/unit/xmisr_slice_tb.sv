@@ -61,6 +61,8 @@ module xmisr_slice_tb;
     PAIRS,
     OVERFLOW,
     LATE_PAIR,
+    END_PAIR,
+    LAST_CLOSE,
     MIXED
   } workload_t;
 
@@ -88,7 +90,7 @@ module xmisr_slice_tb;
   endfunction
 
   function automatic logic [31:0] unknowns(input workload_t workload, input int index,
-                                           input int position);
+                                           input int position, input bit final_pattern);
     int pick;
     pick = $urandom_range(0, 99);
     case (workload)
@@ -111,16 +113,30 @@ module xmisr_slice_tb;
         return (pick < 30) ? flags_of($urandom_range(1, 2)) : '0;
       end
       LATE_PAIR: begin
-        // At K = 18 the pair closes a batch of 17, the next batch reaches K
-        // on beat 510, and the pattern end closes a third within 33 cycles
-        if (position == 479) begin
+        // At K = 18 the pair on beat 480 closes a batch of 17 and the next
+        // batch reaches K on beat 510. Its close and that of the pattern end
+        // are made in front of the next two beats, within 33 cycles.
+        if (position == 480) begin
           return flags_of(2);
         end
-        if (((position >= 13) && (position < 479) && (position % 2 == 1))
-            || ((position > 479) && (position < 511) && (position % 2 == 0))) begin
+        if (((position >= 13) && (position < 511) && (position % 2 == 1) && (position != 479))
+            || (position == 510)) begin
           return flags_of(1);
         end
         return '0;
+      end
+      END_PAIR: begin
+        // At K = 18 the batch holds 17 when the pair comes on the last beat,
+        // which then closes both before and after
+        if (position == 511) begin
+          return flags_of(2);
+        end
+        return ((position >= 1) && (position <= 501) && (position % 2 == 1)) ? flags_of(1) : '0;
+      end
+      LAST_CLOSE: begin
+        // Six unknowns a beat fill the buffers, so the close of the run's
+        // last beat waits for one
+        return final_pattern ? flags_of(6) : flags_of($urandom_range(0, 2));
       end
       default: begin
         if (pick < 2) begin
@@ -142,7 +158,7 @@ module xmisr_slice_tb;
       length = $urandom_range(min_length, max_length);
       for (int i = 0; i < length; i++) begin
         beat.data        = $urandom();
-        beat.xflag       = unknowns(workload, index, i);
+        beat.xflag       = unknowns(workload, index, i, p == patterns - 1);
         beat.pattern_end = i == length - 1;
         beat.log_point   = beat.pattern_end && (p % LOG_INTERVAL == LOG_INTERVAL - 1);
         beat.last        = beat.pattern_end && (p == patterns - 1);
@@ -289,7 +305,13 @@ module xmisr_slice_tb;
   // Corner counters
   int  slot_stalls;
   int  buffer_stalls;
-  int  double_closes;
+  int  both_sides;
+  int  lone_closes;
+  int  lone_waits;
+  int  run_last_closes;
+  int  run_last_lone;
+  int  run_last_waits;
+  int  pending_waits;
   int  drain_waits;
   int  elim_waits;
   int  full_buffers;
@@ -298,6 +320,7 @@ module xmisr_slice_tb;
   int  triple_closes;
   int  third_before;
   int  triple_before;
+  int  both_before;
 
   // Close cycles, and loaded buffers not yet taken by an engine
   int  close_cycles [$];
@@ -327,8 +350,15 @@ module xmisr_slice_tb;
     if (u_dut.u_xalloc.stall && (u_dut.u_store.buffer_busy == 3'b111)) begin
       buffer_stalls++;
     end
-    if (u_dut.u_xalloc.close && u_dut.u_xalloc.before_needed && u_dut.u_xalloc.after_needed) begin
-      double_closes++;
+    if (u_dut.u_xalloc.go && u_dut.u_xalloc.last && u_dut.u_xalloc.before_needed
+        && u_dut.u_xalloc.after_needed) begin
+      both_sides++;
+    end
+    if (u_dut.u_xalloc.close && !u_dut.u_xalloc.pre_valid) begin
+      lone_closes++;
+    end
+    if (u_dut.u_xalloc.pending && !u_dut.u_xalloc.pre_valid && !u_dut.u_xalloc.close_ready) begin
+      lone_waits++;
     end
     if (|(u_dut.u_store.drain_pending & ~u_dut.u_store.drain_start)) begin
       drain_waits++;
@@ -341,6 +371,27 @@ module xmisr_slice_tb;
     end
     if (u_dut.u_store.waiting && (|u_dut.u_store.drain_take)) begin
       handovers++;
+    end
+
+    // A pending close is made in the first cycle with a free buffer and slot,
+    // and the last batch of a run closes with no beat behind it
+    if (u_dut.u_xalloc.pending) begin
+      if (!u_dut.u_xalloc.close_ready) begin
+        pending_waits++;
+      end else if (!u_dut.u_xalloc.close) begin
+        $error("a pending close is not made although a buffer and a slot are free");
+        errors++;
+      end
+    end
+    if (u_dut.u_xalloc.close && u_dut.u_xalloc.close_run_last) begin
+      run_last_closes++;
+      run_last_waits = pending_waits;
+      if (!u_dut.u_xalloc.pre_valid) begin
+        run_last_lone++;
+      end
+    end
+    if (!u_dut.u_xalloc.pending || u_dut.u_xalloc.close) begin
+      pending_waits = 0;
     end
 
     // Buffer choice at a close, and engines taking buffers in load order
@@ -438,6 +489,9 @@ module xmisr_slice_tb;
       $error("run state not cleared at run start");
       errors++;
     end
+    run_last_closes = 0;
+    run_last_lone   = 0;
+    run_last_waits  = 0;
   endtask
 
   task automatic run_case(input string name, input workload_t workload, input int patterns,
@@ -492,6 +546,11 @@ module xmisr_slice_tb;
       $error("%s: %0d stalled cycles where none were expected", name, stalls);
       errors++;
     end
+    if ((run_last_closes != 1) || (run_last_lone != 1)) begin
+      $error("%s: the last batch closed %0d times, %0d of them with no beat behind it", name,
+             run_last_closes, run_last_lone);
+      errors++;
+    end
     $display("%s: %0d beats, %0d batches, %0d X-free bits, %0d log entries, %0d beats per 100 clocks",
              name, beats.size(), model_batches, bits_seen, logs_seen,
              (100 * beats.size()) / (last_pop - first_pop + 1));
@@ -519,7 +578,10 @@ module xmisr_slice_tb;
     cycles           = 0;
     slot_stalls      = 0;
     buffer_stalls    = 0;
-    double_closes    = 0;
+    both_sides       = 0;
+    lone_closes      = 0;
+    lone_waits       = 0;
+    pending_waits    = 0;
     drain_waits      = 0;
     elim_waits       = 0;
     full_buffers     = 0;
@@ -547,8 +609,27 @@ module xmisr_slice_tb;
       errors++;
     end
 
+    // A pair on every pattern-end beat while the batch holds K-1 unknowns
+    both_before = both_sides;
+    run_case("end pair", END_PAIR, 8,       512,     512,     0,     1);
+    if (both_sides - both_before != 8) begin
+      $error("end pair: %0d beats closed both before and after, expected 8", both_sides - both_before);
+      errors++;
+    end
+
+    // The close of the run's last beat waits for a buffer with no beat behind it
+    run_case("last close", LAST_CLOSE, 3,   30,      30,      0,     0);
+    if (run_last_waits == 0) begin
+      $error("last close: the close of the last beat found a free buffer at once");
+      errors++;
+    end
+
     // A run cut short by reset, then a clean run
     make_run(MIXED, 40, 20, 60);
+    model_run();
+    gap_percent = 10;
+    bits_seen   = 0;
+    next_beat   = 0;
     start_run();
     streaming = 1;
     repeat (700) drive_cycle();
@@ -567,12 +648,18 @@ module xmisr_slice_tb;
     run_case("mixed",    MIXED,    150,      1,       80,      10,    0);
     run_case("one",      DENSE,    1,        1,       1,       0,     0);
 
-    $display("corners: %0d slot stalls, %0d buffer stalls, %0d double closes, %0d drain waits, %0d eliminator waits",
-             slot_stalls, buffer_stalls, double_closes, drain_waits, elim_waits);
+    $display("corners: %0d slot stalls, %0d buffer stalls, %0d drain waits, %0d eliminator waits",
+             slot_stalls, buffer_stalls, drain_waits, elim_waits);
+    $display("closes: %0d beats closing before and after, %0d closes with no beat, %0d cycles of those waiting",
+             both_sides, lone_closes, lone_waits);
     $display("buffers: %0d cycles all three full, %0d waiting buffers handed to an engine, %0d closes into the third buffer, %0d of three closes within 33 cycles",
              full_buffers, handovers, third_loads, triple_closes);
     if ((full_buffers == 0) || (handovers == 0) || (buffer_stalls == 0)) begin
       $error("the three buffers were never all full, handed over or the cause of a stall");
+      errors++;
+    end
+    if ((both_sides == 0) || (lone_closes == 0) || (lone_waits == 0)) begin
+      $error("no beat closed on both sides, or no close without a beat was made or had to wait");
       errors++;
     end
     if (errors == 0) begin
