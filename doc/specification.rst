@@ -93,10 +93,10 @@ A batch closes:
 2. after the beat that brings n_batch to K;
 3. after a beat marked ``chan_pattern_end``.
 
-At a close the planes are copied into a free snapshot buffer, cleared, and the
-batch takes the next store slot. A close before a beat happens in the beat's
-first cycle. A beat that closes both before and after needs two closes, and
-takes at least two cycles.
+At a close the planes are copied into a free snapshot buffer and cleared, and
+the batch takes the next store slot. A beat can close a batch both before and
+after, and then forms a batch of its own. The cycle in which each close is made
+(section 5.2) does not affect the contents of a batch.
 
 A beat with more than K unknowns (X overflow) cannot be represented. If the
 batch holds a beat it is closed first. The beat then enters an empty batch, its
@@ -171,7 +171,8 @@ value and no X-overflow flag is set, and ``result_fail`` high otherwise.
 A slice closes at most one batch every 32 cycles on average, because its
 eliminator reads one row a cycle. The link takes one beat per clock as long as
 each slice averages at most one unknown per two cycles, with at most two in
-any cycle, for patterns of 512 beats or more.
+any cycle, for patterns of 512 beats or more, and as long as the unknowns do
+not bunch beyond the limits of section 4.4.
 
 4.2 The choice of K
 -------------------
@@ -189,8 +190,9 @@ the worst alignment at K = 17 (16 unknowns a batch) and stalls, and the fourth
 reaches it at K = 18 (17 unknowns a batch) and runs at the full rate. At K = 16
 the first case stalls because 256 unknowns fill exactly 16 batches and the
 pattern end adds a 17th. K = 18 is the smallest value at which none of the
-first four cases stalls, with three snapshot buffers as with two, so the third
-buffer does not allow a smaller K.
+first four cases stalls, in the block as in both earlier revisions of
+section 4.3, so neither the third snapshot buffer nor the deferred close
+allows a smaller K.
 
 Each step of K adds a plane, three snapshot copies and a basis row a slice,
 about 650 flops and 2,000 cells for the block.
@@ -200,11 +202,13 @@ about 650 flops and 2,000 cells for the block.
 
 The cycle model of the block follows every beat through the link buffers, the
 front end, the snapshot buffers, the drain engines, the store agents and the
-eliminator, with ``chan_valid`` always high. The cycle details that section 5
-leaves open are fixed as given in the model description (Hollyhock-XMISR
-reference and cycle models, section 4). Each case runs for 64 patterns, and the
-rate is the number of beats accepted per 100 clocks from the first beat to the
-last. Each slice takes the same unknown counts, except in the fifth case.
+eliminator, with ``chan_valid`` always high. The close after a beat is made in
+the next cycle, as described in section 5.2, and the cycle details that
+section 5 leaves open are fixed as given in the model description
+(Hollyhock-XMISR reference and cycle models, section 4). Each case runs for 64
+patterns, and the rate is the number of beats accepted per 100 clocks from the
+first beat to the last. Each slice takes the same unknown counts, except in
+the fifth case.
 
 The rates of the block, with three snapshot buffers and two drain engines a
 slice, are given below. They were produced by ``python3 model/run_models.py``.
@@ -213,33 +217,14 @@ slice, are given below. They were produced by ``python3 model/run_models.py``.
 Case                                                  K=16   K=17   K=18   K=19   K=20
 ====================================================  =====  =====  =====  =====  =====
 512 beats, one unknown on even beats                  96.15  100    100    100    100
-520 beats, two unknowns on every fourth beat          97.63  97.62  100    100    100
+520 beats, two unknowns on every fourth beat          97.63  97.63  100    100    100
 520 beats, one unknown on even beats                  97.63  100    100    100    100
 512 beats, a pair after every 15 single unknowns      96.14  100    100    100    100
-512 beats, staggered bursts of excess 24 at beat 479  96.05  99.43  100    100    100
+512 beats, staggered bursts of excess 24 at beat 480  100    99.43  100    100    100
 512 beats, one pair 33 beats before the end           100    100    100    100    100
-512 beats, a pair on the last beat                    100    100    99.81  100    100
-512 beats, four closes within 33 beats                100    100    99.81  100    100
-====================================================  =====  =====  =====  =====  =====
-
-The first revision had two snapshot buffers with a drain each. The same
-command gives its rates, which are listed below. The sixth case stalls it at
-K = 18 with an excess of only 2, because the close before the pair at beat 479,
-the close at K at beat 510 and the pattern-end close fall within 33 cycles,
-while a buffer is busy for 33 to 35 cycles after its close. This is the reason
-for the third buffer.
-
-====================================================  =====  =====  =====  =====  =====
-Case                                                  K=16   K=17   K=18   K=19   K=20
-====================================================  =====  =====  =====  =====  =====
-512 beats, one unknown on even beats                  96.15  100    100    100    100
-520 beats, two unknowns on every fourth beat          97.63  97.62  100    100    100
-520 beats, one unknown on even beats                  97.63  100    100    100    100
-512 beats, a pair after every 15 single unknowns      96.14  100    100    100    100
-512 beats, staggered bursts of excess 6 at beat 479   96.14  99.62  100    100    100
-512 beats, one pair 33 beats before the end           100    100    99.81  100    100
-512 beats, a pair on the last beat                    100    100    99.81  100    100
-512 beats, four closes within 33 beats                98.67  99.05  97.93  98.30  99.43
+512 beats, a pair on the last beat                    100    100    100    100    100
+512 beats, four closes within 33 beats                100    100    100    100    100
+512 beats, four closes within 32 beats                100    100    99.81  100    100
 ====================================================  =====  =====  =====  =====  =====
 
 In the fourth case every unit of 34 beats holds a pair and 15 single unknowns on
@@ -249,7 +234,38 @@ that at K = 18 the pair closes a batch of 17 unknowns. In the seventh, single
 unknowns fall on the odd beats 1 to 501 and a pair on beat 511. In the eighth,
 single unknowns fall on the odd beats 49 to 477, a pair on beat 479, a single
 unknown on beat 480, pairs on beats 481 to 488 and single unknowns on beats
-495 to 510. The fifth case is defined in section 4.4.
+495 to 510. The ninth is the eighth moved one beat later, with single unknowns
+on the even beats 50 to 478, a pair on beat 480, a single unknown on beat 481,
+pairs on beats 482 to 489 and single unknowns on beats 495 to 510. The fifth
+case is defined in section 4.4. At K = 16 its bursts happen to fill exactly 16
+batches a pattern, so it does not stall there.
+
+The model keeps the two earlier revisions for comparison. The first had two
+snapshot buffers with a drain each, and the second added the third buffer.
+Both made the close after a beat in the beat's last cycle, so a beat that
+closed before and after held the update stage for two cycles. Their rates at
+K = 18 are compared with those of the block below, for the cases that stall
+any of them. The first four cases run at 100 in all three.
+
+====================================================  ========  ========  =====
+Case at K = 18                                        First     Second    Block
+====================================================  ========  ========  =====
+512 beats, one pair 33 beats before the end           99.81     100       100
+512 beats, a pair on the last beat                    99.81     99.81     100
+512 beats, four closes within 33 beats                97.93     99.81     100
+512 beats, four closes within 32 beats                97.74     99.62     99.81
+====================================================  ========  ========  =====
+
+The sixth case stalls the first revision with an excess of only 2, because the
+close before the pair at beat 479, the close at K at beat 510 and the
+pattern-end close fall within 33 cycles, while a buffer is busy for 33 to 35
+cycles after its close. This is the reason for the third buffer. The seventh
+case stalls the second revision with an excess of 1.5, because its last beat
+closes before and after and holds the update stage for two cycles, whatever
+the number of buffers. This is the reason for the deferred close, which makes
+the two closes in consecutive cycles without holding the beat. It also moves
+the last two closes of the eighth case one cycle later, so its fourth close
+comes 33 cycles after the first and finds a buffer free.
 
 4.4 Burst bound
 ---------------
@@ -272,45 +288,58 @@ placement stalls the link.
 The cycle model raises E from 0 until the link stalls, up to 192. Each run ends
 at the first stall, or when the state of the block at the start of a pattern
 repeats an earlier one, so the outcome holds for the pattern repeated without
-end. The command of section 4.3 runs b = 3, 7, ..., 127 at every K and every
-b at K = 18 with three buffers. It confirms the bound at K = 18 on 64 patterns.
-With ``--full-sweep`` it runs every b at every K and gives the same bounds,
-which are listed below.
+end. The command of section 4.3 runs b = 0, 3, ..., 126 at every K, every b at
+K = 18, and the earlier revisions at K = 18 only. It confirms the bound at
+K = 18 on 64 patterns. With ``python3 model/run_models.py --full-sweep`` it runs
+every b at every K in all three configurations. The bounds are listed below,
+and where both commands give a bound, they agree.
 
-=========================================  =====  =====  =====  =====  =====
-Figure                                     K=16   K=17   K=18   K=19   K=20
-=========================================  =====  =====  =====  =====  =====
-burst bound, three buffers (unknowns)      none   1      24     31     40
-burst bound, two buffers (unknowns)        none   1      6      12     20
-first burst beat of the worst placement    \-     511    479    479    479
-=========================================  =====  =====  =====  =====  =====
+=============================================  =====  =====  =====  =====  =====
+Figure                                         K=16   K=17   K=18   K=19   K=20
+=============================================  =====  =====  =====  =====  =====
+burst bound of the block (unknowns)            none   19     24     31     40
+burst bound of the second revision (unknowns)  none   1      24     31     40
+burst bound of the first revision (unknowns)   none   1      6      12     20
+worst placement of the block, first beat       \-     480    480    480    480
+=============================================  =====  =====  =====  =====  =====
 
-At K = 18 the burst bound is 24 unknowns. The snapshot buffers set it. A close
-waits when all three buffers are busy, and because two drains serve three
-buffers, the third buffer waits for a drain to finish before its own drain
-starts. The worst burst starts at beat 479, 33 beats before the pattern end, in
-both configurations. Bursts that start with a pattern can hold 37 unknowns.
+At K = 18 the burst bound is 24 unknowns, as in the second revision. The
+snapshot buffers set it. A close waits when all three buffers are busy, and
+because two drains serve three buffers, the third buffer waits for a drain to
+finish before its own drain starts. The worst burst starts at beat 480, 32
+beats before the pattern end. At an excess of 25 it closes batches in the
+cycles of beats 480, 489 and 502, and the pattern-end close, due in the cycle
+of beat 512, finds all three buffers busy. Bursts that start with a pattern
+can hold 37 unknowns. At K = 17 the deferred close raises the bound from 1 to
+19, because a burst of excess 2 that puts a pair on the last beat no longer
+stalls.
 
-The bound applies to bursts of this shape only. Two streams of lower excess
-stall the link at K = 18 with three buffers, one cycle a pattern:
+The bound applies to bursts of this shape only. The smallest excess found to
+stall the block at K = 18 is 19.5, in the ninth case of section 4.3, which
+loses one cycle a pattern. A pair closes a batch of 17 at beat 480, a pair
+closes the next one at beat 489, the batch after reaches K at beat 510 and the
+pattern ends at beat 511. The last two closes are deferred to the cycles of
+beats 511 and 512, so the fourth close comes 32 cycles after the first, and
+every buffer is busy for at least 33 cycles after its close.
 
-1. The seventh case of section 4.3 (excess 1.5) puts a pair on the pattern-end
-   beat while the batch holds 17 unknowns. The beat closes before and after,
-   so it holds the update stage for two cycles (section 3.4), whatever the
-   number of buffers. Every stream that holds a pair has an excess of at least
-   1.5.
-2. The eighth case (excess 19) closes four batches within 32 cycles. A pair
-   closes a batch of 17 at beat 479, a pair closes the next one at beat 488,
-   the batch after reaches K at beat 510 and the pattern ends at beat 511. The
-   fourth close then finds all three buffers busy. Four closes within 32 cycles
-   need at least 35 unknowns in 32 beats, and no buffer stall of lower excess
-   has been found.
+Four closes within 32 cycles need an excess of at least 19.5. At most one of
+the three batches closed after the first close ends a pattern. Each of the
+other two holds 18 unknowns, or 17 unknowns followed by a pair, and because a
+close after a beat falls in the cycle after the beat, at least 35 of these
+unknowns lie within 31 beats. A drain that starts late, because both drains
+are busy or the eliminator or the other drain holds its phase, lengthens the
+time a buffer is busy. Such a delay needs the eliminator or the drains to be
+busy with earlier batches at the first close, which takes further unknowns,
+and a local search over the unknown counts of a pattern, started from
+stalling bursts and from the ninth case, found no stalling stream below an
+excess of 19.5. The search is run by ``python3 model/stall_search.py``.
 
 A stream with an excess of 1 or less holds no pair, so no batch closes before
 a beat, batches that close at K lie at least 34 beats apart, and three buffers
-absorb every close. The rate of section 4.1 is therefore kept for such streams
-and for bursts of the shape above with an excess of 24 or less. Other streams
-with a pair are not covered, as the two cases above show.
+absorb every close. The rate of section 4.1 is therefore kept for such
+streams, for bursts of the shape above with an excess of 24 or less, and for
+the other streams below an excess of 19.5 that were tried. Streams such as the
+ninth case, with an excess of 19.5 or more, are not covered.
 
 5 Pipeline
 ==========
@@ -334,9 +363,40 @@ from the next cycle on until the next run starts.
 The beat at the head of a slice's buffer enters a precompute stage, which
 registers the unknown count of the beat and the rank of every flagged channel
 among the beat's flags. The update stage then decides the closes, allocates
-indices, updates the planes and drives the snapshot load. A close needs a free
-snapshot buffer and a free store slot, and the update stage waits while either
-is missing. The planes are loaded into the free buffer with the lowest index.
+indices, updates the planes and drives the snapshot load.
+
+A close before a beat is made in the first cycle of the beat. A close after a
+beat is deferred. The beat updates the planes and sets a close-pending flag,
+and the close is made in the next cycle that has a free snapshot buffer and a
+free store slot. If a beat is then in the update stage, the pending close is
+its close before, and the beat enters an empty batch with base 0. Otherwise the
+close is made alone. A beat with X overflow follows the same rules, so a
+pending close in front of it is its close before, and it leaves a close after
+pending.
+
+Every close loads the snapshot buffer from the plane registers, and the update
+stage makes at most one close a cycle. A beat that closes both before and
+after therefore takes no extra cycle. The snapshot load and the planes in each
+kind of cycle are listed below, with P the plane registers and U(x) the update
+of section 3.2 applied to the planes x.
+
+==========================  =============  ======  ==============================
+Cycle                       Snapshot load  Planes  Pending flag after the cycle
+==========================  =============  ======  ==============================
+beat, no close before       none           U(P)    set if the beat closes after
+beat with a close before    P              U(0)    set if the beat closes after
+close alone                 P              0       clear
+==========================  =============  ======  ==============================
+
+A beat of several cycles (section 3.3) makes its close before in its first
+cycle, which clears the planes, and updates them in its last cycle.
+
+The update stage waits while a close lacks a free snapshot buffer or a free
+store slot. A beat never waits for its own close after. The planes are loaded
+into the free buffer with the lowest index. A pending close carries the log and
+run-end tags of the beat that set the flag. No beat follows the last beat of a
+run, so the last batch of a run is closed alone, one cycle after that beat or
+later if no buffer or slot is free.
 
 5.3 Snapshot buffers and drains
 -------------------------------

@@ -11,6 +11,7 @@ SLOTS          = 24
 MACROS         = 3
 SNAPSHOTS      = 3
 DRAINS         = 2
+DEFERRED       = True
 BUFFER_DEPTH   = 2
 PATTERN_BEATS  = 512
 CYCLE_LIMIT    = 4_000_000
@@ -35,13 +36,15 @@ def phase(slot, start):
 # ----------------------------------------------------------------------------
 
 class Slice:
-    def __init__(self, k, checks=False, snapshots=SNAPSHOTS, drains=DRAINS):
+    def __init__(self, k, checks=False, snapshots=SNAPSHOTS, drains=DRAINS,
+                 deferred=DEFERRED):
         if not 1 <= drains <= snapshots:
             raise ValueError(f"{drains} drains for {snapshots} snapshot buffers")
         self.k = k
         self.checks = checks
         self.snapshots = snapshots
         self.drains = drains
+        self.deferred = deferred
 
         # Link buffer and update stage
         self.buffer = deque()
@@ -49,6 +52,7 @@ class Slice:
         self.plan = None
         self.progress = 0
         self.before_done = False
+        self.pending = False
         self.unknowns = 0
         self.beats = 0
         self.overflow = False
@@ -67,9 +71,12 @@ class Slice:
         self.slots_peak = 0
         self.close_waits = 0
         self.last_read = -1
+        self.last_close = None
+        self.close_cycles = []
 
     def idle(self):
-        return (not self.buffer and self.beat is None and not self.queue
+        return (not self.buffer and self.beat is None and not self.pending
+                and not self.queue
                 and self.reading is None
                 and all(entry is None for entry in self.snapshot))
 
@@ -90,7 +97,7 @@ class Slice:
                           if batch is not None else None
                           for index, batch in enumerate(self.snapshot))
         return (tuple(self.buffer), self.beat, self.plan, self.progress,
-                self.before_done, self.unknowns, self.beats, self.overflow,
+                self.before_done, self.pending, self.unknowns, self.beats, self.overflow,
                 snapshots, self.slots_used,
                 tuple(batch_state(batch) for batch in self.queue), reading)
 
@@ -98,6 +105,10 @@ class Slice:
         return self.slots_used < SLOTS and None in self.snapshot
 
     def close(self, t):
+        if self.checks and self.last_close == t:
+            raise AssertionError(f"cycle {t}: two closes in one cycle")
+        self.last_close = t
+        self.close_cycles.append(t)
         index = self.snapshot.index(None)
         batch = Batch(self.slot_next, self.unknowns, self.beats)
         self.snapshot[index] = batch
@@ -118,7 +129,7 @@ class Slice:
         after = allocated if close_before else self.unknowns + allocated
         close_after = overflow or pattern_end or after == self.k
         cycles = max(1, (allocated + 1) // 2)
-        if close_before and close_after:
+        if close_before and close_after and not self.deferred:
             cycles = max(cycles, 2)
         return close_before, cycles, close_after, allocated, overflow
 
@@ -189,9 +200,20 @@ class Slice:
                    if snapshot[index] is not None
                    and snapshot[index].drain_start == t - ROWS + 1]
 
+        # Deferred close of the previous beat
+        waits = False
+        if self.pending:
+            if self.can_close():
+                self.close(t)
+                self.pending = False
+            else:
+                waits = True
+
         # Update stage
         completed = False
-        if self.beat is not None:
+        if waits:
+            self.close_waits += 1
+        elif self.beat is not None:
             if self.plan is None:
                 self.plan = self.make_plan()
             close_before, cycles, close_after, allocated, overflow = self.plan
@@ -203,13 +225,15 @@ class Slice:
                 else:
                     stalled = True
             if not stalled and self.progress == cycles - 1:
-                if close_after and not self.can_close():
+                if close_after and not self.deferred and not self.can_close():
                     stalled = True
                 else:
                     self.unknowns += allocated
                     self.beats += 1
                     self.overflow |= overflow
-                    if close_after:
+                    if close_after and self.deferred:
+                        self.pending = True
+                    elif close_after:
                         self.close(t)
                     completed = True
             if stalled:
@@ -248,11 +272,12 @@ class LinkResult:
     slots_peak: int
     close_waits: int
     histories: list = field(default_factory=list)
+    close_cycles: list = field(default_factory=list)
     repeat: int = None
 
 
 def simulate(counts, ends, k, checks=False, stop_on_stall=False,
-             snapshots=SNAPSHOTS, drains=DRAINS, period=None):
+             snapshots=SNAPSHOTS, drains=DRAINS, period=None, deferred=DEFERRED):
     """counts[s][n] is the number of unknowns of beat n in slice s, and
     ends[n] marks the last beat of a pattern. One slice is built for every
     entry of counts. The run ends with the last beat, and the sender always
@@ -264,7 +289,7 @@ def simulate(counts, ends, k, checks=False, stop_on_stall=False,
     never stall, so the run ends there with repeat set to the period count."""
     if period and not stop_on_stall:
         raise ValueError("a repeated state proves the full rate only up to the first stall")
-    slices = [Slice(k, checks, snapshots, drains) for _ in counts]
+    slices = [Slice(k, checks, snapshots, drains, deferred) for _ in counts]
     total = len(ends)
     ready = False
     accepted = 0
@@ -310,6 +335,7 @@ def simulate(counts, ends, k, checks=False, stop_on_stall=False,
         slots_peak=max(slice_.slots_peak for slice_ in slices),
         close_waits=sum(slice_.close_waits for slice_ in slices),
         histories=[slice_.history for slice_ in slices],
+        close_cycles=[[cycle - first for cycle in slice_.close_cycles] for slice_ in slices],
     )
 
 
@@ -389,8 +415,9 @@ def late_pair(patterns):
 
 def end_pair(patterns):
     """At K = 18 a pair on the pattern-end beat meets a batch of 17, so the
-    beat closes before and after and holds the update stage for two cycles,
-    whatever the number of snapshot buffers. The excess is 1.5."""
+    beat closes before and after. Without the deferred close it holds the
+    update stage for two cycles, whatever the number of snapshot buffers.
+    The excess is 1.5."""
     pattern = [0] * PATTERN_BEATS
     for beat in range(1, 502, 2):
         pattern[beat] = 1
@@ -402,14 +429,33 @@ def end_pair(patterns):
 def close_cluster(patterns):
     """At K = 18 a pair closes a batch of 17 at beat 479, a pair closes the
     next one at beat 488, the batch after reaches K at beat 510 and the
-    pattern ends at beat 511. The fourth close comes 32 cycles after the
-    first, one cycle before the first buffer is free. The excess is 19."""
+    pattern ends at beat 511. Without the deferred close the fourth close
+    comes 32 cycles after the first, one cycle before the first buffer is
+    free. Deferred, it comes 33 cycles after. The excess is 19."""
     pattern = [0] * PATTERN_BEATS
     for beat in range(49, 478, 2):
         pattern[beat] = 1
     pattern[479] = 2
     pattern[480] = 1
     for beat in range(481, 489):
+        pattern[beat] = 2
+    for beat in range(495, 511):
+        pattern[beat] = 1
+    ends = ([False] * (PATTERN_BEATS - 1) + [True]) * patterns
+    return [pattern * patterns] * SLICES, ends
+
+
+def late_cluster(patterns):
+    """The close cluster one beat later, with the pattern end unchanged. At
+    K = 18 the closes fall in the cycles of beats 480, 489, 511 and 512, so
+    the fourth close with the deferred rule still comes 32 cycles after the
+    first. The excess is 19.5."""
+    pattern = [0] * PATTERN_BEATS
+    for beat in range(50, 479, 2):
+        pattern[beat] = 1
+    pattern[480] = 2
+    pattern[481] = 1
+    for beat in range(482, 490):
         pattern[beat] = 2
     for beat in range(495, 511):
         pattern[beat] = 1
@@ -426,6 +472,7 @@ CASES = {
     "latepair":  "512 beats, one pair 33 beats before the end",
     "endpair":   "512 beats, a pair on the last beat",
     "cluster":   "512 beats, four closes within 33 beats",
+    "late":      "512 beats, four closes within 32 beats",
 }
 
 
@@ -444,6 +491,8 @@ def case_stream(name, patterns=64, excess=0, offset=0):
         return end_pair(patterns)
     if name == "cluster":
         return close_cluster(patterns)
+    if name == "late":
+        return late_cluster(patterns)
     if name == "bursts":
         return staggered_bursts(PATTERN_BEATS, excess, offset, patterns)
     if name == "aligned":
@@ -452,8 +501,9 @@ def case_stream(name, patterns=64, excess=0, offset=0):
 
 
 def run_case(name, k, patterns=64, excess=0, offset=0, checks=False, stop_on_stall=False,
-             snapshots=SNAPSHOTS, drains=DRAINS, period=None):
+             snapshots=SNAPSHOTS, drains=DRAINS, period=None, deferred=DEFERRED):
     counts, ends = case_stream(name, patterns, excess, offset)
-    result = simulate(counts, ends, k, checks, stop_on_stall, snapshots, drains, period)
+    result = simulate(counts, ends, k, checks, stop_on_stall, snapshots, drains, period,
+                      deferred)
     result.histories = []
     return result

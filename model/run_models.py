@@ -8,6 +8,7 @@ import os
 import random
 import sys
 import time
+from collections import namedtuple
 from concurrent.futures import ProcessPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -18,16 +19,19 @@ import xmisr_model as model
 K_VALUES        = (16, 17, 18, 19, 20)
 K_FLOOR         = 18
 
-# Snapshot buffers and drain engines of a slice
-DESIGN          = (3, 2)
-RECORD          = (2, 2)
-CONFIGURATIONS  = (DESIGN, RECORD)
+# Snapshot buffers and drain engines of a slice, and the close after a beat
+Configuration   = namedtuple("Configuration", "snapshots drains deferred")
+DESIGN          = Configuration(3, 2, True)
+SECOND          = Configuration(3, 2, False)
+FIRST           = Configuration(2, 2, False)
+CONFIGURATIONS  = (DESIGN, SECOND, FIRST)
+ROLES           = {DESIGN: "design", SECOND: "second revision", FIRST: "first revision"}
 FIXED_CASES     = ("workload", "paired", "single520", "short")
-EXTRA_CASES     = ("latepair", "endpair", "cluster")
+EXTRA_CASES     = ("latepair", "endpair", "cluster", "late")
 TABLE_PATTERNS  = 64
 SWEEP_PATTERNS  = 64
 SWEEP_OFFSETS   = 128
-SAMPLE_OFFSETS  = tuple(range(3, 128, 4))
+SAMPLE_OFFSETS  = tuple(range(0, 128, 3))
 SWEEP_GROUPS    = 8
 EXCESS_LIMIT    = 192
 ELIMINATOR_KS   = (3, 4, 5, 8, 16, 17, 18, 20)
@@ -120,8 +124,26 @@ def check_close_rules(check):
                  == [False, False, True, False, True, False, False, False, True],
                  "pattern-end closes")
 
-    cycle = cycle_model.simulate(stream, ends, k, checks=True)
-    check.expect(cycle.histories[0] == expected, f"cycle model close rules: {cycle.histories[0]}")
+    for deferred in (True, False):
+        cycle = cycle_model.simulate(stream, ends, k, checks=True, deferred=deferred)
+        check.expect(cycle.histories[0] == expected,
+                     f"cycle model close rules, deferred {deferred}: {cycle.histories[0]}")
+
+
+def check_close_timing(check):
+    """Close cycles counted from the first beat, whose update stage cycle
+    is 2. A close after a beat waits for the next cycle, where it is the
+    next beat's close before or stands alone. The pair on beat 49 closes
+    twice, and only the two-cycle double close holds the link."""
+    k = 4
+    counts = [1, 1, 1, 2, 2, 0] + [0] * 40 + [1, 1, 1, 2, 1] + [0] * 40
+    ends = [False] * 5 + [True] + [False] * 43 + [True] + [False] * 40 + [True]
+    expected = {True: ([5, 7, 8, 51, 52, 93], 0), False: ([5, 6, 7, 51, 52, 93], 1)}
+    for deferred, (cycles, stalls) in expected.items():
+        result = cycle_model.simulate([counts], ends, k, checks=True, deferred=deferred)
+        check.expect(result.close_cycles[0] == cycles and result.stalls == stalls,
+                     f"close cycles, deferred {deferred}: {result.close_cycles[0]}, "
+                     f"{result.stalls} stalls")
 
 
 def check_overflow(check):
@@ -363,14 +385,14 @@ def check_cycle_batches(check):
         counts, ends = random_counts(rng, 1500, 100, k, 0.01)
         beats = beats_from_counts(rng, counts, ends)
         reference = model.run(15, [0] * 4, beats, k, keep_batches=True)
-        for snapshots, drains in (DESIGN, RECORD):
+        for configuration in CONFIGURATIONS:
             cycle = cycle_model.simulate(counts, ends, k, checks=True,
-                                         snapshots=snapshots, drains=drains)
+                                         **configuration._asdict())
             for slice_index in range(model.SLICES):
                 expected = [(b.unknowns, b.beats) for b in reference.batches[slice_index]]
                 check.expect(cycle.histories[slice_index] == expected,
                              f"cycle model batches of slice {slice_index} at K={k}, "
-                             f"{snapshots} buffers")
+                             f"{ROLES[configuration]}")
 
     # Burst shape up to the excess where it saturates
     length = cycle_model.PATTERN_BEATS
@@ -385,36 +407,40 @@ def check_cycle_batches(check):
                  != cycle_model.burst_pattern(length, EXCESS_LIMIT - 1),
                  f"burst shape saturates at an excess of {EXCESS_LIMIT}")
 
-    for name, excess in (("latepair", 2.0), ("endpair", 1.5), ("cluster", 19.0)):
+    for name, excess in (("latepair", 2.0), ("endpair", 1.5), ("cluster", 19.0),
+                         ("late", 19.5)):
         counts, _ = cycle_model.case_stream(name, 1)
         check.expect(cycle_model.stream_excess(counts[0]) == excess
                      and sum(counts[0]) <= length // 2,
                      f"excess and load of {name}")
 
-    for name in ("workload", "paired", "short", "latepair", "endpair", "cluster"):
-        for snapshots, drains in (DESIGN, RECORD):
+    for name in ("workload", "paired", "short") + EXTRA_CASES:
+        for configuration in CONFIGURATIONS:
             result = cycle_model.run_case(name, model.K, patterns=8, checks=True,
-                                          snapshots=snapshots, drains=drains)
+                                          **configuration._asdict())
             check.expect(result.beats == len(cycle_model.case_stream(name, 8)[1]),
-                         f"cycle model checks on {name}, {snapshots} buffers")
+                         f"cycle model checks on {name}, {ROLES[configuration]}")
 
     # A repeated state must predict the long run
-    for name, k, (snapshots, drains) in (("latepair", 18, DESIGN), ("latepair", 18, RECORD),
-                                         ("workload", 16, DESIGN), ("cluster", 18, DESIGN),
-                                         ("short", 18, DESIGN), ("paired", 17, DESIGN)):
+    for name, k, configuration in (("latepair", 18, DESIGN), ("latepair", 18, FIRST),
+                                   ("endpair", 18, DESIGN), ("endpair", 18, SECOND),
+                                   ("cluster", 18, DESIGN), ("cluster", 18, SECOND),
+                                   ("late", 18, DESIGN), ("workload", 16, DESIGN),
+                                   ("short", 18, DESIGN), ("paired", 17, DESIGN)):
         short = cycle_model.run_case(name, k, TABLE_PATTERNS, stop_on_stall=True,
-                                     snapshots=snapshots, drains=drains,
-                                     period=len(cycle_model.case_stream(name, 1)[1]))
-        full = cycle_model.run_case(name, k, TABLE_PATTERNS, snapshots=snapshots, drains=drains)
+                                     period=len(cycle_model.case_stream(name, 1)[1]),
+                                     **configuration._asdict())
+        full = cycle_model.run_case(name, k, TABLE_PATTERNS, **configuration._asdict())
         check.expect((short.stalls > 0 or short.repeat is not None)
                      and (short.stalls > 0) == (full.rate < 100.0),
-                     f"repeated state of {name} at K={k}, {snapshots} buffers")
+                     f"repeated state of {name} at K={k}, {ROLES[configuration]}")
 
 
 def self_test(fault):
     check = Checker()
     check_words(check)
     check_close_rules(check)
+    check_close_timing(check)
     check_overflow(check)
     check_result(check)
     check_cancellation(check)
@@ -431,19 +457,17 @@ def self_test(fault):
 
 def link_rate(job):
     name, k, configuration, excess, offset = job
-    snapshots, drains = configuration
     return cycle_model.run_case(name, k, TABLE_PATTERNS, excess, offset,
-                                snapshots=snapshots, drains=drains).rate
+                                **configuration._asdict()).rate
 
 
 def stalls(name, k, configuration, excess, offset):
     """True if the stream, repeated without end, ever stalls the link."""
-    snapshots, drains = configuration
     result = cycle_model.run_case(name, k, SWEEP_PATTERNS, excess, offset,
-                                  stop_on_stall=True, snapshots=snapshots, drains=drains,
-                                  period=cycle_model.PATTERN_BEATS)
+                                  stop_on_stall=True, period=cycle_model.PATTERN_BEATS,
+                                  **configuration._asdict())
     if not result.stalls and result.repeat is None:
-        raise RuntimeError(f"{name} at K={k}, {snapshots} buffers, excess {excess}, "
+        raise RuntimeError(f"{name} at K={k}, {ROLES[configuration]}, excess {excess}, "
                            f"offset {offset}: no stall and no repeated state "
                            f"in {SWEEP_PATTERNS} patterns")
     return result.stalls > 0
@@ -508,8 +532,15 @@ def throughput(pool, full_sweep):
               for configuration in CONFIGURATIONS}
     smallest = next((k for k in K_VALUES if sustains(DESIGN, k)), None)
 
-    # Burst placements, sampled at every K, then all of them at the chosen K
-    found = {(configuration, k): None for configuration in CONFIGURATIONS for k in K_VALUES}
+    # Burst placements, sampled at every K of the design and at the chosen K
+    # of the revisions, then all of them at the chosen K of the design
+    if full_sweep:
+        swept = [(configuration, k) for configuration in CONFIGURATIONS for k in K_VALUES]
+    else:
+        swept = [(DESIGN, k) for k in K_VALUES]
+        swept += [(configuration, chosen[configuration]) for configuration in CONFIGURATIONS
+                  if configuration != DESIGN and chosen[configuration] is not None]
+    found = {pair: None for pair in swept}
     burst_sweep(pool, {pair: list(SAMPLE_OFFSETS) for pair in found}, found)
     remaining = [offset for offset in range(SWEEP_OFFSETS) if offset not in SAMPLE_OFFSETS]
     if full_sweep:
@@ -527,7 +558,7 @@ def throughput(pool, full_sweep):
     jobs = []
     for configuration in CONFIGURATIONS:
         k = chosen[configuration]
-        if k is not None and found[configuration, k]:
+        if k is not None and found.get((configuration, k)):
             excess, offset = bounds[configuration, k], found[configuration, k][1]
             jobs += [("bursts", other, configuration, excess, offset) for other in K_VALUES]
     k = chosen[DESIGN]
@@ -535,9 +566,11 @@ def throughput(pool, full_sweep):
     start_bound = None
     if k is not None and found[DESIGN, k]:
         above.append(("bursts", k, DESIGN, bounds[DESIGN, k] + 1, found[DESIGN, k][1]))
-        _, _, best = first_stall((DESIGN, k, [0], EXCESS_LIMIT))
-        start_bound = best[0] - 1 if best else EXCESS_LIMIT
+        pattern_start = pool.submit(first_stall, (DESIGN, k, [0], EXCESS_LIMIT))
     results = list(pool.map(link_rate, jobs + above))
+    if above:
+        _, _, best = pattern_start.result()
+        start_bound = best[0] - 1 if best else EXCESS_LIMIT
     for (name, other, configuration, _, _), rate in zip(jobs, results):
         rates[configuration, name, other] = rate
     confirm = None
@@ -551,20 +584,20 @@ def format_rate(rate):
 
 
 def configuration_name(configuration):
-    return f"{configuration[0]} snapshot buffers, {configuration[1]} drains"
+    close = "deferred close" if configuration.deferred else "two-cycle double close"
+    return f"{configuration.snapshots} snapshot buffers, {configuration.drains} drains, {close}"
 
 
 def print_tables(rates, chosen, bounds, found, starts):
     for configuration in CONFIGURATIONS:
         labels = dict(cycle_model.CASES)
         k = chosen[configuration]
-        if k is not None and found[configuration, k]:
+        if k is not None and found.get((configuration, k)):
             labels["bursts"] = (f"512 beats, staggered bursts of excess {bounds[configuration, k]} "
                                 f"at beat {starts[configuration, k]}")
-        role = "design" if configuration == DESIGN else "record"
         print()
         print(f"Link rate, beats per 100 clocks, {TABLE_PATTERNS} patterns, "
-              f"{configuration_name(configuration)} ({role})")
+              f"{configuration_name(configuration)} ({ROLES[configuration]})")
         header = f"{'case':<56}" + "".join(f"{'K=' + str(k):>8}" for k in K_VALUES)
         print(header)
         print("-" * len(header))
@@ -577,13 +610,15 @@ def print_tables(rates, chosen, bounds, found, starts):
         print()
         line = f"{'burst bound, unknowns (worst placement)':<56}"
         for k in K_VALUES:
-            bound = bounds[configuration, k]
-            line += f"{bound if bound >= 0 else '-':>8}"
+            bound = bounds.get((configuration, k))
+            text = "" if bound is None else bound if bound >= 0 else "-"
+            line += f"{text:>8}"
         print(line)
         line = f"{'worst placement, first burst beat in the pattern':<56}"
         for k in K_VALUES:
             start = starts.get((configuration, k))
-            line += f"{start if start is not None else '-':>8}"
+            text = "" if (configuration, k) not in bounds else "-" if start is None else start
+            line += f"{text:>8}"
         print(line)
 
 
@@ -593,8 +628,8 @@ def print_summary(chosen, smallest, bounds, found, starts, start_bound, full_swe
         print(f"burst placements: all {SWEEP_OFFSETS} offsets at every K")
     else:
         print(f"burst placements: offsets {SAMPLE_OFFSETS[0]}, {SAMPLE_OFFSETS[1]}, ..., "
-              f"{SAMPLE_OFFSETS[-1]} at every K, all {SWEEP_OFFSETS} at the chosen K "
-              f"with {configuration_name(DESIGN)}")
+              f"{SAMPLE_OFFSETS[-1]} at every K of the design and at the chosen K of the "
+              f"revisions, all {SWEEP_OFFSETS} at the chosen K of the design")
     k = chosen[DESIGN]
     if k is None:
         print("chosen K: none of", K_VALUES, "sustains every fixed case")
@@ -623,7 +658,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--self-test-only", action="store_true")
     parser.add_argument("--full-sweep", action="store_true",
-                        help="try all burst placements at every K and in both configurations")
+                        help="try all burst placements at every K and in every configuration")
     args = parser.parse_args()
 
     started = time.time()
