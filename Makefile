@@ -8,7 +8,7 @@ SCAN      ?= 1
 FLOW_SDC  ?= constraints/flow.sdc
 RTL_FILES ?= rtl/xmisr_pkg.sv $(filter-out rtl/xmisr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-BUILD     = build/flow
+BUILD    ?= build/flow
 SYNTH_DIR = $(BUILD)/synth
 STAMPS    = $(BUILD)/stamps
 NETLIST   = $(SYNTH_DIR)/$(TOP).v
@@ -22,8 +22,8 @@ include tools/tools.mk
 SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
-.PHONY: all synth outline floorplan place equiv early clean-flow FORCE
-all: place
+.PHONY: all synth outline floorplan place cts route final layout equiv early clean-flow FORCE
+all: layout
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -35,22 +35,34 @@ FLOORPLAN_SCRIPTS = flow/plan.tcl flow/tracks.tcl flow/fastroute.tcl flow/floorp
                     flow/macros.tcl flow/regions.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_SCRIPTS     = flow/stitch.tcl flow/views.tcl flow/check_place.tcl flow/report_place.tcl \
                     flow/ir.tcl flow/image.tcl
+CTS_SCRIPTS       = flow/clock_detach.tcl flow/clock_tree.tcl flow/macro_clock.tcl
+ROUTE_SCRIPTS     = flow/route_layers.tcl
+FINAL_SCRIPTS     = flow/views.tcl flow/report_final.tcl flow/macro_clock.tcl flow/image.tcl
 ifeq ($(SCAN),1)
 FLOORPLAN_SCRIPTS += flow/scan_replace.tcl
-PLACE_SCRIPTS     += flow/scan_stitch.tcl
+PLACE_SCRIPTS     += flow/scan_stitch.tcl flow/scan_ports.tcl
 endif
 
 STAMP_synth     = $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 STAMP_floorplan = $(STAMPS)/synth flow/config.mk $(FLOORPLAN_SCRIPTS)
 STAMP_place     = $(STAMPS)/floorplan $(PLACE_SCRIPTS)
+STAMP_cts       = $(STAMPS)/place $(CTS_SCRIPTS)
+STAMP_route     = $(STAMPS)/cts $(ROUTE_SCRIPTS)
+STAMP_final     = $(STAMPS)/route $(FINAL_SCRIPTS)
 
 # The command lines count as settings, thread counts included
 SETTINGS_synth     = $(SYNTH_RUN)
 SETTINGS_floorplan = $(ORFS_ARGS)
 SETTINGS_place     = $(ORFS_ARGS)
+SETTINGS_cts       = $(ORFS_ARGS)
+SETTINGS_route     = $(ORFS_ARGS)
+SETTINGS_final     = $(ORFS_ARGS)
 
 $(STAMPS)/floorplan: $(STAMPS)/synth
 $(STAMPS)/place: $(STAMPS)/floorplan
+$(STAMPS)/cts: $(STAMPS)/place
+$(STAMPS)/route: $(STAMPS)/cts
+$(STAMPS)/final: $(STAMPS)/route
 
 $(STAMPS)/%: FORCE
 	@mkdir -p $(@D)
@@ -79,7 +91,7 @@ ORFS_ARGS = -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_HOME) \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) SCAN=$(SCAN) \
-  FLOW_BUILD=$(abspath $(BUILD))
+  FLOW_BUILD=$(abspath $(BUILD)) FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) $(PNR_FLOW_ARGS)
 ORFS = $(MAKE) --no-print-directory $(ORFS_ARGS)
 
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
@@ -109,6 +121,41 @@ $(BUILD)/3_place.odb: $(STAMPS)/place $(BUILD)/2_floorplan.odb
 	QT_QPA_PLATFORM=offscreen $(call ORFS_RUN,flow/image.tcl) VIEW_STAGE=3_place OPENROAD_EXE=$$(command -v openroad)
 	cp $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(BUILD)/
 
+# The clock tree is built with the macros off it, and setup and hold are
+# repaired against the constraints read again for the built tree.
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts $(BUILD)/3_place.odb
+	rm -f $(ORFS_RESULTS)/4_*
+	$(ORFS) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc $(BUILD)/
+
+# Global routing with repair and antenna diodes, detailed routing and fill
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/5_route.odb: $(STAMPS)/route $(BUILD)/4_cts.odb
+	rm -f $(ORFS_RESULTS)/5_*
+	$(ORFS) do-route
+	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(BUILD)/
+
+# Final database, DEF, netlist and extraction, the GDS merged with the
+# macros, the summary and the pictures. The small picture has 32 colours,
+# which keeps it near 150 kB.
+FINAL_FILES = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds
+
+final: $(BUILD)/6_final.gds
+layout: final
+
+$(BUILD)/6_final.gds: $(STAMPS)/final $(BUILD)/5_route.odb
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(addprefix $(ORFS_RESULTS)/,$(filter-out 6_final.gds,$(FINAL_FILES))) $(BUILD)/
+	$(call ORFS_RUN,flow/report_final.tcl)
+	QT_QPA_PLATFORM=offscreen $(call ORFS_RUN,flow/image.tcl) VIEW_STAGE=6_final OPENROAD_EXE=$$(command -v openroad)
+	convert $(BUILD)/6_final.png -resize 800x -colors 32 -strip $(BUILD)/6_final_small.png
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/
+
 # ----------------------------------------------------------------------------
 # Checks of the placed design
 # ----------------------------------------------------------------------------
@@ -130,3 +177,7 @@ early: $(BUILD)/3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Integration and own checks
+include ci.mk
+-include checks.mk

@@ -34,8 +34,8 @@ export SCAN ?= 1
 
 # From `make outline`: 4:3 die, 52 % of the core left by macros, halos and
 # the keep-out, with every flop counted as its scan twin
-export DIE_AREA          = 0 0 2176.24 1632.18
-export CORE_AREA         = 10.08 11.34 2166.16 1620.84
+export DIE_AREA          = 0 0 2288.12 1716.09
+export CORE_AREA         = 10.08 11.34 2278.04 1704.75
 export CORE_MARGINS      = 10.08 11.34
 export START_UTILIZATION = 0.52
 
@@ -76,10 +76,36 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/stitch.tcl
+export SCAN_PORT_BUFFER       = sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Clock tree
 # ----------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN = 0.1
-export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Seven sinks a leaf leave one fanout free under the kit's limit of eight on
+# every leaf, beside the read capture flops too.
+export CTS_CLUSTER_SIZE  = 7
+export CTS_BUF_DISTANCE  = 800
+export CTS_BUF_LIST      = sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF      = sg13g2_buf_16
+export CTS_MAX_SKEW      = 0.12
+
+export MACRO_CLOCK_PIN     = A_CLK
+export MACRO_CLOCK_LEAD    = 0.3
+export MACRO_CLOCK_BUFFER  = sg13g2_buf_8
+export STORE_MACRO_PATTERN = *u_store*
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_detach.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_layers.tcl
+export ROUTE_LAYER_ADJUSTMENT = 0.0
+
+# Fill cells only, since the kit's decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -346,7 +346,8 @@ foreach members $bands chain $chain_of_band {
 # scan_en reaches every flop. Left to the repair, it took about twice the
 # buffers of a tree, so the loads are grouped by location in eights, each
 # group behind a buffer at its centre, level by level, until eight or fewer
-# drive the port's net
+# drive the port's net. A net never shares its buffer's name, because the
+# name map of a parasitics file holds both in one space.
 set tree_master [$db findMaster sg13g2_buf_4]
 set tree_fanout 8
 
@@ -378,7 +379,7 @@ while {[llength $items] > $tree_fanout} {
   foreach group [scan_groups $items $tree_fanout] {
     set name "scan_en_tree_${level}_$index"
     set buffer [odb::dbInst_create $block $tree_master $name]
-    set net    [odb::dbNet_create $block $name]
+    set net    [odb::dbNet_create $block "scan_en_branch_${level}_$index"]
     [$buffer findITerm X] connect $net
     set x 0
     set y 0
