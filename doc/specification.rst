@@ -545,3 +545,66 @@ xmisr_clk_gate            clock gate with test enable
 xmisr_clk_mux             test clock mux
 xmisr_sram_256x32         wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
 ========================  ======================================================
+
+8 Floorplan and power
+=====================
+
+8.1 Outline
+-----------
+
+The outline is a 4:3 rectangle sized for 52% starting utilization over the
+area that macros, halos and the keep-out leave. It was fixed at RTL freeze
+from the synthesized netlist, with every flop counted as its scan twin, as
+follows.
+
+=============================================  ======================
+Term                                           Value
+=============================================  ======================
+cell area at placement start (A_cells)         1,562,378 um2
+free area, A_cells / 0.52                      3,004,573 um2
+macros with 10 um halos, and keep-out          835,979 um2
+core area                                      3,840,552 um2
+core margins (x, y)                            10.08 um, 11.34 um
+die, 4:3                                       2288.12 x 1716.09 um
+die area                                       3.927 mm2
+=============================================  ======================
+
+The core is A_free plus the blocked area. The die adds the margins, which
+keep the core on the site and row grid. The placed design starts at 52.08%
+of the free row area.
+
+8.2 Regions
+-----------
+
+The twelve store macros form a block of four rows of three at the northwest,
+one row a slice, 40 um apart within a row. From the south, slice 0's row is
+MX with its pins up, slice 1's row R0 with its pins down across a channel of
+about 180 um, slice 2's row MX back to back with slice 1's, and slice 3's row
+R0 across a second channel. Each channel holds the store interfaces and
+eliminators of the two slices whose macros face it. The log macro stands
+east of the block under the 260 x 260 um fuse keep-out at the northeast,
+which holds no cell and no Metal1 to Metal4. The band south of the block
+holds the link pins and the front ends, slice 0 at the west, and the APB
+register file and result flops sit in the southwest corner by the west pins.
+The layout document (Hollyhock-XMISR layout) gives the pin order, the grid
+and the clock tree in detail.
+
+8.3 Power
+---------
+
+The grid uses Metal5 stripes over every SRAM's Metal4 supply pins and
+TopMetal1 straps 4 um wide at a pitch of 151.2 um a net, which are the
+block's supply pins. The chip is assumed to feed the block where its
+TopMetal2 straps, 200 um apart a net, cross the TopMetal1 straps. The static
+drop is then held within 3% a rail with half the limit to spare.
+
+8.4 Clocking
+------------
+
+The SRAM read data arrives 5.1 to 5.4 ns after the macro clock at the slow
+corner, which leaves about 1.4 ns of the 7.14 ns period for the wire to the
+capture flops and their setup. The macros are therefore clocked about 0.3 ns
+ahead of the registers, from an earlier tap of the tree, and every clock leaf
+drives at most seven sinks, one below the kit's fanout limit, so that the
+four flops of the parity revision can join the leaves beside the read
+capture flops.
