@@ -2,8 +2,8 @@
 # hollyhock_xmisr.toml  sign-off configuration of the base revision
 # ============================================================================
 
-include = "signoff/hollyhock_xmisr.limits.toml"
-design  = "design.json"
+include  = ["signoff/hollyhock_xmisr.limits.toml", "signoff/hollyhock_xmisr.power.toml"]
+design   = "design.json"
 patience = 3
 
 [files]
@@ -11,7 +11,10 @@ synth = "build/flow/synth/hollyhock_xmisr.v"
 def   = "build/flow/6_final.def"
 gds   = "build/flow/6_final.gds"
 
+# ----------------------------------------------------------------------------
 # Modes
+# ----------------------------------------------------------------------------
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
@@ -20,13 +23,54 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
-# Macros
+# ----------------------------------------------------------------------------
+# Macros and scan
+# ----------------------------------------------------------------------------
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# Scan
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the core domain to the APB domain"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "only word-aligned accesses are decoded (interface specification, section 4)"
+
+# ----------------------------------------------------------------------------
+# Crossings between core_clk and apb_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.request", "u_cdc.acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through the reset synchronizer of each domain; core_rst_n also sets the core-in-reset flag of the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.patterns", "u_apb_regs.g_golden[*].value", "u_cdc.held_address", "u_cdc.held_start", "u_cdc.held_write"]
+reason = "held stable in the APB domain while the request is high; the core samples them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.response_data_held", "u_cdc.response_error_held"]
+reason = "held stable in the core domain while the acknowledge is high; the APB side takes them only behind the synchronized acknowledge"
