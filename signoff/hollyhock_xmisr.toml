@@ -74,3 +74,9 @@ reason = "held stable in the APB domain while the request is high; the core samp
 scheme = "qualified"
 from   = ["u_cdc.response_data_held", "u_cdc.response_error_held"]
 reason = "held stable in the core domain while the acknowledge is high; the APB side takes them only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_apb_regs.*", "u_apb_rst_sync.*", "u_cdc.*"]
+to     = ["scan_out"]
+reason = "a chain that ends in the APB domain drives its scan_out, which carries data only in shift, where both domains run on scan_clk"
