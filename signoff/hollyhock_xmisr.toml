@@ -77,6 +77,6 @@ reason = "held stable in the core domain while the acknowledge is high; the APB 
 
 [[crossing]]
 scheme = "other"
-from   = ["u_apb_regs.*", "u_apb_rst_sync.*", "u_cdc.*"]
+from   = ["u_apb_regs.*", "u_apb_rst_sync.*"]
 to     = ["scan_out"]
 reason = "a chain that ends in the APB domain drives its scan_out, which carries data only in shift, where both domains run on scan_clk"
