@@ -37,3 +37,18 @@ ci:
 # The placed design held to the floorplan and scan targets
 floorplan-check: $(BUILD)/3_place.odb
 	CHECK_DESIGN=$(BUILD)/3_place.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The layout from the sources, the own checks, then the whole sign-off run.
+# The own checks run first and the command's verdict decides the target.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory layout NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory floorplan-check
+	$(MAKE) --no-print-directory own-checks
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)
