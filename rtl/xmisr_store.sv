@@ -316,7 +316,8 @@ module xmisr_store
   logic [MACROS-1:0]        write_parity;
   logic [MACROS-1:0][31:0]  read_data;
   logic [MACROS-1:0][K:0]   read_capture;
-  logic [MACROS-1:0]        read_parity;
+  // Read by nothing until the parity revision, so kept by attribute
+  (* keep *) logic [MACROS-1:0] read_parity;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
 
