@@ -31,7 +31,7 @@ all: layout
 
 # A stamp is rewritten only when the content of its inputs or settings
 # changes, so a stage is redone for new content and never for a new date.
-FLOORPLAN_SCRIPTS = flow/plan.tcl flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
+FLOORPLAN_SCRIPTS = flow/keep_parity.tcl flow/plan.tcl flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
                     flow/macros.tcl flow/regions.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_SCRIPTS     = flow/stitch.tcl flow/views.tcl flow/check_place.tcl flow/report_place.tcl \
                     flow/ir.tcl flow/image.tcl

@@ -42,6 +42,7 @@ export START_UTILIZATION = 0.52
 export FUSE_KEEPOUT       = 260
 export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+export POST_SYNTH_TCL     = $(FLOW_DIR)/keep_parity.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 
 # ----------------------------------------------------------------------------

@@ -8,6 +8,13 @@ set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Parity capture flops: held through the floorplan step, free from here on
+foreach inst [$block getInsts] {
+  if {[string match *u_store.read_parity* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 set die  [microns [$block getDieArea]]
 set core [microns [$block getCoreArea]]
 lassign $die  die_x0 die_y0 die_x1 die_y1
