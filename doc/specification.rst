@@ -570,7 +570,7 @@ die area                                       3.927 mm2
 =============================================  ======================
 
 The core is A_free plus the blocked area. The die adds the margins, which
-keep the core on the site and row grid. The placed design starts at 52.08%
+keep the core on the site and row grid. The placed design of run 06 starts at 52.09%
 of the free row area.
 
 8.2 Regions
