@@ -15,9 +15,9 @@ CHECK_GDS     ?= $(BUILD)/6_final.gds
 CHECK_CHAINS  ?= $(firstword $(wildcard $(BUILD)/scan_chains.txt) \
                    $(BUILD)/orfs/results/ihp-sg13g2/$(TOP)/base/scan_chains.txt)
 
-OWN_CHECKS = scan-sim xprop tm2 capture-sta clock-report
+OWN_CHECKS = scan-sim xprop tm2 clock-report
 OWN_TESTS  = tests/scan_shift_sim_bad.sh tests/xprop_check_bad.sh tests/check_tm2_bad.sh \
-             tests/sta_capture_bad.sh tests/clock_report_bad.sh
+             tests/clock_report_bad.sh
 
 .PHONY: own-checks own-checks-tests $(OWN_CHECKS)
 
@@ -55,9 +55,6 @@ define check_timing
   grep -E '^(PASS|FAIL|$(1):)' $(CHECKS)/$(1)/$(1).log; \
   test $$status -eq 0 || { echo "$(1): exit $$status, see $(CHECKS)/$(1)/$(1).log"; exit 1; }
 endef
-
-capture-sta:
-	$(call check_timing,sta_capture,constraints/capture.sdc)
 
 clock-report:
 	$(call check_timing,clock_report,constraints/func.sdc)

@@ -11,9 +11,7 @@ set scan_period 40.0
 # ============================================================================
 
 # scan_clk comes in on the core_clk pin and reaches the APB domain through
-# the test clock mux. The sign-off limits give capture no clock or port
-# budget, so sign-off does not take this mode. It is read after the clock
-# tree to check setup and hold between the domains
+# the test clock mux
 create_clock -name scan_clk -period $scan_period [get_ports core_clk]
 
 set_clock_uncertainty -setup 0.21 [all_clocks]

@@ -133,7 +133,8 @@ was turned into a test or a check and run on the design as it stands.
      - A third timing mode, capture, with both domains on scan_clk and no
        asynchronous exceptions; the reset synchronizers follow their pins in
        scan_mode.
-     - Sign-off mode ``capture`` (constraints for capture).
+     - Sign-off mode ``capture``: setup and hold at slow and fast with
+       extracted parasitics, in every whole sign-off run.
    * - S3
      - The core-in-reset flag was set asynchronously and read directly by
        APB flops, which could disagree or go metastable.

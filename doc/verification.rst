@@ -104,7 +104,6 @@ xprop             four-state run of RTL and final netlist: no control output
                   (chan_ready, apb_pready, apb_pslverr, result_*) unknown
                   after reset
 tm2               no TopMetal2 shape, and the TopMetal2 spacing rule TM2.bR
-capture-sta       setup and hold of the capture mode at slow and fast
 clock-report      insertion delay and skew at registers and SRAM clock pins,
                   register clock-pin slew at typical within 150 ps
 floorplan-check   outline, utilization, keep-out, pin sides, macro

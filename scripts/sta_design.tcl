@@ -2,8 +2,8 @@
 # sta_design.tcl      layout, corners and parasitics for timing checks
 # ============================================================================
 
-# Sourced by sta_capture.tcl and clock_report.tcl, which set check_name and
-# check_corners first. A routed layout needs CHECK_SPEF, or CHECK_SPEF_<corner>
+# Sourced by clock_report.tcl, which sets check_name and check_corners
+# first. A routed layout needs CHECK_SPEF, or CHECK_SPEF_<corner>
 # for each corner.
 
 proc check_input {name} {

@@ -25,8 +25,8 @@ uncertainty_ns = [0.05, 0.21]
 
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["shift"]
-period_ns = 40.0                   # 25 MHz scan shift on the core_clk pin
+modes = ["shift", "capture"]
+period_ns = 40.0                   # 25 MHz scan shift and capture on the core_clk pin
 uncertainty_ns = [0.05, 0.21]
 
 [[timing.clock]]
@@ -62,7 +62,7 @@ output_ns = [0.0, 9.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]             # tester pins at 25 MHz
 output_ns = [0.0, 10.0]
 
@@ -75,3 +75,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_link_rate_pct"
 min = 100
+
+# Outline fixed at RTL freeze: 4:3, 52% starting utilization, 2288.12 x 1716.09 um
+[[goal]]
+figure = "die_area_um2"
+max = 3926700

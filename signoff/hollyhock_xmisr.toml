@@ -23,6 +23,10 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ----------------------------------------------------------------------------
 # Macros and scan
 # ----------------------------------------------------------------------------
@@ -54,9 +58,13 @@ reason = "only word-aligned accesses are decoded (interface specification, secti
 # Crossings between core_clk and apb_clk
 # ----------------------------------------------------------------------------
 
+# Only func has two clocks. In shift and capture both domains run on
+# scan_clk and the resets are held inactive, so no entry takes those modes.
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cdc.request", "u_cdc.acknowledge"]
+modes  = ["func"]
 reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
 
 [[crossing]]
@@ -68,15 +76,18 @@ reason = "asserted asynchronously, released through the reset synchronizer of ea
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.patterns", "u_apb_regs.g_golden[*].value", "u_cdc.held_address", "u_cdc.held_start", "u_cdc.held_write"]
+modes  = ["func"]
 reason = "held stable in the APB domain while the request is high; the core samples them only behind the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.response_data_held", "u_cdc.response_error_held"]
+modes  = ["func"]
 reason = "held stable in the core domain while the acknowledge is high; the APB side takes them only behind the synchronized acknowledge"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_apb_regs.*", "u_apb_rst_sync.*"]
 to     = ["scan_out"]
+modes  = ["func"]
 reason = "a chain that ends in the APB domain drives its scan_out, which carries data only in shift, where both domains run on scan_clk"
