@@ -468,7 +468,8 @@ Clock       Port          Mode     Period    Domain
 ==========  ============  =======  ========  ==================================
 core_clk    core_clk      func     7.14 ns   link, slices, store, log, run
 apb_clk     apb_pclk      func     20 ns     APB register file
-scan_clk    core_clk      shift    40 ns     every flop, through the test mux
+scan_clk    core_clk      shift,   40 ns     every flop, through the test mux
+                          capture
 ==========  ============  =======  ========  ==================================
 
 apb_clk is asynchronous to core_clk. A test clock mux, selected by
@@ -608,3 +609,107 @@ ahead of the registers, from an earlier tap of the tree, and every clock leaf
 drives at most seven sinks, one below the kit's fanout limit, so that the
 four flops of the parity revision can join the leaves beside the read
 capture flops.
+
+9 Parity revision
+=================
+
+The parity revision adds even parity to every word of the matrix store. It is
+made on the routed database of the base revision, after netlist freeze, and is
+delivered beside the base. The interface specification gives every register and
+port outcome that differs from the base.
+
+9.1 Function
+------------
+
+On every write by either drain, bit K+1 of the store word is written with the
+even parity of bits 0 to K, so that bits 0 to K+1 of a correct word have an
+even number of ones. Bits K+2 to 31 stay 0 and are not checked.
+
+Every row that the eliminator takes from the read capture flops is checked. A
+row whose bits 0 to K+1 have an odd number of ones sets the slice's parity
+error flag, which stays set until it is cleared. The row itself is processed as
+in the base revision. A single flipped bit in bits 0 to K+1 of a word is always
+detected. Two flipped bits in one word are not. The interval log has no
+parity.
+
+The four flags are read in STATUS bits 11:8 (PERR, bit 8 for slice 0). A set
+flag forces the run's result to fail: at run end ``result_fail`` and STATUS
+FAIL rise and ``result_pass`` and STATUS PASS stay low, whatever the
+signatures.
+
+9.2 Flag rules
+--------------
+
+The rules below fix what sets and clears a flag and what is seen where events
+meet. Cycle numbers are ``core_clk`` cycles.
+
+==============================================  ==============================================
+Event                                           Outcome
+==============================================  ==============================================
+a row with odd parity enters the eliminator     the slice's flag is set from the next cycle
+                                                on
+core reset                                      every flag clears with the other core flops,
+                                                and reads 0 from the first cycle after the
+                                                reset
+START accepted in cycle a                       every flag clears and reads 0 from cycle
+                                                a + 2; the run then reports only its own
+                                                reads
+a run that starts with a flag set               the START clears the flag, so the run passes
+                                                if its signatures match and none of its own
+                                                reads fails parity
+APB reset                                       no effect on the flags
+write to STATUS                                 PSLVERR, no effect on the flags
+flag sets in the cycle in which the core        the read returns the flag as it was at the
+samples a STATUS read                           start of that cycle (0); the next read
+                                                returns 1
+parity error on the last row of a run           the flag is set at least one cycle before
+                                                run end, so the run fails
+==============================================  ==============================================
+
+The last row of a run enters the eliminator at least two cycles before run end,
+because the result bit of that row passes the eliminator's second stage and the
+accumulator before the slice reports that it has finished. The flag is set one
+cycle after the row enters, so no parity error of a run can miss its result.
+No read is made outside a run, so no flag sets between runs.
+
+9.3 Logic
+---------
+
+The change is placed beside the macros, where the data it reads already lies.
+
+==========================  =========================================  ===========
+Part                        Implementation                             Cells
+==========================  =========================================  ===========
+write parity                18 xor gates a macro on the inputs of      216
+                            its write-data flops, into the existing
+                            parity write flop (12 macros)
+read check                  19 xor gates a slice on the selected row,  96
+                            the parity bit's select, the row's valid
+                            and the flag's set and clear (4 slices)
+parity error flags          one scan flop with reset a slice            4
+run control                 OR of the flags into the result at run     about 15
+                            end, and the STATUS select of bits 11:8
+==========================  =========================================  ===========
+
+The drain that writes a macro is chosen inside each macro's write-data mux,
+and no net carries a drain's row alone, so the write parity is computed on
+each macro's write-data inputs. This makes about 330 cells, against the
+requirements' estimate of about 140 gates, which counted one tree a drain.
+The write-data and read-capture flops of bit K+1 are already in the base
+layout, so no flop is added on the macro side.
+
+9.4 Timing, clocking and scan
+-----------------------------
+
+The write parity tree adds five xor levels behind each write-data mux, and the
+read check five levels behind the row select. Both end in flops of the core
+domain and leave the SRAM read path itself unchanged, because the read check
+branches off after the capture flops. The new loads on the row select add a
+few picoseconds to the eliminator's first stage.
+
+The four flags are placed beside their read checks and clocked from the
+nearest ungated clock leaf of the register tree, each of which drives at most
+seven sinks in the base, so that no leaf exceeds the kit's fanout limit of
+eight. The clock tree and the macros are not changed. Each flag is spliced into
+a different scan chain of 1,888 flops, so the eight chains stay balanced
+within one flop.
