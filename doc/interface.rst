@@ -209,3 +209,38 @@ apb_presetn        3 apb_pclk cycles (60 ns)      the core must see the request
 An access may start in the first ``apb_pclk`` cycle after ``apb_presetn`` rises.
 A core-side access that starts before CORE_RESET has fallen ends with PSLVERR.
 After ``core_rst_n`` rises, ``chan_ready`` stays low until START.
+
+6 Parity revision
+=================
+
+The parity revision has the same ports, addresses and timing as the base. It
+writes even parity into bit K+1 of every matrix-store word and checks it on
+every row that the eliminator reads (Hollyhock-XMISR block specification,
+section 9). The outcomes below are those that differ from the base. Everything
+else in this document holds for both revisions.
+
+==========================================  ====================================  =========================================
+Item                                        Base revision                         Parity revision
+==========================================  ====================================  =========================================
+STATUS bits 11:8 (PERR)                     read 0                                parity error flag of slices 3 to 0,
+                                                                                  bit 8 for slice 0
+``result_pass`` and STATUS PASS at run end  every accumulator equals its golden   as the base, and no PERR flag is set
+                                            value and no XOVF flag is set
+``result_fail`` and STATUS FAIL at run end  otherwise                             otherwise, so a set PERR flag always
+                                                                                  gives FAIL
+core reset                                  as section 5.1                        as section 5.1, and every PERR flag
+                                                                                  clears
+START accepted                              as section 4.1                        as section 4.1, and every PERR flag
+                                                                                  clears
+apb_presetn, writes to STATUS               as sections 4.1 and 5.1               as the base; no effect on PERR
+==========================================  ====================================  =========================================
+
+A PERR flag is set from the core cycle after a row with odd parity enters the
+eliminator, and stays set until a core reset or the next accepted START. A
+STATUS read returns the flags as they stand in the core cycle in which the core
+takes the read, so a flag that sets in that same cycle is seen by the next
+read. Every parity error of a run sets its flag before the run ends, so the
+run's result is FAIL. A run that starts with a flag set clears it at START and
+reports only its own reads. A flag reads 0 in the first access after any
+reset of the core. A single flipped bit in bits 0 to K+1 of a store word is
+detected, two in one word are not.
