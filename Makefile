@@ -181,3 +181,4 @@ clean-flow:
 # Integration and own checks
 include ci.mk
 -include checks.mk
+include parity.mk
