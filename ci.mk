@@ -45,10 +45,11 @@ floorplan-check: $(BUILD)/3_place.odb
 # The layout from the sources, the own checks, then the whole sign-off run.
 # The own checks run first and the command's verdict decides the target.
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS  ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory layout NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory floorplan-check
 	$(MAKE) --no-print-directory own-checks
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP) $(SIGNOFF_ARGS)
