@@ -13,8 +13,8 @@ Hollyhock-XMISR design review
 The plan was worked through by reviewers who had only the requirements and the
 plan, with small cycle and timing models. Each finding below names the failing
 case, its severity, the fix now in the specification, and the test or run that
-covers it. Bench runs are named by their plusargs. Run records are in
-``runs/``.
+covers it. Bench runs are named by their plusargs, and run records by their
+titles.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +34,9 @@ covers it. Bench runs are named by their plusargs. Run records are in
      - Slots striped over the three macros; two drains and the eliminator
        on distinct phases (specification section 5.4); burst bound stated
        (section 4.4).
-     - Cycle model cases (``make model``); bench runs ``test=burst`` and
-       ``test=fill`` (all 24 slots, chan_ready checked by assertion).
+     - Cycle model cases and burst bounds (``python3 model/run_models.py``);
+       bench runs ``test=burst`` and ``test=store_full`` (all 24 slots
+       filled, chan_ready checked by the link receiver's assertion).
    * - R2
      - At K = 16, one unknown on every even beat of a 512-beat pattern makes
        17 batches, 544 eliminator cycles for 512 beats (94%).
@@ -43,7 +44,8 @@ covers it. Bench runs are named by their plusargs. Run records are in
      - K is at least 18 (specification section 4.2); the workload uses the
        even phase, and paired and 520-beat cases are added.
      - Bench ``test=workload`` (FIGURE link_rate_pct, goal 100) and
-       ``test=paired``; the cycle model table per K.
+       ``test=rate`` (paired unknowns, 520-beat patterns); cycle model cases
+       ``workload``, ``paired`` and ``single520`` at every K.
    * - R3
      - With equal traffic all four slices finish pattern 63 in one cycle,
        and the single-port log could keep only one entry.
@@ -67,33 +69,37 @@ covers it. Bench runs are named by their plusargs. Run records are in
      - serious
      - Four rows of three at the northwest, two channels, spine east of the
        block under the keep-out (specification section 7).
-     - Trial placement and its global route with the layout picture
-       (``runs/``).
+     - Placement, trial global route and layout picture in the run record
+       *Trial floorplan and place*.
    * - R6
      - Each step of K was costed at 700 flops instead of about 520 flops and
        1,600 cells.
      - moderate
      - Size table corrected.
-     - Cell count of the first synthesis (``runs/``).
+     - Cell count in the run record *First synthesis at K = 18*.
    * - R7
      - SRAM input hold of 0.92 to 1.00 ns at the slow corner exceeds what a
        0.3 ns early macro clock covers.
      - moderate
      - Hold delay budgeted in the channels.
-     - Hold at slow and fast in the first full sign-off run.
+     - Hold at slow and fast in the first whole sign-off run, run record
+       *Three snapshot buffers, full sign-off*.
    * - R8
      - Forwarding is exact only if the first row of a batch uses an empty
        basis, takes no forwarded row, and the clear wins over the previous
        batch's last update.
      - moderate
      - Stated in specification section 5.5.
-     - Model self-check against plain elimination on back-to-back batches;
-       bench ``test=overflow`` with one-beat batches.
+     - Model self-test parts ``eliminator`` and ``pipelined runs`` against
+       plain elimination on back-to-back batches, which fail with
+       ``--break forward`` and ``--break clear``; eliminator unit bench;
+       bench ``test=xovf`` and ``test=store_full`` with one-beat batches.
    * - R9
      - Eliminator stage 2 was estimated at 6.55 ns of 7.14 ns at K = 18.
      - moderate
      - Basis placed as one cluster; stage 2 holds only the loop.
-     - Placed timing of the basis loop in the trial placement record.
+     - Placed slack of the eliminator basis loop in the run record *Trial
+       floorplan and place*.
    * - R10
      - Found by the cycle model after the review: with two snapshot
        buffers, a close before a pair, a close at K and a pattern-end close
@@ -103,8 +109,9 @@ covers it. Bench runs are named by their plusargs. Run records are in
      - serious
      - Three snapshot buffers served by two drains, in load order
        (specification sections 4 and 5.3).
-     - Cycle model cases ``late_pair`` and bursts over every offset;
-       slice unit bench with three closes inside 33 cycles.
+     - Cycle model cases ``latepair`` and ``bursts`` (every offset at
+       K = 18); slice unit bench case ``late pair`` (three closes within 33
+       cycles).
 
 2 Cases from a second reading
 =============================
@@ -141,13 +148,14 @@ was turned into a test or a check and run on the design as it stands.
      - The flag passes a two-flop apb_pclk synchronizer before any APB
        logic reads it (specification section 6.2).
      - Bench ``test=core_reset`` (core reset in every cycle of a core-side
-       read); crossings check.
+       read); the sign-off command's crossings check.
    * - S4
      - Synthesis removed the constant parity write-data flops and the unread
        parity capture flops, which the parity change needs.
      - Bit K+1 is carried through the write-data and read-capture flops of
        every store macro, kept by the synthesis script.
-     - Netlist check of the kept registers after synthesis.
+     - Floorplan check (``make floorplan-check``): all 24 parity flops are
+       present in the placed design and wired to bit K+1 of their macros.
    * - S5
      - The log entry for the end of pattern 64m-1 went to word 4m+s, so
        words 0 to 3 were never written and the 64th entry fell outside the

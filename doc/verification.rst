@@ -107,7 +107,9 @@ tm2               no TopMetal2 shape, and the TopMetal2 spacing rule TM2.bR
 clock-report      insertion delay and skew at registers and SRAM clock pins,
                   register clock-pin slew at typical within 150 ps
 floorplan-check   outline, utilization, keep-out, pin sides, macro
-                  orientation, chains and layers of the placed design
+                  orientation, chains and layers of the placed design, and
+                  the 24 parity write-data and read-capture flops on bit K+1
+                  of the store macros
 ================  ============================================================
 
 Each has a test under ``tests/`` that damages its input and sees the check

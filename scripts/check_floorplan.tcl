@@ -23,6 +23,7 @@ set highest_layer      Metal5
 set forbidden_layer    TopMetal2
 set keepout_layers     {Metal1 Metal2 Metal3 Metal4}
 set store_orients      {MX R0 MX R0}
+set parity_bit         19
 
 # Placement snaps macros to sites and rows, so gaps may differ by that much
 set column_margin 1.0
@@ -747,6 +748,88 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
 check [expr {$longest - $shortest <= 1 && $shortest > 0}] "$chain_count chains of $shortest to $longest flops ([join $lengths {, }])"
 check [expr {![llength $chain_faults]}] "chains run from scan_in to scan_out, with lockup latches between domains, and none ends on a first stage"
+
+# ============================================================================
+# Parity flops
+# ============================================================================
+
+# The parity revision takes over bit K+1 of every store macro. Its write-data
+# flops are constant and its read-capture flops are unread in this design, so
+# synthesis and the floorplan step can drop them. Each of the 24 must be kept
+# and wired to its macro pin through buffers alone.
+set repeater_cells {^sg13g2_(buf|dlygate)}
+
+proc unescaped {name} {
+  string map {\\ {}} $name
+}
+
+proc drives_pin {net target pin} {
+  set queue [list $net]
+  set seen  [dict create]
+  for {set next 0} {$next < [llength $queue]} {incr next} {
+    set net [lindex $queue $next]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {$inst eq $target && [[$iterm getMTerm] getName] eq $pin} {
+        return 1
+      }
+      if {[regexp $::repeater_cells [[$inst getMaster] getName]]} {
+        lappend queue [output_net $inst]
+      }
+    }
+  }
+  return 0
+}
+
+set store_macros [dict create]
+set parity_flops [dict create]
+foreach inst [$block getInsts] {
+  set name [unescaped [$inst getName]]
+  if {[[$inst getMaster] isBlock]} {
+    if {[regexp {^g_slice\[([0-3])\]\.u_slice\.u_store\.g_macro\[([0-2])\]\.} $name -> slice macro]} {
+      dict set store_macros "$slice $macro" $inst
+    }
+  } elseif {[is_flop $inst]
+            && [regexp {^g_slice\[([0-3])\]\.u_slice\.u_store\.(write|read)_parity\[([0-2])\]($|[^\[])} $name -> slice kind macro]} {
+    dict lappend parity_flops "$kind $slice $macro" $inst
+  }
+}
+
+set absent  {}
+set unwired {}
+foreach kind {write read} {
+  foreach slice {0 1 2 3} {
+    foreach macro {0 1 2} {
+      set register "g_slice\[$slice\].u_slice.u_store.${kind}_parity\[$macro\]"
+      if {![dict exists $parity_flops "$kind $slice $macro"]} {
+        lappend absent $register
+        continue
+      }
+      if {![dict exists $store_macros "$slice $macro"]} {
+        lappend unwired "$register (no macro)"
+        continue
+      }
+      set macro_inst [dict get $store_macros "$slice $macro"]
+      foreach flop [dict get $parity_flops "$kind $slice $macro"] {
+        if {$kind eq "write"} {
+          set wired [drives_pin [[$flop findITerm Q] getNet] $macro_inst "A_DIN\[$parity_bit\]"]
+        } else {
+          set wired [drives_pin [[$macro_inst findITerm "A_DOUT\[$parity_bit\]"] getNet] $flop D]
+        }
+        if {!$wired} {
+          lappend unwired [unescaped [$flop getName]]
+        }
+      }
+    }
+  }
+}
+check [expr {![llength $absent]}] \
+  "parity write-data and read-capture flops of the 12 store macros kept ([expr {24 - [llength $absent]}] of 24) [first_few $absent]"
+check [expr {![llength $unwired]}] \
+  "parity flops wired to bit $parity_bit of their macros, write data to A_DIN and capture from A_DOUT [first_few $unwired]"
 
 # ============================================================================
 # Verdict

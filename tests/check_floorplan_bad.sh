@@ -61,6 +61,10 @@ awk '
     sub(/ (N|FS|S|FN) ;$/, " W ;"); done = 1 }
   { print }' "$design" >"$work/macro_r90.def"
 
+# Parity read-capture flop of slice 2, macro 1, renamed
+sed 's/g_slice\\\[2\\\]\.u_slice\.u_store\.read_parity\\\[1\\\]\$_DFF_P_ /g_slice\\[2\\].u_slice.u_store.read_spare\\[1\\]$_DFF_P_ /g' \
+  "$design" >"$work/parity_missing.def"
+
 expect_failure() {
   local name=$1 pattern=$2
   if cmp -s "$design" "$work/$name.def"; then
@@ -87,6 +91,7 @@ expect_failure() {
 
 expect_failure pin_east  'chan_\* pins on the south edge'
 expect_failure macro_r90 '[0-9]* macros in R0 or MX'
+expect_failure parity_missing 'parity write-data and read-capture flops'
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
