@@ -182,3 +182,6 @@ clean-flow:
 include ci.mk
 -include checks.mk
 include parity.mk
+include size.mk
+include views.mk
+include paths.mk

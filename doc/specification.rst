@@ -713,3 +713,124 @@ seven sinks in the base, so that no leaf exceeds the kit's fanout limit of
 eight. The clock tree and the macros are not changed. Each flag is spliced into
 a different scan chain of 1,888 flops, so the eight chains stay balanced
 within one flop.
+
+10 Size
+=======
+
+10.1 Cells by unit
+------------------
+
+The synthesized netlist of run 06 (commit a219844) holds 80,519 standard cells
+and the 13 macros. Flops, clock gates and macros keep their register or
+instance names (``g_slice[0].u_slice.u_misr.plane[3]$_DFF_P_``) and count in
+the unit that the name gives. The flops of the synchronizer wrappers, and the
+clock gates with the test clock mux, count in rows of their own, as do the
+buffers and tie cells of synthesis. Every other cell has an anonymous name and
+is assigned by a walk forward from its outputs, through buffers and
+combinational cells, to the first level at which named cells are reached. The
+cell goes to the unit that owns the most of them at that level, where a clock
+gate counts for the unit whose registers it gates. Equal counts go to the lower
+slice and then to the unit listed first below. A cell that reaches no named
+cell would count as port logic, and the netlist has none.
+
+The cells by unit are listed below. A table for each slice would repeat the
+same rows four times, so the slice rows sum the four slices and the last
+column gives the range over the slices. Clock gates count as combinational
+cells, and the area is that of the slow Liberty and, for the macros, of their
+LEF outline.
+
+.. include:: size_tables.inc
+   :start-after: .. units
+   :end-before: .. stages
+
+The drains sit in the store unit (``u_store``) with the agents, so the snapshot
+buffers (``u_snapshot``) hold only the buffer flops and their load and shift
+muxes. Both tables are written by ``make size-tables`` from the build folder.
+
+10.2 Cells added by the layout
+------------------------------
+
+Each change below is the difference between the instance lists of consecutive
+saved stages: the synthesized netlist, the floorplan, placement, clock tree and
+routing databases and the final DEF. Added and removed cells are grouped by
+the name prefix that each step of the flow gives its cells. A scan swap or a
+resize keeps the instance name and changes only the area. The kit has no tap
+cell, so the layout holds none, and fill and decap cells are not counted as
+standard cells.
+
+.. include:: size_tables.inc
+   :start-after: .. stages
+   :end-before: .. end
+
+Over the whole layout the standard cells grow by 11,434. The repair steps add
+10,487 cells and the clock tree 2,747, hold repair 1,166, the scan enable tree
+1,344, tie cells 3,408, port buffers 344, antenna diodes 77, and the scan port
+buffers and lockup latches 18, while 8,157 buffers, inverters and gates of
+synthesis are removed. The scan swap adds no cell but 219,432 um2, because
+each of the 15,108 flops grows by about 14.5 um2.
+
+10.3 Departure from the estimate
+--------------------------------
+
+The requirements estimate about 31,000 placed cells, with K planned at 16, and
+give no breakdown. K = 18 follows from the throughput cases (section 4.2). The
+flops follow from the structure at that K as listed below.
+
+===================================================  =========  ========
+Structure                                            A slice    Block
+===================================================  =========  ========
+MISR planes, (K+1) x 32                              608        2,432
+snapshot buffers, 3 x (K+1) x 32                     1,824      7,296
+basis, K x (K+1), and K valid bits                   360        1,440
+eliminator rows, 2(K+1) + K, and control             67         268
+store: macro pins, read capture, tags and agents     334        1,336
+unknown allocation: ranks (32 x 5), beat and flags   255        1,020
+accumulator and log entry                            66         264
+link receiver, log, run control, APB and crossings              1,052
+total                                                           15,108
+===================================================  =========  ========
+
+The design departs from the estimate in four places.
+
+1. Storage. The three snapshot buffers hold almost half of the flops, because
+   each one keeps every plane of a closed batch. The planes, the buffers and
+   the basis together hold 11,168 flops.
+2. Logic per flop. Synthesis gives 65,411 combinational cells, 4.3 a flop. The
+   planes take 8.3 a flop for the injection of two unknowns a cycle at any
+   channel into any plane, the eliminator 6.2 for its reduction tree and
+   column selects, and the snapshot buffers 2.1 for the load and shift mux of
+   every bit.
+3. Buffers of synthesis. Of the 6,473 buffers, 1,982 carry only constants.
+   The layout removes all of them and rebuffers the design.
+4. Layout. The kit has no flop without reset, so the RESET_B pins of the
+   14,267 flops without reset are tied high, eight pins a tie cell (1,836
+   cells), and each tied macro pin has a tie cell of its own (1,574 cells).
+   Scan, the clock tree and repair add the cells of section 10.2.
+
+The corrected plan at K = 18 is 80,519 standard cells at synthesis and 91,953
+after routing, with 1,674,697 um2 of standard-cell area. It replaces the
+requirements' 31,000.
+
+10.4 Area recovery
+------------------
+
+The candidates below are open. No change is made for them, because the RTL is
+frozen and the base layout is signed off. The savings are estimates from the
+tables above.
+
+=================  ==============================================  =======  ========  ======
+Candidate          Change                                          Cells    um2       Status
+=================  ==============================================  =======  ========  ======
+macro ties         one tie cell for up to eight tied pins of a     -1,355   -9,834    open
+                   macro (219 instead of 1,574)
+reset ties         32 RESET_B pins a tie cell instead of eight     -1,390   -10,088   open
+                   (446 instead of 1,836)
+snapshot muxes     buffers that only load, read through a 32:1     -12,500  -30,000   open
+                   mux a plane (57 a slice of 11 cells)
+=================  ==============================================  =======  ========  ======
+
+The macro ties need only a flow change. At 32 pins a tie cell the reset ties
+would exceed the kit's fanout limit of eight, so that change needs the
+sign-off electrical check to accept constant nets above the limit. The snapshot change replaces the
+15,003 mux cells (121,084 um2) with 228 read muxes of 399 um2 each, and also
+removes the buffer trees of the shift selects, which are not counted here.
