@@ -124,11 +124,11 @@ diff -ruN a/rtl/xmisr_store.sv b/rtl/xmisr_store.sv
 -        macro_data[m] <= drain_data[1];
 -      end
 -      write_parity[m] <= 1'b0;
-+      macro_data[m]   <= write_row;
-+      write_parity[m] <= ^write_row;
++      macro_data[m] <= write_row;
      end
  
-+    assign write_row = drain0_on ? drain_data[0] : drain_data[1];
++    assign write_row       = drain0_on ? drain_data[0] : drain_data[1];
++    assign write_parity[m] = ^macro_data[m];
 +
      xmisr_sram_256x32 u_macro (
        .clk        (clk),
