@@ -111,7 +111,7 @@ Bits     Name          Meaning
 2        PASS          result_pass
 3        FAIL          result_fail
 7:4      XOVF          sticky X-overflow flag of slices 3 to 0
-11:8     PERR          parity error flags of slices 3 to 0; read 0 in this revision
+11:8     PERR          parity error flags of slices 3 to 0; read 0 in the base revision
 12       LOG_FULL      the 64th interval has been written
 22:16    LOG_COUNT     intervals written in this run, 0 to 64
 31:23    (zero)
@@ -235,12 +235,15 @@ START accepted                              as section 4.1                      
 apb_presetn, writes to STATUS               as sections 4.1 and 5.1               as the base; no effect on PERR
 ==========================================  ====================================  =========================================
 
-A PERR flag is set from the core cycle after a row with odd parity enters the
-eliminator, and stays set until a core reset or the next accepted START. A
-STATUS read returns the flags as they stand in the core cycle in which the core
-takes the read, so a flag that sets in that same cycle is seen by the next
-read. Every parity error of a run sets its flag before the run ends, so the
-run's result is FAIL. A run that starts with a flag set clears it at START and
-reports only its own reads. A flag reads 0 in the first access after any
-reset of the core. A single flipped bit in bits 0 to K+1 of a store word is
+A PERR flag is 1 from the core cycle after a row with odd parity enters the
+eliminator, and stays set until a core reset or the next START that starts a
+run. A START that is refused leaves the flags as they are. A STATUS read whose
+response the core takes in cycle c shows every odd-parity row that entered the
+eliminator in cycle c - 1 or earlier in the run, so a row that enters in cycle
+c is seen by the next read. Every parity error of a run sets its flag before
+the run ends, so the run's result is FAIL. A run that starts with a flag set
+clears it at START and reports only its own reads. An APB reset leaves the
+flags as they are, but a START that was waiting may still start a run (section
+5.1, order free) and then clears them. A flag reads 0 in the first access after
+any reset of the core. A single flipped bit in bits 0 to K+1 of a store word is
 detected, two in one word are not.

@@ -111,7 +111,7 @@ A batch is never empty: every close follows at least one beat.
 
 Row i (0 to 31) of a closed batch is bit i of every plane. In the store word
 written for it, bit 0 is P0[i], bit k is Pk[i] (k = 1 to K), bit K+1 is the
-parity bit, written 0 in this revision, and bits K+2 to 31 are 0.
+parity bit, written 0 in the base revision, and bits K+2 to 31 are 0.
 
 3.6 Elimination
 ---------------
@@ -607,8 +607,8 @@ corner, which leaves about 1.4 ns of the 7.14 ns period for the wire to the
 capture flops and their setup. The macros are therefore clocked about 0.3 ns
 ahead of the registers, from an earlier tap of the tree, and every clock leaf
 drives at most seven sinks, one below the kit's fanout limit, so that the
-four flops of the parity revision can join the leaves beside the read
-capture flops.
+four flops of the parity revision can each join a leaf near its read check
+(section 9.4).
 
 9 Parity revision
 =================
@@ -628,40 +628,59 @@ even number of ones. Bits K+2 to 31 stay 0 and are not checked.
 Every row that the eliminator takes from the read capture flops is checked. A
 row whose bits 0 to K+1 have an odd number of ones sets the slice's parity
 error flag, which stays set until it is cleared. The row itself is processed as
-in the base revision. A single flipped bit in bits 0 to K+1 of a word is always
-detected. Two flipped bits in one word are not. The interval log has no
-parity.
+in the base revision. The interval log has no parity.
 
 The four flags are read in STATUS bits 11:8 (PERR, bit 8 for slice 0). A set
 flag forces the run's result to fail: at run end ``result_fail`` and STATUS
 FAIL rise and ``result_pass`` and STATUS PASS stay low, whatever the
 signatures.
 
+Parity covers the word from the write-data flops to the row select of the
+eliminator: the macro, its pins and the wires on both sides. A single flipped
+bit in bits 0 to K+1 of a word is always detected. The faults below are not,
+because the word that is read has even parity.
+
+===============================================  ==============================
+Fault                                            Why parity does not see it
+===============================================  ==============================
+two flipped bits in one word                     even number of flips
+a read from a wrong address                      the other word is correct
+a failed read enable, the previous word read     the previous word is correct
+a word of all zeros                              zero ones is even
+an error in a snapshot buffer, a drain or the    the parity is formed after it
+write-data mux
+===============================================  ==============================
+
 9.2 Flag rules
 --------------
 
 The rules below fix what sets and clears a flag and what is seen where events
-meet. Cycle numbers are ``core_clk`` cycles.
+meet. Cycle numbers are ``core_clk`` cycles. A START is accepted when it starts
+a run.
 
 ==============================================  ==============================================
 Event                                           Outcome
 ==============================================  ==============================================
-a row with odd parity enters the eliminator     the slice's flag is set from the next cycle
-                                                on
+a row with odd parity enters the eliminator     the slice's flag is 1 from cycle t + 1 on
+in cycle t
 core reset                                      every flag clears with the other core flops,
                                                 and reads 0 from the first cycle after the
                                                 reset
 START accepted in cycle a                       every flag clears and reads 0 from cycle
                                                 a + 2; the run then reports only its own
                                                 reads
+START refused (run active, or PATTERNS = 0)     no effect on the flags
 a run that starts with a flag set               the START clears the flag, so the run passes
                                                 if its signatures match and none of its own
                                                 reads fails parity
-APB reset                                       no effect on the flags
+APB reset                                       no effect on the flags, but a START that was
+                                                waiting may start a run (interface section
+                                                5.1, order free) and then clears them
 write to STATUS                                 PSLVERR, no effect on the flags
-flag sets in the cycle in which the core        the read returns the flag as it was at the
-samples a STATUS read                           start of that cycle (0); the next read
-                                                returns 1
+STATUS read whose response the core takes in    PERR shows every odd-parity row that entered
+cycle c                                         the eliminator in cycle c - 1 or earlier in
+                                                the run; a row that enters in cycle c shows
+                                                in the next read
 parity error on the last row of a run           the flag is set at least one cycle before
                                                 run end, so the run fails
 ==============================================  ==============================================
@@ -675,44 +694,60 @@ No read is made outside a run, so no flag sets between runs.
 9.3 Logic
 ---------
 
-The change is placed beside the macros, where the data it reads already lies.
+The change is placed beside the data it reads. Its cells, as the ECO of run 07
+made them, are listed below.
 
 ==========================  =========================================  ===========
 Part                        Implementation                             Cells
 ==========================  =========================================  ===========
-write parity                18 xor gates a macro on the inputs of      216
-                            its write-data flops, into the existing
-                            parity write flop (12 macros)
-read check                  19 xor gates a slice on the selected row,  96
-                            the parity bit's select, the row's valid
-                            and the flag's set and clear (4 slices)
-parity error flags          one scan flop with reset a slice            4
-run control                 OR of the flags into the result at run     about 15
-                            end, and the STATUS select of bits 11:8
+write parity                18 xor gates a macro behind its 19         216
+                            write-data flops, into bit K+1 of the
+                            macro's write data (12 macros)
+write parity drive          a delay cell and a buffer a macro, for     24
+                            the SRAM pin's hold and the wire to it
+read check                  18 xor gates a slice on the eliminator's   76
+                            row select, and one joining the parity
+                            bit
+parity bit select           a 4-input mux a slice on the read track's  4
+                            macro field
+parity error flags          one scan flop with reset a slice, and its  12
+                            set and clear gates
+run control                 the OR of the flags, the run-end term and  14
+                            the STATUS select of bits 11:8
 ==========================  =========================================  ===========
 
-The drain that writes a macro is chosen inside each macro's write-data mux,
-and no net carries a drain's row alone, so the write parity is computed on
-each macro's write-data inputs. This makes about 330 cells, against the
-requirements' estimate of about 140 gates, which counted one tree a drain.
-The write-data and read-capture flops of bit K+1 are already in the base
-layout, so no flop is added on the macro side.
+That makes 346 cells, against the requirements' estimate of about 140 gates,
+which counts one tree a drain. The drain that writes a macro is chosen inside
+each macro's write-data mux, and no net carries a drain's row alone, so each
+macro needs its own tree. New cells take the place of runs of filler cells of
+exactly their width, so no placed cell moves and no filler is added. The 12
+write-data flops of bit K+1 that the base kept for the change are removed
+with the buffers and tie cells that only they used (50 cells), because their
+D side is too late for the tree (section 9.4). Removed cells and removed
+fillers do not count against the 400 cells that may be added or moved.
 
 9.4 Timing, clocking and scan
 -----------------------------
 
-The write parity tree adds five xor levels behind each write-data mux, and the
-read check five levels behind the row select. Both end in flops of the core
-domain and leave the SRAM read path itself unchanged, because the read check
-branches off after the capture flops. The new loads on the row select add a
-few picoseconds to the eliminator's first stage.
+The D pins of the write-data flops have 1.7 to 3.0 ns of setup slack at the
+slow corner, and a macro's 19 write-data flops lie over about 550 um. Five xor
+levels across that span took 1.5 to 2.7 ns in a first trial (run record
+*Parity ECO*), so the tree takes the flops' outputs instead and drives bit K+1
+of the macro directly, with over 3 ns of slack. The macro's data pins need
+about 0.33 ns of hold at the fast corner, and the shortest input of a tree of
+19 passes only three gates, so a delay cell is placed behind each tree.
 
-The four flags are placed beside their read checks and clocked from the
-nearest ungated clock leaf of the register tree, each of which drives at most
-seven sinks in the base, so that no leaf exceeds the kit's fanout limit of
-eight. The clock tree and the macros are not changed. Each flag is spliced into
-a different scan chain of 1,888 flops, so the eight chains stay balanced
-within one flop.
+The read check takes the row select's outputs inside the eliminator's first
+stage, five xor levels deep, and leaves the SRAM read path unchanged. Its new
+load on each row bit is one xor input and a short wire, about 15 to 50 ps.
+
+Each flag is clocked from the nearest ungated leaf of the register tree that
+has at most seven sinks in the base, a different leaf for each flag, so that no
+leaf exceeds the kit's fanout limit of eight. The clock tree and the macros are
+not changed. Each flag goes into a different one of the four shortest chains.
+The removed write-data flops leave their chains, and flops are handed from the
+longest to the shortest chain, by rewiring scan inputs alone, until the eight
+chains are within one flop again.
 
 10 Size
 =======
