@@ -163,3 +163,85 @@ was turned into a test or a check and run on the design as it stands.
      - Word 4(m-1)+s for m = 1 to 64 (specification section 3.8).
      - Bench ``test=log``: a run of 4,160 patterns checks words 0 to 255,
        LOG_FULL and LOG_COUNT.
+
+Parity revision
+===============
+
+The plan of the parity revision (specification section 9) was reviewed in the
+same way, by a reviewer who had only the requirements and that plan. The
+findings and a fault that the first ECO trial showed are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The 400-cell budget counted the trees, flags and run control (331)
+       but not repeaters, taps on full nets, hold cells, antenna diodes or
+       fillers, and did not say what counts.
+     - moderate
+     - Taps take a copy of the signal with a free fanout, or one buffer.
+       New cells replace fillers of their exact width, so no filler is
+       added; removed cells do not count. Every cell is tabulated in
+       section 9.3.
+     - Sign-off goal ``eco_cells_added_or_moved`` (at most 400) on the
+       frozen figures; ECO run record.
+   * - P2
+     - The parity write-data and read-capture flops are constant or unread
+       in the base and would be dropped by synthesis.
+     - moderate
+     - Kept in the base by the synthesis script (case S4).
+     - Floorplan check on the base: all 24 present and wired.
+   * - P3
+     - Two flags in one channel can pick the same nearest leaf (9 sinks)
+       or the same chain (1,890 flops).
+     - moderate
+     - Each flag takes a different leaf with at most seven sinks and a
+       different one of the shortest chains (section 9.4).
+     - Sign-off electrical check (fanout) and the own scan shift check on
+       the parity layout; chain lengths in the ECO run record.
+   * - P4
+     - The STATUS rule for a flag that sets in the cycle of a read could be
+       read two ways.
+     - moderate
+     - Stated by the cycle in which the core takes the read (specification
+       section 9.2, interface section 6).
+     - Parity bench ``test=parity_sweep``: reads swept around the faulty
+       row's read, each 0 before and 1 after.
+   * - P5
+     - An APB reset while a START waits may start a run, which clears the
+       flags, and a refused START was not covered.
+     - moderate
+     - Both cases added to the flag rules.
+     - Parity bench ``test=parity_clear``.
+   * - P6
+     - "Read 0 in this revision" contradicted "holds for both revisions".
+     - minor
+     - "In the base revision" in both places.
+     - None needed (wording).
+   * - P7
+     - Faults that parity cannot see (double flips, wrong address, stale
+       word, all zeros, errors before the write-data mux) were not stated.
+     - minor
+     - Listed in section 9.1.
+     - Parity bench ``test=parity_double``: two flips in one word leave
+       PERR at 0.
+   * - P8
+     - The read-path margin and the new load on the row select were stated
+       too optimistically.
+     - minor
+     - Figures corrected in section 9.4.
+     - Setup and hold of the parity layout in its sign-off run.
+   * - P9
+     - Five xor levels on the write-data flops' D pins missed setup by up
+       to 1.6 ns in the first ECO trial, because a macro's write-data flops
+       lie over about 550 um.
+     - serious
+     - The tree takes the flops' outputs and drives bit K+1 of the macro;
+       the spare write flops are removed and the chains rebalanced.
+     - ECO run record; setup and hold in the parity sign-off run.
