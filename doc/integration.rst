@@ -7,46 +7,201 @@
 Hollyhock-XMISR integration notes
 ===================================
 
-1 Views
+1 Revisions
+===========
+
+Hollyhock-XMISR is delivered as one flat hard block in two revisions. The
+parity revision is made by an ECO on the routed base revision and keeps its
+ports, outline, pins, supply grid and clock tree, so the two can be swapped
+in the chip without a change of floorplan or budgets.
+
+Each revision is built by the make targets below.
+
+==========  =========================  ==================  ======================
+Revision    Layout                     Final layout in     Views in
+==========  =========================  ==================  ======================
+base        ``make layout``            ``build/flow/``     ``build/views/base/``
+parity      ``make parity-layout``     ``build/parity/``   ``build/views/parity/``
+==========  =========================  ==================  ======================
+
+``make views`` then builds the views of every revision whose final layout
+exists. ``VIEWS_REVISIONS`` names the revisions instead, and a named revision
+without a final layout stops the target. ``VIEWS_DIR`` and
+``VIEWS_SOURCE_base`` or ``VIEWS_SOURCE_parity`` move the output and source
+folders. A view is rebuilt only when the content of its inputs changes, and
+the views are never committed.
+
+2 Views
 =======
 
-``make layout`` builds the views below in ``build/flow/``. They are not
-committed.
+2.1 Files
+---------
 
-=====================  ========================================================
-View                   File
-=====================  ========================================================
-GDS                    ``6_final.gds``, SRAM macros merged
-netlist                ``6_final.v``, with scan stitched
-parasitics             ``6_final.spef``; the sign-off run extracts its own per
-                       corner
-constraints            ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``
-DEF                    ``6_final.def``
-=====================  ========================================================
+Every revision has the views below, named after the top cell
+``hollyhock_xmisr``.
 
-2 Block boundary
+=====================  ======================================  ==============================
+View                   File                                    Content
+=====================  ======================================  ==============================
+GDS                    ``hollyhock_xmisr.gds``                 final GDS, SRAM macros merged
+abstract               ``hollyhock_xmisr.lef``                 pins, supply straps,
+                                                               obstructions
+timing models          ``hollyhock_xmisr_CORNER.lib``          one cell, func mode, one file
+                                                               a corner
+netlist                ``hollyhock_xmisr.v``                   without supply pins
+netlist with supplies  ``hollyhock_xmisr_pg.v``                VDD and VSS on every cell
+parasitics             ``hollyhock_xmisr_nom.spef``,           nominal, maximum and minimum
+                       ``_max.spef``, ``_min.spef``            RC
+constraints            ``hollyhock_xmisr_func.sdc``,           each mode as read on the
+                       ``_shift.sdc``, ``_capture.sdc``        layout, self-contained
+pin order              ``hollyhock_xmisr_pins.txt``            edge, order, layer, position
+clock insertion        ``hollyhock_xmisr_CORNER_clocks.txt``   section 5.1
+=====================  ======================================  ==============================
+
+Fill and decap cells have no function and are left out of both netlists.
+
+2.2 Corners
+-----------
+
+The timing models and clock figures use the corners below. Each model is
+written in a session of its own, with only that corner's Liberty files and
+parasitics loaded, because with several corners loaded the fast model takes
+the slow corner's clock-to-output.
+
+==================  ================================  ================  ============
+Corner              Cells                             SRAM              Parasitics
+==================  ================================  ================  ============
+slow_1p08V_125C     sg13g2_stdcell_slow_1p08V_125C    slow_1p08V_125C   max RC
+typ_1p20V_25C       sg13g2_stdcell_typ_1p20V_25C      typ_1p20V_25C     nominal RC
+fast_1p32V_m40C     sg13g2_stdcell_fast_1p32V_m40C    fast_1p32V_m55C   min RC
+==================  ================================  ================  ============
+
+The SRAM has no view at -40 C, so its -55 C view stands in at the fast
+corner.
+
+2.3 How the views are made
+--------------------------
+
+Every view but the GDS, which is a copy, is written by the router from the
+final database. Every step ran in the router, so none needed OpenROAD on
+the DEF.
+
+The abstract has a pin for every port, with the antenna data of the
+router's abstract, and VDD and VSS as their TopMetal1 straps. Metal1 to
+Metal4 are blocked over the whole block, the fuse keep-out included.
+Metal5 is blocked where the block draws on it. TopMetal1 carries nothing
+but the straps, so it has no obstruction, and TopMetal2 is left to the
+chip.
+
+The parasitics are extracted once with the platform's rules
+(``IHP_rcx_patterns.rules``), which are nominal, after the via resistances
+of the technology LEF are set. The maximum and minimum files are the
+nominal file with its capacitance unit set to 1.12 pF and 0.88 pF, and
+resistance kept, as the sign-off extraction does. On the base layout the
+router's extraction reads 2.2 % more total capacitance than the sign-off
+extraction, and the slack from the views (setup +0.738 ns at the slow
+corner, hold +0.058 ns at the fast corner) is within 3 ps of sign-off's.
+
+The constraints of each mode are read on the layout with all three corners
+and their parasitics loaded, and written back. The port delays therefore
+refer to the register nearest the mean clock arrival at every corner, and
+the files source none of the project's scripts. The driving cells name
+no library, so that the file serves at every corner.
+
+The timing models are written from the func constraints without their
+driving cells, because the model would otherwise count the clock port's
+driving cell into every arc. Inputs that the func mode holds by case
+analysis (``scan_mode``, ``scan_en``, ``scan_in``) and the unused
+``apb_paddr[1:0]`` have no arc. The model leaves out the bound on
+``scan_out``, which nothing reads in func. Its clock tree paths carry no
+on-chip variation derate.
+
+2.4 Checks
+----------
+
+``make views`` fails when a view is missing or empty, or when one of the
+checks below fails.
+
+=====================  =========================================================
+View                   Check
+=====================  =========================================================
+GDS                    equal to the final GDS
+abstract               read back, size of the die, every port a pin of the same
+                       direction and use, VDD and VSS with every TopMetal1
+                       strap, Metal1 to Metal4 blocked over the die, Metal5
+                       obstructions present, none on TopMetal1 and TopMetal2
+netlists               every port declared with its direction, supply ports in
+                       the second, one instance for every cell with a signal pin
+pin order              every signal port once, in sequence, link pins on the
+                       south edge on Metal2, the rest on the west edge on Metal3
+parasitics             one net for every wired net, capacitance units 1, 1.12
+                       and 0.88 pF, no other difference between the files
+constraints            no sourced file or arrival procedure, the mode's clocks
+                       and periods, clocks propagated, slack at the typical
+                       corner equal to that of the source constraints within
+                       1 ps
+timing models          read back, every port a pin, clock tree paths and
+                       minimum period on the clocks, clock-to-output on every
+                       output, setup and hold on every timed input, values
+                       below the period
+corners                every late clock-to-output, clock tree path and
+                       minimum period falls from slow to typical to fast
+=====================  =========================================================
+
+The netlist, the nominal parasitics and each mode's constraints of the base
+revision were also read into OpenSTA, whose slack at the typical corner
+equals the router's within 2 ps.
+
+3 Block boundary
 ================
 
 The die is 2288.12 x 1716.09 um. The chip's fuse bank takes the 260 x 260 um
 square at the northeast corner, where the block draws nothing on Metal1 to
 Metal4. The block routes signals on Metal1 to Metal5, and TopMetal2 is left
-to the chip: the block has no shape on it.
+to the chip, and the block has no shape on it.
 
-The channel link (``chan_*``) and ``chan_ready`` are on the south edge, slice
-s's bits centred under the s-th quarter of the edge. The clocks, resets, APB,
-result and scan ports are on the west edge.
+The channel link (``chan_*``) and ``chan_ready`` are on the south edge on
+Metal2, slice s's bits centred under the s-th quarter of the edge. The
+clocks, resets, APB, result and scan ports are on the west edge on Metal3.
+The pin order view lists every signal pin with its edge, its place in the
+order along that edge (from the west end of the south edge and the south
+end of the west edge), its layer and its centre.
 
-3 Power
+4 Power
 =======
 
 The supply pins are the TopMetal1 straps of VDD and VSS, 4 um wide at a
 pitch of 151.2 um a net. The block's static drop was computed with the chip
 feeding it where TopMetal2 straps, 200 um apart a net, cross these straps.
-A coarser feed raises the drop: keep the TopMetal2 pitch at 200 um or finer
+A coarser feed raises the drop. Keep the TopMetal2 pitch at 200 um or finer
 over the block, or budget the difference, since the drops of the levels add.
 
-4 Timing budgets
-================
+5 Clocks
+========
+
+5.1 Insertion delay
+-------------------
+
+The insertion delays below are for balancing the chip's clock tree. They
+were measured by ``make views`` on the signed-off base layout of run 06, at
+each corner with its own parasitics, from the clock port with a zero input
+transition and without derates. Clock gates are not counted as sinks.
+
+======================  =========  ===============  ===============  ===============
+Sinks                   Count      slow (ns)        typical (ns)     fast (ns)
+======================  =========  ===============  ===============  ===============
+core_clk registers      14,908     1.579 to 1.790   1.034 to 1.177   0.715 to 0.830
+core_clk SRAM clocks    13         1.195 to 1.562   0.802 to 1.016   0.578 to 0.703
+apb_pclk registers      200        1.055 to 1.107   0.671 to 0.704   0.452 to 0.473
+======================  =========  ===============  ===============  ===============
+
+The SRAMs are clocked ahead of the registers that capture their read data,
+by design. The timing models give the same paths as minimum and maximum
+clock tree paths against the input transition. The parity revision keeps
+the tree, and its own figures are in its clock insertion views.
+
+5.2 Timing budgets
+------------------
 
 The port budgets below are those of the sign-off limits, counted from the
 mean clock arrival at the block's registers.
@@ -62,19 +217,84 @@ apb_*                       apb_clk      8 ns in,      sg13g2_buf_4, 10 fF
 every port in shift         scan_clk     10 ns         as above
 ==========================  ===========  ============  ========================
 
-core_clk and apb_pclk are asynchronous. The resets are asynchronous inputs,
-and each is released inside the block through its own synchronizer.
+core_clk and apb_pclk are asynchronous.
 
-5 Test
+6 Resets
+========
+
+Both resets are asynchronous inputs, active low, and each is released inside
+the block through a synchronizer in its own domain. They must be held for
+the minimum lengths below. The effect of each reset is given in the
+Hollyhock-XMISR interface specification, section 5.
+
+=================  =============================
+Reset              Minimum assertion
+=================  =============================
+core_rst_n         3 apb_pclk cycles (60 ns)
+apb_presetn        3 apb_pclk cycles (60 ns)
+=================  =============================
+
+7 Test
 ======
 
+7.1 Modes
+---------
+
+The block has three modes, set by two pins as listed below. In test the
+test clock mux puts the APB domain on ``core_clk``, so that one clock
+(``scan_clk``, 40 ns) drives every flop.
+
+==========  ===========  =========  ==============================  =================
+Mode        scan_mode    scan_en    Clocks                          Resets
+==========  ===========  =========  ==============================  =================
+func        0            0          core_clk, apb_pclk              as section 6
+shift       1            1          scan_clk on core_clk            held high
+capture     1            0          scan_clk on core_clk            held high
+==========  ===========  =========  ==============================  =================
+
+In capture every flop takes its functional input, and the paths between the
+two domains are timed in full, setup and hold, on ``scan_clk``. The tester
+holds ``core_rst_n`` and ``apb_presetn`` inactive through shift and capture,
+because in ``scan_mode`` the domain resets follow the pins and would clear
+the scanned data. ``apb_pclk`` is not used in test. The capture constraints
+view holds these rules.
+
+7.2 Scan chains
+---------------
+
 Every flop is a scan flop, in eight chains from ``scan_in[i]`` to
-``scan_out[i]``, balanced within one flop. Shift is ``scan_mode = 1``,
-``scan_en = 1`` at 25 MHz on ``core_clk``; capture is ``scan_mode = 1``,
-``scan_en = 0``. In ``scan_mode`` the APB domain runs on ``core_clk`` and the
-domain resets follow the reset pins. Lockup latches stand where a chain
-passes from the core domain to the APB domain.
+``scan_out[i]``, stitched by location. Each chain starts in the core domain
+and passes into the APB domain at most once, through a lockup latch
+(``sg13g2_dllrq_1``, open while ``core_clk`` is low). No chain ends on the
+first stage of a synchronizer.
+
+The chains of the base revision are listed below.
+
+=======  ========  ===========  ==========  ===================  ================
+Chain    Flops     Core flops   APB flops   Lockup latch         Last flop
+=======  ========  ===========  ==========  ===================  ================
+0        1,889     1,707        182         after flop 1,707     APB domain
+1        1,889     1,871        18          after flop 1,871     APB domain
+2, 3     1,889     1,889        0           none                 core domain
+4 to 7   1,888     1,888        0           none                 core domain
+=======  ========  ===========  ==========  ===================  ================
+
+The order of every chain is written by the layout flow as
+``scan_chains.txt`` beside the final layout. The parity revision splices
+its four flags into four chains of 1,888 flops (Hollyhock-XMISR block
+specification, section 9.4), and its own chain file gives its order.
 
 The BIST ports of the 13 SRAM macros are tied off inside the block
 (A_BIST_EN = 0), and A_DLY is tied to 1. The memories are tested only through
 the function.
+
+8 Parity revision
+=================
+
+The parity revision has the same ports, pins, timing budgets and modes as
+the base. It differs in the STATUS bits that report parity errors and in
+the result rules that those flags feed. The outcomes that differ are listed
+in the Hollyhock-XMISR interface specification, section 6, and the function
+is specified in the Hollyhock-XMISR block specification, section 9. Chip
+software and the safety manager's checks that read STATUS or the result
+outputs must follow those rules when the parity revision is placed.
