@@ -50,6 +50,7 @@
   "top": "hollyhock_xmisr_tb",
   "files": [
    "build/parity/src/tb/xmisr_tb_model_pkg.sv",
+   "build/parity/src/tb/xmisr_tb_fault_pkg.sv",
    "build/parity/src/tb/hollyhock_xmisr_tb.sv"
   ],
   "inc": [],
@@ -58,17 +59,16 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=rate",
-   "+test=burst",
-   "+test=store_full",
-   "+test=xovf",
+   "+test=rate,burst,store_full,xovf",
    "+test=log",
-   "+test=regs",
-   "+test=core_reset",
-   "+test=apb_reset",
-   "+test=both_resets",
+   "+test=regs,apb_reset",
+   "+test=core_reset,both_resets",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=parity_single",
+   "+test=parity_double,parity_clear",
+   "+test=parity_sweep,parity_last",
+   "+test=parity_random +seed=3"
   ]
  },
  "spec": "doc/specification.rst",
