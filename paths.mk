@@ -1,0 +1,17 @@
+# ============================================================================
+# paths.mk            worst timing paths of a sign-off run
+# ============================================================================
+
+WORST_PATHS_RUN  ?= build/signoff/$(TOP)
+WORST_PATHS_OUT  ?= build/checks/worst_paths.rst
+WORST_PATHS_WORK ?= build/checks/worst_paths
+WORST_PATHS_JOBS ?= 3
+
+.PHONY: worst-paths
+
+# The setup and hold paths of the run's layout and parasitics, timed again
+# with the committed constraints and held to the run's own reports
+worst-paths:
+	WORST_PATHS_RUN=$(WORST_PATHS_RUN) WORST_PATHS_OUT=$(WORST_PATHS_OUT) \
+	  WORST_PATHS_WORK=$(WORST_PATHS_WORK) WORST_PATHS_JOBS=$(WORST_PATHS_JOBS) \
+	  openroad -exit -no_init -threads 1 scripts/worst_paths.tcl
