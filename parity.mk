@@ -46,6 +46,7 @@ parity-synth: parity-sources
 ECO_BASE     ?= $(abspath build/flow)
 ECO_CHAINS   ?= $(ECO_BASE)/orfs/results/ihp-sg13g2/$(TOP)/base/scan_chains.txt
 ECO_SCRIPTS   = flow/eco_parity.tcl flow/report_final.tcl flow/image.tcl
+ECO_FROZEN    = $(abspath signoff/hollyhock_xmisr_parity.frozen.toml)
 STAMP_eco     = $(ECO_BASE)/6_final.odb $(ECO_CHAINS) $(ECO_SCRIPTS) flow/config.mk
 SETTINGS_eco  = $(ORFS_ARGS)
 
@@ -73,4 +74,5 @@ $(STAMPS)/eco.done: $(STAMPS)/eco
 	QT_QPA_PLATFORM=offscreen $(call ORFS_RUN,flow/image.tcl) VIEW_STAGE=6_final OPENROAD_EXE=$$(command -v openroad)
 	convert $(BUILD)/6_final.png -resize 800x -colors 32 -strip $(BUILD)/6_final_small.png
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/
+	@cmp -s $(BUILD)/reports/eco_frozen.toml $(ECO_FROZEN) || { echo "eco: $(ECO_FROZEN) differs from the ECO's list in $(BUILD)/reports/eco_frozen.toml"; exit 1; }
 	touch $@
