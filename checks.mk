@@ -12,6 +12,7 @@ CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/3_place.v)
 CHECK_DEF     ?= $(firstword $(wildcard $(BUILD)/6_final.def) $(BUILD)/3_place.def)
 CHECK_SPEF    ?= $(if $(wildcard $(BUILD)/6_final.def),$(BUILD)/6_final.spef)
 CHECK_GDS     ?= $(BUILD)/6_final.gds
+CHECK_RTL     ?= design.json
 CHECK_CHAINS  ?= $(firstword $(wildcard $(BUILD)/scan_chains.txt) \
                    $(BUILD)/orfs/results/ihp-sg13g2/$(TOP)/base/scan_chains.txt)
 
@@ -31,7 +32,7 @@ scan-sim:
 	  --work $(CHECKS)/scan --simulator '$(SIM_RUN)'
 
 xprop:
-	python3 scripts/xprop_check.py $(CHECK_NETLIST) --work $(CHECKS)/xprop --simulator '$(SIM_RUN)'
+	python3 scripts/xprop_check.py $(CHECK_NETLIST) --design $(CHECK_RTL) --work $(CHECKS)/xprop --simulator '$(SIM_RUN)'
 
 # ----------------------------------------------------------------------------
 # Layout

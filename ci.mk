@@ -9,6 +9,7 @@ CI_CORES ?= 8
 # counts them, so one run shows every miss.
 CI_STEPS = \
   "function|signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function" \
+  "parity-bench|$(MAKE) --no-print-directory parity-sources && signoff run signoff/$(TOP)_parity.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/parity" \
   "model|python3 model/run_models.py --jobs 4" \
   "unit|tests/unit/run.sh" \
   "place|$(MAKE) --no-print-directory place NUM_CORES=$(CI_CORES)" \
@@ -42,14 +43,39 @@ floorplan-check: $(BUILD)/3_place.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The layout from the sources, the own checks, then the whole sign-off run.
-# The own checks run first and the command's verdict decides the target.
+# Both revisions from the sources, the base's layout first and the parity
+# ECO on it, the own checks on both layouts and the views, then the whole
+# sign-off run of each. Every step runs even after a miss in an earlier one,
+# and the summary decides the target.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?=
+PARITY_CHECKS  = BUILD=build/parity CHECKS=build/checks/parity CHECK_RTL=eco/design.json \
+                 CHECK_CHAINS=build/parity/scan_chains.txt
+
+SIGNOFF_STEPS = \
+  "layout|$(MAKE) --no-print-directory layout NUM_CORES=$(SIGNOFF_CORES)" \
+  "floorplan-check|$(MAKE) --no-print-directory floorplan-check" \
+  "own-checks|$(MAKE) --no-print-directory own-checks" \
+  "parity-layout|$(MAKE) --no-print-directory parity-layout NUM_CORES=$(SIGNOFF_CORES)" \
+  "parity-floorplan-check|CHECK_DESIGN=build/parity/6_final.def CHECK_REVISION=parity openroad -exit -no_init scripts/check_floorplan.tcl" \
+  "parity-own-checks|$(MAKE) --no-print-directory own-checks $(PARITY_CHECKS)" \
+  "views|$(MAKE) --no-print-directory views" \
+  "signoff|signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP) $(SIGNOFF_ARGS)" \
+  "signoff-parity|signoff run signoff/$(TOP)_parity.toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)_parity $(SIGNOFF_ARGS)"
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory layout NUM_CORES=$(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory floorplan-check
-	$(MAKE) --no-print-directory own-checks
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP) $(SIGNOFF_ARGS)
+	@mkdir -p build/signoff
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  name=$${step%%|*}; command=$${step#*|}; \
+	  echo "=== $$name: $$command"; \
+	  if bash -o pipefail -c "$$command" > build/signoff/$$name.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "=== $$name: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$name: FAIL"; tail -n 30 build/signoff/$$name.log; \
+	  fi; \
+	  grep -E '^(SIGNOFF|own checks|check_floorplan|views:)' build/signoff/$$name.log | tail -n 3 || true; \
+	done; \
+	echo "make signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

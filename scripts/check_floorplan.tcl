@@ -139,6 +139,24 @@ if {[file extension $design] eq ".odb"} {
   read_def $design
 }
 
+# A routed design no longer carries the placement's routing obstructions, and
+# its cells include those of every later step
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
+if {$revision ni {base parity}} {
+  error "check_floorplan: CHECK_REVISION is base or parity, not $revision"
+}
+
+proc note {text} {
+  puts "NOTE  $text"
+}
+
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
@@ -374,7 +392,11 @@ foreach obstruction [$block getObstructions] {
   }
 }
 foreach layer $keepout_layers {
-  check [expr {$layer in $obstructed}] "a $layer obstruction covers the keep-out"
+  if {$routed} {
+    note "a $layer obstruction over the keep-out is not checked on a routed design, which no longer carries it; the shapes are checked below"
+  } else {
+    check [expr {$layer in $obstructed}] "a $layer obstruction covers the keep-out"
+  }
 }
 
 # ============================================================================
@@ -420,24 +442,47 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} continue
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  set layers {}
+  set layers  {}
+  set reached {}
+  set layer   "NULL"
+  set last    {}
   while {1} {
     set op [$decoder next]
     if {$op == $odb::dbWireDecoder_END_DECODE} break
-    if {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                     $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set last  {}
+      lappend layers $layer
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      set point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      set from [expr {[llength $last] ? $last : $point}]
+      set segment [list [expr {min([lindex $from 0], [lindex $point 0])}] [expr {min([lindex $from 1], [lindex $point 1])}] \
+                        [expr {max([lindex $from 0], [lindex $point 0])}] [expr {max([lindex $from 1], [lindex $point 1])}]]
+      if {[overlaps $segment $keepout]} {
+        lappend reached $layer
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
       set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
       lappend layers [$via getBottomLayer] [$via getTopLayer]
-    } else {
-      lappend layers [$decoder getLayer]
+      if {[llength $last] && [overlaps [concat $last $last] $keepout]} {
+        lappend reached [$via getBottomLayer] [$via getTopLayer]
+      }
     }
   }
-  set reach [overlaps [microns [$wire getBBox]] $keepout]
   foreach layer [lsort -unique $layers] {
     if {$layer eq "NULL"} continue
     if {$layer eq $forbidden} {
       lappend forbidden_shapes [$net getName]
     }
-    if {$reach && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $keepout_top} {
+  }
+  # A wire's centre lines, segment by segment, may enter the keep-out only
+  # above Metal4
+  foreach layer [lsort -unique $reached] {
+    if {$layer eq "NULL"} continue
+    if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $keepout_top} {
       lappend keepout_shapes "[$net getName] on [$layer getName]"
     }
   }
@@ -561,9 +606,13 @@ set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - [union_area
 set utilization [expr {$cell_area / $free_area}]
 check [expr {abs([setting START_UTILIZATION] - $target_utilization) < 1e-6}] \
   "START_UTILIZATION is [setting START_UTILIZATION] ($target_utilization)"
+if {$routed && ![info exists ::env(CHECK_START_DESIGN)]} {
+  note [format "utilization %.2f %% is not checked on a routed design: the starting utilization is a target of the placed design" [expr {100 * $utilization}]]
+} else {
 check [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
   [format "utilization %.2f %% of %.0f um2 left by macros, %s um halos and the keep-out (%.0f +/- %.0f %%, %s)" \
      [expr {100 * $utilization}] $free_area $halo [expr {100 * $target_utilization}] [expr {100 * $utilization_margin}] $counted]
+}
 
 # ============================================================================
 # Scan chains
@@ -798,9 +847,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The parity revision reads the capture flops, drives bit K+1 of each macro's
+# write data from its parity tree and has removed the spare write flops
+set kinds [expr {$revision eq "base" ? {write read} : {read}}]
 set absent  {}
 set unwired {}
-foreach kind {write read} {
+foreach kind $kinds {
   foreach slice {0 1 2 3} {
     foreach macro {0 1 2} {
       set register "g_slice\[$slice\].u_slice.u_store.${kind}_parity\[$macro\]"
@@ -826,10 +878,37 @@ foreach kind {write read} {
     }
   }
 }
+set expected [expr {12 * [llength $kinds]}]
 check [expr {![llength $absent]}] \
-  "parity write-data and read-capture flops of the 12 store macros kept ([expr {24 - [llength $absent]}] of 24) [first_few $absent]"
+  "parity [join $kinds { and }] flops of bit K+1 of the 12 store macros kept ([expr {$expected - [llength $absent]}] of $expected) [first_few $absent]"
 check [expr {![llength $unwired]}] \
   "parity flops wired to bit $parity_bit of their macros, write data to A_DIN and capture from A_DOUT [first_few $unwired]"
+
+if {$revision eq "parity"} {
+  set spare [dict keys [dict filter $parity_flops key "write *"]]
+  check [expr {![llength $spare]}] "no spare parity write flop is left ([llength $spare] found)"
+  set flags {}
+  set logic_driven {}
+  foreach inst [$block getInsts] {
+    if {[is_flop $inst] && [regexp {^g_slice\[[0-3]\]\.u_slice\.u_store\.parity_error} [unescaped [$inst getName]]]} {
+      lappend flags $inst
+    }
+  }
+  check [expr {[llength $flags] == 4}] "four parity error flags, one a slice ([llength $flags] found)"
+  dict for {key macro_inst} $store_macros {
+    set net [[$macro_inst findITerm "A_DIN\[$parity_bit\]"] getNet]
+    set driver "NULL"
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+      }
+    }
+    if {$driver eq "NULL" || [is_flop $driver] || [regexp {^sg13g2_tie} [[$driver getMaster] getName]]} {
+      lappend logic_driven "[unescaped [$macro_inst getName]]"
+    }
+  }
+  check [expr {![llength $logic_driven]}] "bit $parity_bit of every store macro's write data is driven by its parity logic [first_few $logic_driven]"
+}
 
 # ============================================================================
 # Verdict

@@ -127,7 +127,8 @@ def main():
         design = json.loads(existing(args.design, "design description").read_text())
         if design.get("top") != "hollyhock_xmisr" or not design.get("files"):
             fail(f"{args.design} names no RTL of hollyhock_xmisr")
-        rtl = [(args.design.parent / path).resolve() for path in design["files"]]
+        # A design description names its files from the project's root
+        rtl = [(root / path).resolve() for path in design["files"]]
         netlist = existing(args.netlist, "netlist").resolve()
         work = args.work.resolve()
         print(f"xprop_check: RTL of {args.design} and {netlist}")
