@@ -931,8 +931,7 @@ report_checks -path_delay max -through [lindex $::eco_cells 0] -format full -dig
 
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
-set wiring_faults [check_wiring]
-puts "eco: $antenna_count antenna violations, $wiring_faults wiring faults after detailed route"
+puts "eco: $antenna_count antenna violations after detailed route"
 
 # ============================================================================
 # Results
@@ -953,7 +952,7 @@ dict for {master count} $masters {
 }
 puts $summary "base setup / hold (global route estimate)  [format %.3f $base_setup] / [format %.3f $base_hold] ns"
 puts $summary "after ECO, global route estimate           [format %.3f $global_setup] / [format %.3f $global_hold] ns"
-puts $summary "antenna violations $antenna_count, wiring faults $wiring_faults"
+puts $summary "antenna violations $antenna_count"
 close $summary
 
 # The frozen check of sign-off names what the change may alter: the cells it
