@@ -64,9 +64,12 @@ $(STAMPS)/cts: $(STAMPS)/place
 $(STAMPS)/route: $(STAMPS)/cts
 $(STAMPS)/final: $(STAMPS)/route
 
+# Quotes are dropped from the settings so that the shell echoes them whole
+quote := '
+
 $(STAMPS)/%: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(STAMP_$*) && echo '$(SETTINGS_$*)'; } | sha256sum > $@.new
+	@{ sha256sum $(STAMP_$*) && echo '$(subst $(quote),,$(SETTINGS_$*))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------------------
