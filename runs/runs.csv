@@ -5,3 +5,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 04,544a18a,route,0.621,0,0.038,0,0,3983109,three snapshot buffers; full sign-off FAIL on rtl structure crossings ir record; drc and lvs pass
 05,c22b82a,route,0.610,0,0.048,0,0,3926620,deferred close; outline 2288.12 x 1716.09; lvs pass; drc clean but one part of the extra rules unfinished; drop 0.17 %
 06,a219844,signoff,0.737,0,0.055,0,0,3926600,parity capture flops kept; whole sign-off run SIGNOFF PASS (drc with extra rules)
+07,f718484,signoff,0.737,0,0.055,0,0,3926620,clean checkout; limits with capture mode and die area goal; make signoff rebuilt the layout bit for bit; SIGNOFF PASS (drc with extra rules)

@@ -27,6 +27,15 @@ proc absolute {path} {
   file join [pwd] $path
 }
 
+# A path inside the project, from the project's root
+proc relative {path} {
+  set prefix "[pwd]/"
+  if {[string first $prefix $path] == 0} {
+    return [string range $path [string length $prefix] end]
+  }
+  return $path
+}
+
 proc input_file {path} {
   if {![file isfile $path]} {
     error "$path does not exist"
@@ -734,7 +743,7 @@ set text {}
 set title "Worst timing paths of hollyhock_xmisr"
 lappend text $title [string repeat = [string length $title]] ""
 lappend text "The paths were timed by OpenROAD on the layout and the extracted parasitics of the sign-off run in" \
-  "[literal $run], with the constraints of the three modes, propagated clocks and on-chip variation." \
+  "[literal [relative $run]], with the constraints of the three modes, propagated clocks and on-chip variation." \
   "Each mode and corner was timed in a session of its own." \
   "Times are in ns." \
   "A unit is the instance path of a register, and a macro or a port is named as such." \
