@@ -280,9 +280,20 @@ Chain    Flops     Core flops   APB flops   Lockup latch         Last flop
 =======  ========  ===========  ==========  ===================  ================
 
 The order of every chain is written by the layout flow as
-``scan_chains.txt`` beside the final layout. The parity revision splices
-its four flags into four chains of 1,888 flops (Hollyhock-XMISR block
-specification, section 9.4), and its own chain file gives its order.
+``scan_chains.txt`` beside the final layout. The parity revision removes
+the 12 spare parity write flops from their chains, splices its four flags
+into the four shortest chains and hands six flops between chains by their
+scan inputs (Hollyhock-XMISR block specification, section 9.4). Its chains
+are listed below, and its own chain file gives their order.
+
+=======  ========  ===========  ==========  ===================  ================
+Chain    Flops     Core flops   APB flops   Lockup latch         Last flop
+=======  ========  ===========  ==========  ===================  ================
+0        1,888     1,706        182         after flop 1,706     APB domain
+1        1,888     1,870        18          after flop 1,870     APB domain
+2, 3     1,888     1,888        0           none                 core domain
+4 to 7   1,887     1,887        0           none                 core domain
+=======  ========  ===========  ==========  ===================  ================
 
 The BIST ports of the 13 SRAM macros are tied off inside the block
 (A_BIST_EN = 0), and A_DLY is tied to 1. The memories are tested only through
