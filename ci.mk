@@ -58,6 +58,7 @@ SIGNOFF_STEPS = \
   "own-checks|$(MAKE) --no-print-directory own-checks" \
   "parity-layout|$(MAKE) --no-print-directory parity-layout NUM_CORES=$(SIGNOFF_CORES)" \
   "parity-floorplan-check|CHECK_DESIGN=build/parity/6_final.def CHECK_REVISION=parity openroad -exit -no_init scripts/check_floorplan.tcl" \
+  "parity-floorplan-check-fails|tests/check_floorplan_parity_bad.sh build/parity/6_final.def" \
   "parity-own-checks|$(MAKE) --no-print-directory own-checks $(PARITY_CHECKS)" \
   "views|$(MAKE) --no-print-directory views" \
   "signoff|signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP) $(SIGNOFF_ARGS)" \

@@ -113,4 +113,53 @@ floorplan-check   outline, utilization, keep-out, pin sides, macro
 ================  ============================================================
 
 Each has a test under ``tests/`` that damages its input and sees the check
-fail.
+fail. The own checks also run on the parity revision's layout (``make
+signoff``). There the floorplan check reads the routed DEF
+(``CHECK_REVISION=parity``): keep-out shapes are checked wire segment by
+wire segment, the routing obstructions and the starting utilization, which
+a routed design no longer carries, are printed as not checked, and the
+parity targets are the 12 read-capture flops, the four flags, no spare write
+flop and bit K+1 of every store macro driven by the parity logic.
+``tests/check_floorplan_parity_bad.sh`` sees that check fail on a copy with
+one flag renamed.
+
+5 Parity revision
+=================
+
+The parity bench is a patch of the frozen bench (``eco/parity_tb.patch``),
+written from specification section 9 and interface section 6. It runs every
+base test, merged into seven runs with PERR checked at 0 in every STATUS
+read, and four runs of its own. Bit flips are made in the bench's own model
+of the SRAM macro, which reads its fault requests from a package of the
+bench and finds its slice and macro from its instance path, so the same
+flips reach the macros in RTL and in the gate-level netlists.
+
+=================================  ====================================================
+Run                                Content
+=================================  ====================================================
+test=parity_single                 bit 0, K or K+1 flipped between write and read, in
+                                   each macro of each slice (36 cases): only that
+                                   slice's flag sets and stays set, the run fails, and
+                                   a K+1 flip fails a run whose signatures are right
+test=parity_double,parity_clear    two flips in one word and flips above K+1 leave
+                                   PERR at 0; START, core reset and both resets clear
+                                   the flags, an APB reset and writes to STATUS do not
+test=parity_sweep,parity_last      the faulty row moved one core cycle at a time
+                                   against a STATUS read, each read 0 before and 1
+                                   after; a fault on the last row fails the run; a
+                                   clean run after it passes; the first access after
+                                   a reset reads 0
+test=parity_random +seed=3         random traffic with K+1 flips and background reads
+=================================  ====================================================
+
+The bench passes on the patched RTL and in the sign-off run's gate-level
+simulation of the synthesized and final netlists. In the default draw of
+mutants 27 of 30 and 20 of 20 are caught, with the base's three survivors,
+and every mutant drawn in the parity logic over three draws was caught. The
+draw of seed 2 catches only 24 of 30, below the bar of 26, on survivors in
+the base logic that the frozen base tests leave open.
+
+The bench does not pin the latency from a row's read to its flag, only that
+the flag is set three core cycles after the read and before run end. Flips
+of bits 0 and K are placed only where no two drains overlap, and each run
+holds at most one fault a slice.
