@@ -91,7 +91,7 @@ expect_failure() {
 
 expect_failure pin_east  'chan_\* pins on the south edge'
 expect_failure macro_r90 '[0-9]* macros in R0 or MX'
-expect_failure parity_missing 'parity write-data and read-capture flops'
+expect_failure parity_missing 'parity write and read flops of bit K+1'
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
