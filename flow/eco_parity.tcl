@@ -912,6 +912,11 @@ close $chain_out
 # Supplies, routing and checks
 # ============================================================================
 
+# The cells that the spare flops left behind leave gaps in their rows, and a
+# gap narrower than the NWell spacing breaks rule NW.b, so the gaps are
+# filled as the flow fills its rows
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+
 global_connect
 foreach inst $::eco_cells {
   foreach iterm [$inst getITerms] {
