@@ -6,3 +6,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 05,c22b82a,route,0.610,0,0.048,0,0,3926620,deferred close; outline 2288.12 x 1716.09; lvs pass; drc clean but one part of the extra rules unfinished; drop 0.17 %
 06,a219844,signoff,0.737,0,0.055,0,0,3926600,parity capture flops kept; whole sign-off run SIGNOFF PASS (drc with extra rules)
 07,f718484,signoff,0.737,0,0.055,0,0,3926620,clean checkout; limits with capture mode and die area goal; make signoff rebuilt the layout bit for bit; SIGNOFF PASS (drc with extra rules)
+08,0bcad71,signoff,0.442,0,0.070,0,0,3926620,parity revision by ECO on run 07: 346 cells added 0 moved 50 removed; SIGNOFF PASS (drc with extra rules)
