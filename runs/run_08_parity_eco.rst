@@ -121,9 +121,9 @@ DRC with extra rules, LVS (sign-off)        pass, pass        pass, pass
 The parity revision's worst setup path, +0.442 ns in sign-off, runs from the
 read track's macro field of slice 1 (``captured[4]``) through the row select
 and the read check into that slice's flag. The hold figure rose from +0.055
-to +0.070 ns, because the base's worst hold path (the SRAM data-in hold of
-slice 0's first macro, bit 2) is unchanged but its extracted wire now reads
-slightly longer beside the new cells. The flags are clocked from leaves whose drivers lie 13 to 83 um away,
+to +0.070 ns on the same path as in the base, the SRAM data-in hold of
+slice 0's first macro, bit 2: the write-data flop that launches it now also
+drives an input of the write parity tree, which slows its output. The flags are clocked from leaves whose drivers lie 13 to 83 um away,
 each leaf then with seven or eight sinks.
 
 4 Sign-off
