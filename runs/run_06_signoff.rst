@@ -39,7 +39,7 @@ macro clock lead, extracted (ns)       0.19 to 0.39      0.15 to 0.46
 global routing edges over capacity     0                 0
 detailed routing violations            0                 0
 standard cells after routing           92,764            91,953
-static drop VDD / VSS (sign-off)       0.12 % / 0.17 %   0.12 % / 0.17 %
+static drop VDD / VSS (sign-off)       0.12 % / 0.17 %   0.17 % / 0.12 %
 =====================================  ================  ================
 
 The own checks ran on the same layout (``make own-checks``, 5 passed): eight

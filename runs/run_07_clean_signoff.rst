@@ -46,7 +46,7 @@ setup / hold slack, capture (ns)       not timed         +18.851/+0.055
 timed endpoints                        62,221            92,914
 exceptions                             14                17
 die area (goal 3,926,700 um2)          not a goal        3,926,620 um2
-static drop VDD / VSS                  0.12 % / 0.17 %   0.12 % / 0.17 %
+static drop VDD / VSS                  0.17 % / 0.12 %   0.17 % / 0.12 %
 power on the workload                  134.6 mW          134.6 mW
 own checks                             5 passed          4 passed (capture
                                                          timing moved to

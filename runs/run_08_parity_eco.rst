@@ -113,7 +113,7 @@ core_clk registers with the SRAMs           14,921            14,913
 scan chains                                 1,888 / 1,889     1,887 / 1,888
 detailed routing violations                 0                 0
 antenna violations                          0                 0
-static drop VDD / VSS (sign-off)            0.12 % / 0.17 %   0.12 % / 0.17 %
+static drop VDD / VSS (sign-off)            0.17 % / 0.12 %   0.17 % / 0.12 %
 power on the workload                       134.6 mW          134.9 mW
 DRC with extra rules, LVS (sign-off)        pass, pass        pass, pass
 ==========================================  ================  ================
