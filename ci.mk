@@ -60,6 +60,7 @@ SIGNOFF_STEPS = \
   "parity-floorplan-check|CHECK_DESIGN=build/parity/6_final.def CHECK_REVISION=parity openroad -exit -no_init scripts/check_floorplan.tcl" \
   "parity-floorplan-check-fails|tests/check_floorplan_parity_bad.sh build/parity/6_final.def" \
   "parity-own-checks|$(MAKE) --no-print-directory own-checks $(PARITY_CHECKS)" \
+  "parity-equiv|$(MAKE) --no-print-directory parity-equiv NUM_CORES=$(SIGNOFF_CORES)" \
   "views|$(MAKE) --no-print-directory views" \
   "signoff|signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP) $(SIGNOFF_ARGS)" \
   "signoff-parity|signoff run signoff/$(TOP)_parity.toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)_parity $(SIGNOFF_ARGS)"

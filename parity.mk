@@ -76,3 +76,17 @@ $(STAMPS)/eco.done: $(STAMPS)/eco
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/
 	@cmp -s $(BUILD)/reports/eco_frozen.toml $(ECO_FROZEN) || { echo "eco: $(ECO_FROZEN) differs from the ECO's list in $(BUILD)/reports/eco_frozen.toml"; exit 1; }
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO's netlist
+# ----------------------------------------------------------------------------
+
+# The ECO's final netlist against the patched RTL, as the base's placed
+# netlist is checked against the frozen RTL
+.PHONY: parity-equiv
+parity-equiv:
+	$(MAKE) --no-print-directory eco-equiv BUILD=$(PARITY) RTL_FILES="$(PARITY_RTL)" \
+	  EQUIV_NETLIST=$(PARITY)/6_final.v
+
+eco-equiv: $(STAMPS)/eco.done
+	$(EQUIV_RECIPE)
