@@ -152,4 +152,11 @@ own checks passed on this layout: all eight chains shift, no control output
 is unknown after reset in the patched RTL or the netlist, no TopMetal2
 shape, the clock report, and the floorplan check in its parity form.
 
+After the release, ``make parity-equiv`` also proved this netlist equal to
+the patched RTL with the team's equivalence checker, with ``scan_en`` held at
+0 and the macros compared at their pins::
+
+   No difference was found.
+   Verdict: EQUIVALENT (exit 0)
+
 Not checked: the static drop with the chip's real feed, as for the base.
