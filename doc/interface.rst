@@ -235,15 +235,49 @@ START accepted                              as section 4.1                      
 apb_presetn, writes to STATUS               as sections 4.1 and 5.1               as the base; no effect on PERR
 ==========================================  ====================================  =========================================
 
-A PERR flag is 1 from the core cycle after a row with odd parity enters the
-eliminator, and stays set until a core reset or the next START that starts a
-run. A START that is refused leaves the flags as they are. A STATUS read whose
-response the core takes in cycle c shows every odd-parity row that entered the
-eliminator in cycle c - 1 or earlier in the run, so a row that enters in cycle
-c is seen by the next read. Every parity error of a run sets its flag before
-the run ends, so the run's result is FAIL. A run that starts with a flag set
-clears it at START and reports only its own reads. An APB reset leaves the
-flags as they are, but a START that was waiting may still start a run (section
-5.1, order free) and then clears them. A flag reads 0 in the first access after
-any reset of the core. A single flipped bit in bits 0 to K+1 of a store word is
-detected, two in one word are not.
+A PERR flag stays set until a core reset or the next START that starts a
+run. A START that is refused leaves the flags as they are. A run that starts
+with a flag set clears it at START and reports only its own reads. An APB
+reset leaves the flags as they are, but a START that was waiting may still
+start a run (section 5.1, order free) and then clears them. A flag reads 0 in
+the first access after any reset of the core. A single flipped bit in bits 0
+to K+1 of a store word is detected, two in one word are not. Flags of
+different slices are independent: each is set only by its own slice's reads,
+and any number of them can set in the same cycle.
+
+6.1 Timing of the flags
+-----------------------
+
+Times in this section count rising edges of ``core_clk``. Edge R is the edge
+at which a store macro samples the eliminator's read of a word (enable high,
+write low). The events that follow a read of a word with odd parity are
+listed below.
+
+=====================================  ========================================
+Event                                  Core edge
+=====================================  ========================================
+store macro samples the read           R
+PERR flag of the slice is set          R+2, so the flag is 1 from the core
+                                       cycle that starts at edge R+2
+core takes a STATUS read               T, as defined below
+the read returns the flag as 1         when T >= R+3
+``result_done``, ``result_fail``,      E = L+5, or W+1 if that is later
+STATUS DONE and FAIL rise
+=====================================  ========================================
+
+The core takes a core-side read at edge T, the third ``core_clk`` rising edge
+after the ``apb_pclk`` rising edge that follows the read's setup edge. The
+setup edge is the ``apb_pclk`` edge at which PSEL is 1 and PENABLE is 0. This
+holds when CORE_RESET is 0 and no other core-side access waits. In silicon T
+can be one core cycle later, since each synchronizer may take an extra cycle
+to resolve. The read returns STATUS as it stands in the core cycle before edge
+T, so the first STATUS read that shows a flag is the first one taken at
+T >= R+3. A read taken at T = R+2 returns the flag as 0.
+
+At run end, ``result_done`` and ``result_fail`` rise at the same edge E, and
+STATUS shows DONE and FAIL from the cycle that starts at E. L is the edge at
+which the run's last row is read, in whichever slice reads it last, and W is
+the edge at which the log macro samples the run's last interval-log write. E
+is L+5, or W+1 if that is later. Since
+L >= R for every row of the run, every flag is set at least three core
+cycles before E, and a run with a flag set ends with ``result_fail``.
