@@ -57,6 +57,7 @@ SIGNOFF_STEPS = \
   "floorplan-check|$(MAKE) --no-print-directory floorplan-check" \
   "own-checks|$(MAKE) --no-print-directory own-checks" \
   "parity-layout|$(MAKE) --no-print-directory parity-layout NUM_CORES=$(SIGNOFF_CORES)" \
+  "layout-digests|$(MAKE) --no-print-directory layout-digests && tests/layout_digest_bad.sh" \
   "parity-floorplan-check|CHECK_DESIGN=build/parity/6_final.def CHECK_REVISION=parity openroad -exit -no_init scripts/check_floorplan.tcl" \
   "parity-floorplan-check-fails|tests/check_floorplan_parity_bad.sh build/parity/6_final.def" \
   "parity-own-checks|$(MAKE) --no-print-directory own-checks $(PARITY_CHECKS)" \
@@ -64,6 +65,11 @@ SIGNOFF_STEPS = \
   "views|$(MAKE) --no-print-directory views" \
   "signoff|signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP) $(SIGNOFF_ARGS)" \
   "signoff-parity|signoff run signoff/$(TOP)_parity.toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)_parity $(SIGNOFF_ARGS)"
+
+# Both final layouts against the digests of the signed-off build
+.PHONY: layout-digests
+layout-digests:
+	python3 scripts/layout_digest.py base=$(BUILD) parity=build/parity --expect runs/layout_digests.txt
 
 .PHONY: signoff
 signoff:

@@ -31,6 +31,11 @@ without a final layout stops the target. ``VIEWS_DIR`` and
 folders. A view is rebuilt only when the content of its inputs changes, and
 the views are never committed.
 
+The SHA-256 digests of both revisions' final DEF and GDS are committed in
+``runs/layout_digests.txt``, and ``make layout-digests`` compares a rebuild
+with them. The GDS writer stamps the library and each cell with the time of
+writing, so the GDS is compared with those dates zeroed.
+
 2 Views
 =======
 
@@ -159,6 +164,11 @@ The die is 2288.12 x 1716.09 um. The chip's fuse bank takes the 260 x 260 um
 square at the northeast corner, where the block draws nothing on Metal1 to
 Metal4. The block routes signals on Metal1 to Metal5, and TopMetal2 is left
 to the chip, and the block has no shape on it.
+
+The GDS holds no metal, poly or active fill. The block's DRC was run with
+the kit's deck, and the sign-off run notes that density was not checked.
+Metal fill and the density rules over the block are left to the chip's fill
+step. The SRAM macros are checked as the kit delivers them, not inside.
 
 The channel link (``chan_*``) and ``chan_ready`` are on the south edge on
 Metal2, slice s's bits centred under the s-th quarter of the edge. The
