@@ -9,7 +9,7 @@ CI_CORES ?= 8
 # counts them, so one run shows every miss.
 CI_STEPS = \
   "function|signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function" \
-  "parity-bench|$(MAKE) --no-print-directory parity-sources && signoff run signoff/$(TOP)_parity.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/parity" \
+  "parity-function|$(MAKE) --no-print-directory parity-sources && signoff run signoff/$(TOP)_parity.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/parity" \
   "model|python3 model/run_models.py --jobs 4" \
   "unit|tests/unit/run.sh" \
   "place|$(MAKE) --no-print-directory place NUM_CORES=$(CI_CORES)" \
