@@ -261,7 +261,7 @@ PERR flag of the slice is set          R+2, so the flag is 1 from the core
                                        cycle that starts at edge R+2
 core takes a STATUS read               T, as defined below
 the read returns the flag as 1         when T >= R+3
-``result_done``, ``result_fail``,      E = L+5, or W+1 if that is later
+``result_done``, ``result_fail``,      E, at least L+5, as defined below
 STATUS DONE and FAIL rise
 =====================================  ========================================
 
@@ -276,8 +276,20 @@ T >= R+3. A read taken at T = R+2 returns the flag as 0.
 
 At run end, ``result_done`` and ``result_fail`` rise at the same edge E, and
 STATUS shows DONE and FAIL from the cycle that starts at E. L is the edge at
-which the run's last row is read, in whichever slice reads it last, and W is
-the edge at which the log macro samples the run's last interval-log write. E
-is L+5, or W+1 if that is later. Since
-L >= R for every row of the run, every flag is set at least three core
-cycles before E, and a run with a flag set ends with ``result_fail``.
+which the run's last row is read, in whichever slice reads it last. E is L+5
+when no interval-log entry waits at run end.
+
+A slice whose last batch closes an interval hands its entry to the log four
+edges after that batch's last read. The log takes the waiting entries one a
+cycle, slice 0 first, and writes each to the log macro one cycle after it
+takes it, or drops it once the log holds 64 intervals. With G the edge at
+which the last entry has been taken, E is the later of L+5 and G+2 if that
+entry is written, which is one edge after the log macro samples the write,
+or of L+5 and G+1 if it is dropped.
+When all four slices close an interval with their last rows read at L, the
+entries are taken by edge G = L+8, so E is L+10 with the log written and L+9
+once it is full.
+
+Since E is at least L+5 and L >= R for every row of the run, every flag is
+set at least three core cycles before E, and a run with a flag set ends with
+``result_fail``.
