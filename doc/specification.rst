@@ -158,8 +158,8 @@ last multiple of 64 are not logged, and their effect is only in the final
 accumulators.
 
 The run ends when every slice has folded in its last batch of pattern
-PATTERNS-1 and every log entry of the run has been written. ``result_done``
-then rises, with ``result_pass`` high if every accumulator equals its golden
+PATTERNS-1 and the log has taken every entry of the run, writing it or,
+after the 64th interval, dropping it. ``result_done`` then rises, with ``result_pass`` high if every accumulator equals its golden
 value and no X-overflow flag is set, and ``result_fail`` high otherwise.
 
 4 Throughput
