@@ -82,6 +82,8 @@ word-aligned accesses are decoded (bits 1:0 of ``apb_paddr`` are ignored). Local
 registers are in the APB domain and complete with no wait state. Core-side
 registers are read from the core domain through the handshake, and hold
 ``apb_pready`` low until the core has answered.
+``apb_pslverr`` and ``apb_prdata`` are 0 in every cycle in which
+``apb_pready`` is 0.
 
 =========  ==========  ======  ==========  ======================================
 Offset     Name        Access  Side        Content

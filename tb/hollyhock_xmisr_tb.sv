@@ -329,6 +329,8 @@ module hollyhock_xmisr_tb;
               (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0))
             fail($sformatf("APB outputs not 0 during apb_presetn: pready %b pslverr %b prdata %h",
                            apb_pready, apb_pslverr, apb_prdata));
+          if (apb_pready === 1'b0 && (apb_pslverr !== 1'b0 || apb_prdata !== 32'h0))
+            fail($sformatf("apb_pslverr %b or apb_prdata %h while apb_pready is 0", apb_pslverr, apb_prdata));
         end
         reset_seen = apb_presetn;
       end
@@ -1029,6 +1031,10 @@ module hollyhock_xmisr_tb;
       apb_expect(CTRL, 32'h0, "CTRL read");
       apb_write(PATTERNS, 32'hABCD_1234);
       apb_expect(PATTERNS, 32'h0000_1234, "PATTERNS keeps bits 15:0");
+      apb_write(PATTERNS, 32'h0000_AAAA);
+      apb_expect(PATTERNS, 32'h0000_AAAA, "PATTERNS");
+      apb_write(PATTERNS, 32'hFFFF_5555);
+      apb_expect(PATTERNS, 32'h0000_5555, "PATTERNS keeps bits 15:0");
       for (int s = 0; s < SLICES; s++) apb_write(GOLDEN0 + 12'(4 * s), 32'h1111_1111 * (s + 3));
       for (int s = 0; s < SLICES; s++) apb_expect(GOLDEN0 + 12'(4 * s), 32'h1111_1111 * (s + 3), "GOLDEN");
       apb_write(12'h019, 32'hFACE_B00C);
