@@ -193,6 +193,9 @@ apb_presetn        APB control flops return to their reset. apb_pready,
 
 CORE_RESET is 1 from no later than three ``apb_pclk`` cycles after
 ``core_rst_n`` falls until at most five ``apb_pclk`` cycles after it rises.
+An access set up in any of the first three ``apb_pclk`` cycles after
+``core_rst_n`` rises still sees CORE_RESET as 1, so APBSTAT reads 1 and a
+core-side access ends with PSLVERR.
 In ``scan_mode`` the synchronized resets follow the reset pins.
 
 5.2 Minimum lengths

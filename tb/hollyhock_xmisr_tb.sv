@@ -25,6 +25,7 @@ module hollyhock_xmisr_tb;
   localparam real         RESET_MIN_NS    = 60.0;
   localparam int          FLAG_SET_CYCLES = 3;
   localparam int          FLAG_CLR_CYCLES = 5;
+  localparam int          FLAG_MIN_CYCLES = 3;
 
   typedef struct {
     logic [31:0] data;
@@ -624,6 +625,10 @@ module hollyhock_xmisr_tb;
                         result.completed, result.error, result.waits));
         if (result.data !== 32'h1) begin
           check(result.data === 32'h0, $sformatf("APBSTAT %h", result.data));
+          if (settled(result))
+            check(result.setup_cycle - core_release_edge >= longint'(FLAG_MIN_CYCLES),
+                  $sformatf("CORE_RESET already 0 in a read set up %0d apb_pclk cycles after core_rst_n rose",
+                            result.setup_cycle - core_release_edge + 1));
           break;
         end
         check(result.setup_cycle - core_release_edge < longint'(FLAG_CLR_CYCLES),
@@ -1320,6 +1325,8 @@ module hollyhock_xmisr_tb;
       end
       note($sformatf("read sweep: %0d steps over %0.1f ns, %0d refused", steps, transfer_ns, refused));
       check(refused > 0, "no read in the sweep was refused");
+
+      core_release_reads();
     endtask
 
     task test_apb_reset();
@@ -1484,6 +1491,32 @@ module hollyhock_xmisr_tb;
         finish_run(16);
         note($sformatf("random run %0d: %0d patterns, %0d beats, XOVF %b, pass %0d", round, patterns,
                        run_beats, model.x_overflow(), model.passes()));
+      end
+    endtask
+
+    // ========================================================================
+    // Core reset release and run end, one cycle at a time
+    // ========================================================================
+
+    // STATUS and APBSTAT set up in each of the first cycles after core_rst_n rises
+    task core_release_reads();
+      for (int step = 0; step < 2 * FLAG_MIN_CYCLES; step++) begin
+        apb_result_t result;
+        bit          status = step % 2 == 0;
+        @(posedge apb_pclk);
+        #(DRIVE_NS);
+        core_reset_pulse(RESET_MIN_NS);
+        while (apb_cycle < core_release_edge + step / 2) @(posedge apb_pclk);
+        apb_access(1'b0, status ? STATUS : APBSTAT, 32'h0, result);
+        if (status)
+          check(result.completed && result.error === 1'b1 && result.data === 32'h0,
+                $sformatf("STATUS read set up %0d apb_pclk cycles after core_rst_n rose: pslverr %b prdata %h",
+                          step / 2 + 1, result.error, result.data));
+        else
+          check(result.completed && result.error === 1'b0 && result.data === 32'h1,
+                $sformatf("APBSTAT read set up %0d apb_pclk cycles after core_rst_n rose: pslverr %b prdata %h",
+                          step / 2 + 1, result.error, result.data));
+        after_core_reset();
       end
     endtask
 
