@@ -73,6 +73,8 @@ of ``result_pass`` and ``result_fail``, and all three hold until the next run
 starts or the core is reset. ``result_pass`` is high if every slice's
 accumulator equals its GOLDEN register as copied at START, and no slice set its
 X-overflow flag during the run.
+If the run logged an interval, ``result_done`` rises at least two core cycles
+after LOG_COUNT has counted the last one.
 
 4 APB register map
 ==================

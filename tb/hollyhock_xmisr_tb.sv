@@ -1327,6 +1327,7 @@ module hollyhock_xmisr_tb;
       check(refused > 0, "no read in the sweep was refused");
 
       core_release_reads();
+      log_end_runs(rng);
     endtask
 
     task test_apb_reset();
@@ -1518,6 +1519,102 @@ module hollyhock_xmisr_tb;
                           step / 2 + 1, result.error, result.data));
         after_core_reset();
       end
+    endtask
+
+    // core_clk rising edges up to a time
+    function longint core_edge_at(realtime at);
+      return longint'($floor(at / core_period_ns + 0.5));
+    endfunction
+
+    // The last beat waits until the slices are idle, so that result_done
+    // follows it by a fixed latency. Lead 0 measures that latency. Otherwise
+    // the beat is placed so that the core takes a read of address at edge
+    // T = E - lead, E being the edge at which result_done rises.
+    task log_end_run(const ref beat_t beats[$], input word_array_t golden, input int lead,
+                     input logic [11:0] address, inout longint latency, output apb_result_t result);
+      beat_t       last = beats[beats.size() - 1];
+      longint      beat_edge;
+      longint      setup_cycle;
+      longint      done_edge = -1;
+      logic [31:0] data;
+
+      link_load(beats);
+      void'(link_beats.pop_back());
+      link_gap_percent = 0;
+      link_enable      = 1'b1;
+      start_run(LOG_INTERVAL, golden);
+      while (link_pos < beats.size() - 1) @(posedge core_clk);
+      wait_core_cycles(1200);
+
+      // Read another word first, so that the log macro's output holds other data
+      if (address >= LOG) apb_read(LOG, data);
+
+      // edges of the last beat and of the read
+      @(posedge apb_pclk);
+      setup_cycle = apb_cycle;
+      beat_edge   = core_cycle + 2;
+      if (lead > 0) begin
+        longint take_edge;
+        do begin
+          setup_cycle++;
+          take_edge = core_edge_at(apb_edge_time + real'(setup_cycle - apb_cycle + 2) * APB_PERIOD_NS) + 3;
+          beat_edge = take_edge + lead - latency;
+        end while (beat_edge < core_cycle + 2);
+      end
+      while (core_cycle < beat_edge - 1) @(posedge core_clk);
+      link_beats.push_back(last);
+
+      fork
+        if (lead > 0) begin
+          while (apb_cycle < setup_cycle) @(posedge apb_pclk);
+          apb_access(1'b0, address, 32'h0, result);
+        end
+        while (done_edge < 0 && core_cycle < beat_edge + 5000) begin
+          @(posedge core_clk);
+          #(DRIVE_NS);
+          if (result_done === 1'b1) done_edge = core_cycle;
+        end
+      join
+
+      check(last_accept == beat_edge, $sformatf("last beat accepted at core edge %0d, offered for %0d",
+                                                last_accept, beat_edge));
+      if (lead == 0)
+        latency = done_edge - last_accept;
+      else
+        check(done_edge == last_accept + latency,
+              $sformatf("result_done rose %0d core cycles after the last beat, %0d in the run before",
+                        done_edge - last_accept, latency));
+      finish_run();
+    endtask
+
+    // All four slices log at run end. A STATUS read taken at E - 1 shows the
+    // interval, and a LOG read taken at E - 5, ahead of the four writes, waits
+    // for them.
+    task log_end_runs(tb_random rng);
+      beat_t       beats[$];
+      word_array_t golden;
+      longint      latency = 0;
+      apb_result_t result;
+
+      for (int p = 0; p < LOG_INTERVAL; p++) begin
+        int count = rng.range(0, 3);
+        beats.push_back(make_beat(rng, '{count, count, count, count}, 1'b1));
+      end
+      golden = golden_for(beats, LOG_INTERVAL, 1'b1);
+      write_run_registers(LOG_INTERVAL, golden);
+      log_end_run(beats, golden, 0, STATUS, latency, result);
+      note($sformatf("log end: result_done %0d core cycles after the last beat", latency));
+
+      log_end_run(beats, golden, 1, STATUS, latency, result);
+      check(result.completed && result.error === 1'b0 && result.data === 32'h0001_0001,
+            $sformatf("STATUS taken one core cycle before result_done: pslverr %b, %h, expected 00010001",
+                      result.error, result.data));
+
+      check(log_known[3] !== log_known[0], "slices 0 and 3 logged the same value");
+      log_end_run(beats, golden, 5, LOG + 12'(4 * 3), latency, result);
+      check(result.completed && result.error === 1'b0 && result.data === log_known[3],
+            $sformatf("LOG word 3 taken while the entries are written: pslverr %b, %h, expected %h",
+                      result.error, result.data, log_known[3]));
     endtask
 
     // ========================================================================
