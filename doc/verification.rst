@@ -34,8 +34,11 @@ test=log               identical traffic in all slices, every log word, a LOG  2
 test=regs              register outcomes, START while busy, PATTERNS = 0,       0.1 s
                        writes during a run, no beat taken after the last
                        pattern
-test=core_reset        core reset in mid-traffic and in every cycle of START   1.0 s
-                       and of a core-side read, at minimum length
+test=core_reset        core reset in mid-traffic and in every cycle of START   1.1 s
+                       and of a core-side read, at minimum length; reads in
+                       each of the first three cycles after the release; a
+                       STATUS read one core cycle before result_done and a
+                       LOG read during the last log writes of a run
 test=apb_reset         APB reset alone, the same sweeps                         0.4 s
 test=both_resets       both resets at minimum length from a random state        1.4 s
 test=random +seed=1/2  random traffic, gaps and APB reads                       2.4 s
@@ -51,10 +54,11 @@ slot occupancy is not visible at the ports.
 Coverage over all runs is 100% of lines (586) and of branches (239), from the
 sign-off command's coverage check. Its mutant check catches 27 of 30 mutants
 drawn over all modules and 20 of 20 in control logic (bars 26 and 14). The
-three survivors were each applied by hand to a copy of the RTL and run through
-all twelve runs, with traces of every APB response, chan_ready and the
-result outputs, which matched the unchanged RTL line for line. They are
-listed below with the reason that no test at the ports can catch them.
+three survivors, and two that the draws of seeds 2 and 3 leave, were each
+applied by hand to a copy of the RTL and run through all twelve runs, with
+traces of every APB response, chan_ready and the result outputs, which matched
+the unchanged RTL line for line. They are listed below with the reason that no
+test at the ports can catch them.
 
 =========================================  ======================================
 Survivor                                   Reason
@@ -74,6 +78,18 @@ Survivor                                   Reason
 ``xmisr_accum``: batch end on every row    The log-point and run-end tags are
                                            set only on the last row of a batch,
                                            so the mutant changes no register.
+``xmisr_cdc_handshake``: held_address      Loaded in every cycle, it follows
+                                           apb_paddr, which the master holds
+                                           while the request is high. It is
+                                           decoded only for reads, and the
+                                           answer to a read that an APB reset
+                                           has cut is dropped.
+``xmisr_rst_sync``: test_mode stuck at 0   In scan_mode alone, the core then
+                                           leaves reset two core_clk cycles
+                                           after the pin. It is idle in those
+                                           cycles, and CORE_RESET refuses every
+                                           core-side access until four cycles
+                                           after the pin.
 =========================================  ======================================
 
 3 Unit benches and models
