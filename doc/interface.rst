@@ -73,6 +73,8 @@ of ``result_pass`` and ``result_fail``, and all three hold until the next run
 starts or the core is reset. ``result_pass`` is high if every slice's
 accumulator equals its GOLDEN register as copied at START, and no slice set its
 X-overflow flag during the run.
+If the run logged an interval, ``result_done`` rises at least two core cycles
+after LOG_COUNT has counted the last one.
 
 4 APB register map
 ==================
@@ -82,6 +84,8 @@ word-aligned accesses are decoded (bits 1:0 of ``apb_paddr`` are ignored). Local
 registers are in the APB domain and complete with no wait state. Core-side
 registers are read from the core domain through the handshake, and hold
 ``apb_pready`` low until the core has answered.
+``apb_pslverr`` and ``apb_prdata`` are 0 in every cycle in which
+``apb_pready`` is 0.
 
 =========  ==========  ======  ==========  ======================================
 Offset     Name        Access  Side        Content
@@ -191,6 +195,9 @@ apb_presetn        APB control flops return to their reset. apb_pready,
 
 CORE_RESET is 1 from no later than three ``apb_pclk`` cycles after
 ``core_rst_n`` falls until at most five ``apb_pclk`` cycles after it rises.
+An access set up in any of the first three ``apb_pclk`` cycles after
+``core_rst_n`` rises still sees CORE_RESET as 1, so APBSTAT reads 1 and a
+core-side access ends with PSLVERR.
 In ``scan_mode`` the synchronized resets follow the reset pins.
 
 5.2 Minimum lengths

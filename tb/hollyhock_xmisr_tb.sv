@@ -25,6 +25,7 @@ module hollyhock_xmisr_tb;
   localparam real         RESET_MIN_NS    = 60.0;
   localparam int          FLAG_SET_CYCLES = 3;
   localparam int          FLAG_CLR_CYCLES = 5;
+  localparam int          FLAG_MIN_CYCLES = 3;
 
   typedef struct {
     logic [31:0] data;
@@ -329,6 +330,8 @@ module hollyhock_xmisr_tb;
               (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0))
             fail($sformatf("APB outputs not 0 during apb_presetn: pready %b pslverr %b prdata %h",
                            apb_pready, apb_pslverr, apb_prdata));
+          if (apb_pready === 1'b0 && (apb_pslverr !== 1'b0 || apb_prdata !== 32'h0))
+            fail($sformatf("apb_pslverr %b or apb_prdata %h while apb_pready is 0", apb_pslverr, apb_prdata));
         end
         reset_seen = apb_presetn;
       end
@@ -622,6 +625,10 @@ module hollyhock_xmisr_tb;
                         result.completed, result.error, result.waits));
         if (result.data !== 32'h1) begin
           check(result.data === 32'h0, $sformatf("APBSTAT %h", result.data));
+          if (settled(result))
+            check(result.setup_cycle - core_release_edge >= longint'(FLAG_MIN_CYCLES),
+                  $sformatf("CORE_RESET already 0 in a read set up %0d apb_pclk cycles after core_rst_n rose",
+                            result.setup_cycle - core_release_edge + 1));
           break;
         end
         check(result.setup_cycle - core_release_edge < longint'(FLAG_CLR_CYCLES),
@@ -1029,6 +1036,10 @@ module hollyhock_xmisr_tb;
       apb_expect(CTRL, 32'h0, "CTRL read");
       apb_write(PATTERNS, 32'hABCD_1234);
       apb_expect(PATTERNS, 32'h0000_1234, "PATTERNS keeps bits 15:0");
+      apb_write(PATTERNS, 32'h0000_AAAA);
+      apb_expect(PATTERNS, 32'h0000_AAAA, "PATTERNS");
+      apb_write(PATTERNS, 32'hFFFF_5555);
+      apb_expect(PATTERNS, 32'h0000_5555, "PATTERNS keeps bits 15:0");
       for (int s = 0; s < SLICES; s++) apb_write(GOLDEN0 + 12'(4 * s), 32'h1111_1111 * (s + 3));
       for (int s = 0; s < SLICES; s++) apb_expect(GOLDEN0 + 12'(4 * s), 32'h1111_1111 * (s + 3), "GOLDEN");
       apb_write(12'h019, 32'hFACE_B00C);
@@ -1314,6 +1325,9 @@ module hollyhock_xmisr_tb;
       end
       note($sformatf("read sweep: %0d steps over %0.1f ns, %0d refused", steps, transfer_ns, refused));
       check(refused > 0, "no read in the sweep was refused");
+
+      core_release_reads();
+      log_end_runs(rng);
     endtask
 
     task test_apb_reset();
@@ -1479,6 +1493,128 @@ module hollyhock_xmisr_tb;
         note($sformatf("random run %0d: %0d patterns, %0d beats, XOVF %b, pass %0d", round, patterns,
                        run_beats, model.x_overflow(), model.passes()));
       end
+    endtask
+
+    // ========================================================================
+    // Core reset release and run end, one cycle at a time
+    // ========================================================================
+
+    // STATUS and APBSTAT set up in each of the first cycles after core_rst_n rises
+    task core_release_reads();
+      for (int step = 0; step < 2 * FLAG_MIN_CYCLES; step++) begin
+        apb_result_t result;
+        bit          status = step % 2 == 0;
+        @(posedge apb_pclk);
+        #(DRIVE_NS);
+        core_reset_pulse(RESET_MIN_NS);
+        while (apb_cycle < core_release_edge + step / 2) @(posedge apb_pclk);
+        apb_access(1'b0, status ? STATUS : APBSTAT, 32'h0, result);
+        if (status)
+          check(result.completed && result.error === 1'b1 && result.data === 32'h0,
+                $sformatf("STATUS read set up %0d apb_pclk cycles after core_rst_n rose: pslverr %b prdata %h",
+                          step / 2 + 1, result.error, result.data));
+        else
+          check(result.completed && result.error === 1'b0 && result.data === 32'h1,
+                $sformatf("APBSTAT read set up %0d apb_pclk cycles after core_rst_n rose: pslverr %b prdata %h",
+                          step / 2 + 1, result.error, result.data));
+        after_core_reset();
+      end
+    endtask
+
+    // core_clk rising edges up to a time
+    function longint core_edge_at(realtime at);
+      return longint'($floor(at / core_period_ns + 0.5));
+    endfunction
+
+    // The last beat waits until the slices are idle, so that result_done
+    // follows it by a fixed latency. Lead 0 measures that latency. Otherwise
+    // the beat is placed so that the core takes a read of address at edge
+    // T = E - lead, E being the edge at which result_done rises.
+    task log_end_run(const ref beat_t beats[$], input word_array_t golden, input int lead,
+                     input logic [11:0] address, inout longint latency, output apb_result_t result);
+      beat_t       last = beats[beats.size() - 1];
+      longint      beat_edge;
+      longint      setup_cycle;
+      longint      done_edge = -1;
+      logic [31:0] data;
+
+      link_load(beats);
+      void'(link_beats.pop_back());
+      link_gap_percent = 0;
+      link_enable      = 1'b1;
+      start_run(LOG_INTERVAL, golden);
+      while (link_pos < beats.size() - 1) @(posedge core_clk);
+      wait_core_cycles(1200);
+
+      // Read another word first, so that the log macro's output holds other data
+      if (address >= LOG) apb_read(LOG, data);
+
+      // edges of the last beat and of the read
+      @(posedge apb_pclk);
+      setup_cycle = apb_cycle;
+      beat_edge   = core_cycle + 2;
+      if (lead > 0) begin
+        longint take_edge;
+        do begin
+          setup_cycle++;
+          take_edge = core_edge_at(apb_edge_time + real'(setup_cycle - apb_cycle + 2) * APB_PERIOD_NS) + 3;
+          beat_edge = take_edge + lead - latency;
+        end while (beat_edge < core_cycle + 2);
+      end
+      while (core_cycle < beat_edge - 1) @(posedge core_clk);
+      link_beats.push_back(last);
+
+      fork
+        if (lead > 0) begin
+          while (apb_cycle < setup_cycle) @(posedge apb_pclk);
+          apb_access(1'b0, address, 32'h0, result);
+        end
+        while (done_edge < 0 && core_cycle < beat_edge + 5000) begin
+          @(posedge core_clk);
+          #(DRIVE_NS);
+          if (result_done === 1'b1) done_edge = core_cycle;
+        end
+      join
+
+      check(last_accept == beat_edge, $sformatf("last beat accepted at core edge %0d, offered for %0d",
+                                                last_accept, beat_edge));
+      if (lead == 0)
+        latency = done_edge - last_accept;
+      else
+        check(done_edge == last_accept + latency,
+              $sformatf("result_done rose %0d core cycles after the last beat, %0d in the run before",
+                        done_edge - last_accept, latency));
+      finish_run();
+    endtask
+
+    // All four slices log at run end. A STATUS read taken at E - 1 shows the
+    // interval, and a LOG read taken at E - 5, ahead of the four writes, waits
+    // for them.
+    task log_end_runs(tb_random rng);
+      beat_t       beats[$];
+      word_array_t golden;
+      longint      latency = 0;
+      apb_result_t result;
+
+      for (int p = 0; p < LOG_INTERVAL; p++) begin
+        int count = rng.range(0, 3);
+        beats.push_back(make_beat(rng, '{count, count, count, count}, 1'b1));
+      end
+      golden = golden_for(beats, LOG_INTERVAL, 1'b1);
+      write_run_registers(LOG_INTERVAL, golden);
+      log_end_run(beats, golden, 0, STATUS, latency, result);
+      note($sformatf("log end: result_done %0d core cycles after the last beat", latency));
+
+      log_end_run(beats, golden, 1, STATUS, latency, result);
+      check(result.completed && result.error === 1'b0 && result.data === 32'h0001_0001,
+            $sformatf("STATUS taken one core cycle before result_done: pslverr %b, %h, expected 00010001",
+                      result.error, result.data));
+
+      check(log_known[3] !== log_known[0], "slices 0 and 3 logged the same value");
+      log_end_run(beats, golden, 5, LOG + 12'(4 * 3), latency, result);
+      check(result.completed && result.error === 1'b0 && result.data === log_known[3],
+            $sformatf("LOG word 3 taken while the entries are written: pslverr %b, %h, expected %h",
+                      result.error, result.data, log_known[3]));
     endtask
 
     // ========================================================================
