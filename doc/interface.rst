@@ -60,6 +60,8 @@ A beat is transferred on a rising edge of ``core_clk`` where ``chan_valid`` and
 - from the cycle after a close takes the last free store slot of any slice,
   until a slot of that slice is freed.
 
+In all other cycles ``chan_ready`` is high.
+
 A run starts in the core cycle in which the core accepts START (section 4).
 ``chan_ready`` can rise in the next cycle.
 
@@ -73,6 +75,10 @@ of ``result_pass`` and ``result_fail``, and all three hold until the next run
 starts or the core is reset. ``result_pass`` is high if every slice's
 accumulator equals its GOLDEN register as copied at START, and no slice set its
 X-overflow flag during the run.
+
+In a run of a single beat, ``result_done`` rises at ``core_clk`` edge T + 41 + h,
+where T is the edge that transfers the beat and h is the largest number of
+cycles for which the beat holds a slice (block specification, section 3.3).
 
 4 APB register map
 ==================
