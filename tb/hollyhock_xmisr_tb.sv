@@ -867,6 +867,7 @@ module hollyhock_xmisr_tb;
         note($sformatf("rate case %0d: %0d beats at %0.3f per 100 clocks", part, run_beats, link_rate()));
         check(link_rate() == 100.0, $sformatf("rate case %0d stalled: %0.3f beats per 100 clocks", part, link_rate()));
       end
+      test_hold_stalls();
     endtask
 
     // Bursts over the average of one unknown every two beats, paid back
@@ -969,6 +970,145 @@ module hollyhock_xmisr_tb;
       beats.delete();
       add_random_patterns(rng, beats, 4, 1'b0);
       run_whole(beats, 4, 1'b1);
+      test_close_alone();
+      test_run_end_latency();
+    endtask
+
+    // ========================================================================
+    // Front-end and run-end timing
+    // ========================================================================
+
+    // Cycles for which a beat holds its slice
+    function int hold_cycles(int unknowns);
+      int allocated = unknowns > K ? K : unknowns;
+      return allocated > 2 ? (allocated + 1) / 2 : 1;
+    endfunction
+
+    // A run that rides in another test's run: its results are checked here,
+    // and it leaves that test's count of runs alone. done_cycle is the first
+    // core edge at which result_done is seen high.
+    task run_extra(const ref beat_t beats[$], input int patterns, output longint done_cycle);
+      word_array_t golden = golden_for(beats, patterns, 1'b1);
+      word_array_t expected;
+      longint      since;
+      int          target;
+      write_run_registers(patterns, golden);
+      link_load(beats);
+      link_gap_percent = 0;
+      link_enable      = 1'b1;
+      start_run(patterns, golden);
+
+      since  = core_cycle;
+      target = runs_ended + 1;
+      while (result_done !== 1'b1 && core_cycle - (last_accept > since ? last_accept : since) < 20000)
+        @(posedge core_clk);
+      done_cycle = core_cycle;
+      wait_run_end(target, 20000);
+
+      expected = model.accumulators();
+      apb_expect(STATUS, model.final_status(), "final STATUS");
+      foreach (expected[s]) apb_expect(ACC0 + 12'(4 * s), expected[s], $sformatf("final ACC%0d", s));
+    endtask
+
+    // A beat that holds its slice for h cycles fills that slice's buffer, so
+    // chan_ready is low for exactly h - 1 cycles. The closes lie far enough
+    // apart that none waits for a snapshot buffer or a slot.
+    task test_hold_stalls();
+      tb_random rng      = new(seed + 1100);
+      int       sizes[]  = '{3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, K + 1, 26, 32};
+      int       expected = 0;
+      beat_t    beats[$];
+      longint   done_cycle;
+
+      // every eighth beat, one slice at a time
+      for (int n = 0; n < 640; n++) begin
+        int counts[SLICES] = '{0, 0, 0, 0};
+        if (n % 8 == 4) begin
+          int slice = (n / 8) % SLICES;
+          counts[slice] = sizes[(n / 32) % sizes.size()];
+          expected += hold_cycles(counts[slice]) - 1;
+        end
+        beats.push_back(make_beat(rng, counts, n % 128 == 127));
+      end
+      run_extra(beats, 5, done_cycle);
+      note($sformatf("hold stalls: %0d beats, chan_ready low in %0d cycles", run_beats, ready_low_cycles));
+      check(ready_low_cycles == expected, $sformatf("chan_ready low in %0d cycles behind multi-cycle beats, expected %0d",
+                                                    ready_low_cycles, expected));
+    endtask
+
+    // Holds chan_valid low for the given number of cycles in front of each
+    // listed beat
+    task pause_link(int positions[$], int cycles[$]);
+      foreach (positions[i]) begin
+        // between the edge and the next offer
+        do begin
+          @(posedge core_clk);
+          #(DRIVE_NS / 2);
+        end while (link_pos < positions[i]);
+        link_enable = 1'b0;
+        repeat (cycles[i]) @(posedge core_clk);
+        #(DRIVE_NS / 2);
+        link_enable = 1'b1;
+      end
+    endtask
+
+    // A close after a beat that finds no beat in the update stage is made
+    // alone, and the next beat starts an empty batch. Gaps on the link longer
+    // than the holds of the beats before them give that close in front of
+    // overflow beats, after a pattern end, an overflow and a beat that fills
+    // K. 40 beats without unknowns follow each case, so that no close waits
+    // for a snapshot buffer.
+    task test_close_alone();
+      tb_random rng        = new(seed + 1200);
+      int       rows[][]   = '{'{0}, '{K + 1, 25}, '{K, 32}, '{5, 13, K + 2}, '{K + 1}};
+      bit       paused[][] = '{'{0}, '{1, 1}, '{0, 1}, '{0, 0, 1}, '{1}};
+      int       positions[$];
+      int       cycles[$];
+      beat_t    beats[$];
+      longint   done_cycle;
+
+      // cases and their gaps
+      foreach (rows[p]) begin
+        foreach (rows[p][b]) begin
+          int counts[SLICES];
+          foreach (counts[s]) counts[s] = rows[p][b];
+          if (paused[p][b]) begin
+            positions.push_back(beats.size());
+            cycles.push_back(12 + positions.size() % 3);
+          end
+          beats.push_back(make_beat(rng, counts, 1'b0));
+        end
+        for (int b = 0; b < 40; b++) beats.push_back(make_beat(rng, '{0, 0, 0, 0}, b == 39));
+      end
+      // link_pos counts this run's beats before the pauses look at it
+      link_load(beats);
+      fork
+        pause_link(positions, cycles);
+        run_extra(beats, rows.size(), done_cycle);
+      join
+      check(model.x_overflow() == 4'b1111, "close cases did not overflow every slice in the model");
+    endtask
+
+    // A run of one beat ends at core edge T + 41 + h, T being the edge that
+    // takes the beat and h the most cycles for which it holds a slice, so
+    // result_done is seen high at edge T + 42 + h. An overflow beat that
+    // starts a run has no batch to close before it.
+    task test_run_end_latency();
+      tb_random rng            = new(seed + 1300);
+      int       cases[][SLICES] = '{'{0, 0, 0, 0}, '{3, 1, 2, 0}, '{5, 0, 9, 0}, '{K + 1, 0, 0, 0},
+                                    '{0, K + 1, 0, 0}, '{0, 0, 32, 0}, '{0, 0, 0, K + 6}};
+
+      foreach (cases[c]) begin
+        beat_t  beats[$];
+        longint done_cycle;
+        int     hold = 1;
+        foreach (cases[c][s]) if (hold_cycles(cases[c][s]) > hold) hold = hold_cycles(cases[c][s]);
+        beats.push_back(make_beat(rng, cases[c], 1'b1));
+        run_extra(beats, 1, done_cycle);
+        check(done_cycle - last_accept == 42 + hold,
+              $sformatf("one-beat run with %0d %0d %0d %0d unknowns: result_done seen %0d edges after the beat, expected %0d",
+                        cases[c][0], cases[c][1], cases[c][2], cases[c][3], done_cycle - last_accept, 42 + hold));
+      end
     endtask
 
     task test_log();
