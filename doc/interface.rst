@@ -60,6 +60,10 @@ A beat is transferred on a rising edge of ``core_clk`` where ``chan_valid`` and
 - from the cycle after a close takes the last free store slot of any slice,
   until a slot of that slice is freed.
 
+A slice's eliminator frees a slot every 32 cycles for as long as batches wait
+in its store, and a close that waits for a slot takes it in the cycle after the
+slot is freed, which is then the only cycle in which ``chan_ready`` can be high.
+
 A run starts in the core cycle in which the core accepts START (section 4).
 ``chan_ready`` can rise in the next cycle.
 

@@ -924,6 +924,177 @@ module hollyhock_xmisr_tb;
       note($sformatf("two unknowns a beat: chan_ready low in %0d cycles", ready_low_cycles));
     endtask
 
+    // ========================================================================
+    // Close clusters and store timing
+    // ========================================================================
+
+    // Unknown counts of one 512-beat pattern of the late close cases
+    function void cluster_counts(int which, ref int counts[512]);
+      foreach (counts[b]) counts[b] = 0;
+      case (which)
+        0: begin
+          for (int b = 13; b <= 477; b += 2) counts[b] = 1;
+          counts[479] = 2;
+          for (int b = 480; b <= 510; b += 2) counts[b] = 1;
+        end
+        1: begin
+          for (int b = 1; b <= 501; b += 2) counts[b] = 1;
+          counts[511] = 2;
+        end
+        default: begin
+          for (int b = 49; b <= 477; b += 2) counts[b] = 1;
+          counts[479] = 2;
+          counts[480] = 1;
+          for (int b = 481; b <= 488; b++) counts[b] = 2;
+          for (int b = 495; b <= 510; b++) counts[b] = 1;
+        end
+      endcase
+    endfunction
+
+    // Burst of the given excess from beat 0, repaid by the pattern end
+    function void burst_counts(int excess, ref int counts[512]);
+      int taken = 0;
+      foreach (counts[b]) begin
+        int total = 2 * (b + 1);
+        if ((b + 1) / 2 + excess < total) total = (b + 1) / 2 + excess;
+        if (total > 256) total = 256;
+        counts[b] = total - taken;
+        taken     = total;
+      end
+    endfunction
+
+    // Late pair, end pair and four closes within 33 beats, and staggered
+    // bursts at the bound in their worst placement, all at the full rate
+    task test_close_clusters();
+      tb_random rng = new(seed + 1100);
+      string    names[4] = '{"late pair", "end pair", "four closes", "bursts of excess 24 from beat 480"};
+      for (int which = 0; which < 4; which++) begin
+        beat_t beats[$];
+        int    counts[512];
+        int    burst[512];
+        if (which < 3) cluster_counts(which, counts);
+        else burst_counts(24, burst);
+        for (int p = 0; p < 4; p++)
+          for (int b = 0; b < 512; b++) begin
+            int slice_counts[SLICES];
+            foreach (slice_counts[s]) begin
+              int start = (480 + 128 * s) % 512;
+              slice_counts[s] = which < 3 ? counts[b] : burst[(b + 512 - start) % 512];
+            end
+            beats.push_back(make_beat(rng, slice_counts, b == 511));
+          end
+        run_whole(beats, 4, which % 2 == 0);
+        note($sformatf("%s: %0d beats at %0.3f per 100 clocks", names[which], run_beats, link_rate()));
+        check(run_beats == 4 * 512, $sformatf("%s: %0d beats accepted of %0d", names[which], run_beats, 4 * 512));
+        check(link_rate() == 100.0, $sformatf("%s stalled: %0.3f beats per 100 clocks", names[which], link_rate()));
+      end
+    endtask
+
+    task wait_until_cycle(longint cycle);
+      while (core_cycle < cycle) @(posedge core_clk);
+      #(DRIVE_NS / 2);
+    endtask
+
+    // With chan_valid low and a close waiting in a full store, chan_ready
+    // rises in the cycle after the eliminator frees a slot, the close takes
+    // the slot in that cycle, and chan_ready is low again in the next. The
+    // cycles of these one-cycle spells are returned. The watch ends when
+    // no close is left and chan_ready stays high.
+    task watch_full_store(string what, ref longint spells[$]);
+      longint rise  = -1;
+      longint begun = core_cycle;
+      spells.delete();
+      forever begin
+        @(posedge core_clk);
+        if (chan_ready === 1'b1) begin
+          if (rise < 0) rise = core_cycle;
+          if (core_cycle - rise >= 48) break;
+        end else if (rise >= 0) begin
+          check(core_cycle - rise == 1, $sformatf("%s: chan_ready high for %0d cycles from core cycle %0d, expected 1",
+                                                  what, core_cycle - rise, rise));
+          spells.push_back(rise);
+          rise = -1;
+        end
+        if (core_cycle - begun > 4000) begin
+          fail($sformatf("%s: chan_ready did not stay high within 4000 cycles", what));
+          break;
+        end
+      end
+      check(spells.size() >= 2, $sformatf("%s: %0d one-cycle spells of chan_ready, expected a full store",
+                                          what, spells.size()));
+    endtask
+
+    // One slice fills its store while the others close one batch a pattern.
+    // The eliminator frees a slot every 32 cycles as long as it has unread
+    // batches, so the spells of both fills keep one phase. Between them, a
+    // close that the second drain takes two cycles before a batch change
+    // must not hold the eliminator back.
+    task test_store_rhythm();
+      tb_random rng = new(seed + 1200);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        beat_t       fill[$];
+        beat_t       refill[$];
+        beat_t       single[3];
+        beat_t       beats[$];
+        word_array_t golden;
+        longint      first[$];
+        longint      second[$];
+        longint      change;
+        int          counts[SLICES];
+
+        foreach (counts[s]) counts[s] = s == slice ? K : 0;
+        for (int b = 0; b < 79; b++) fill.push_back(make_beat(rng, counts, b == 78));
+        for (int b = 0; b < 48; b++) refill.push_back(make_beat(rng, counts, b == 47));
+        foreach (counts[s]) counts[s] = 0;
+        foreach (single[i]) single[i] = make_beat(rng, counts, 1'b1);
+        beats = fill;
+        beats.push_back(single[0]);
+        beats.push_back(single[1]);
+        foreach (refill[i]) beats.push_back(refill[i]);
+        beats.push_back(single[2]);
+
+        golden = golden_for(beats, 5, slice % 2 == 0);
+        write_run_registers(5, golden);
+        link_load(fill);
+        link_gap_percent = 0;
+        link_enable      = 1'b1;
+        start_run(5, golden);
+        while (link_pos < fill.size()) @(posedge core_clk);
+        watch_full_store($sformatf("slice %0d, first fill", slice), first);
+        for (int i = 1; i < first.size(); i++)
+          check(first[i] - first[i - 1] == 32, $sformatf("slice %0d: slots freed %0d cycles apart, expected 32",
+                                                         slice, first[i] - first[i - 1]));
+
+        // A one-beat pattern taken in cycle t closes in t+3. After the 79
+        // batches of the fill, the eliminator changes to slot 0 in cycle
+        // change. The first pattern closes slot 7 for the first drain in
+        // change-28, and the second closes slot 8 for the second drain in
+        // change-2, whose start the first drain's phase then delays into
+        // the batch change.
+        change = (first.size() > 0 ? first[$] : core_cycle) + 32 * 17;
+        wait_until_cycle(change - 32);
+        link_beats.push_back(single[0]);
+        wait_until_cycle(change - 6);
+        check(last_accept == change - 31, $sformatf("slice %0d: one-beat pattern taken in core cycle %0d, expected %0d",
+                                                    slice, last_accept, change - 31));
+        link_beats.push_back(single[1]);
+        wait_until_cycle(change - 4);
+        check(last_accept == change - 5, $sformatf("slice %0d: one-beat pattern taken in core cycle %0d, expected %0d",
+                                                   slice, last_accept, change - 5));
+        foreach (refill[i]) link_beats.push_back(refill[i]);
+        while (link_pos < link_beats.size()) @(posedge core_clk);
+        watch_full_store($sformatf("slice %0d, second fill", slice), second);
+        foreach (second[i])
+          check((second[i] - change) % 32 == 0, $sformatf("slice %0d: slot freed in core cycle %0d, %0d cycles off the rhythm of the first fill",
+                                                            slice, second[i] - 1, (second[i] - change) % 32));
+
+        link_beats.push_back(single[2]);
+        finish_run();
+        note($sformatf("store rhythm, slice %0d: %0d and %0d one-cycle spells of chan_ready", slice,
+                       first.size(), second.size()));
+      end
+    endtask
+
     task test_xovf();
       tb_random rng = new(seed + 400);
       beat_t    beats[$];
@@ -1514,9 +1685,9 @@ module hollyhock_xmisr_tb;
 
       case (test_name)
         "workload":    begin test_workload();    required_runs = 1;  end
-        "rate":        begin test_rate();        required_runs = 2;  end
+        "rate":        begin test_rate();        test_close_clusters(); required_runs = 6;  end
         "burst":       begin test_burst();       required_runs = 1;  end
-        "store_full":  begin test_store_full();  required_runs = 2;  end
+        "store_full":  begin test_store_full();  test_store_rhythm();   required_runs = 6;  end
         "xovf":        begin test_xovf();        required_runs = 4;  end
         "log":         begin test_log();         required_runs = 3;  end
         "regs":        begin test_regs();        required_runs = 3;  end
