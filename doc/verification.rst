@@ -23,10 +23,15 @@ Run                    Content                                                 T
 =====================  ======================================================  =======
 test=workload          64 patterns of 512 beats, one unknown on even beats;    0.5 s
                        prints FIGURE link_rate_pct (100)
-test=rate              paired unknowns every fourth beat and 520-beat          0.3 s
-                       patterns; rate 100
+test=rate              paired unknowns every fourth beat and 520-beat          0.5 s
+                       patterns, the late pair, end pair and four-close cases
+                       of specification section 4.3, and bursts of excess 24
+                       from beat 480, all at rate 100
 test=burst             staggered bursts over the four slices                   0.2 s
-test=store_full        all 24 slots filled, chan_ready falls and rises          0.2 s
+test=store_full        all 24 slots filled, chan_ready falls and rises, and    0.5 s
+                       each slice's store filled alone with chan_valid low,
+                       chan_ready high for one cycle a freed slot, every 32
+                       cycles in one phase, also across a late second drain
 test=xovf              X overflow, pattern end on the Kth unknown, one-beat     0.2 s
                        batches
 test=log               identical traffic in all slices, every log word, a LOG  2.1 s
@@ -43,7 +48,9 @@ test=random +seed=1/2  random traffic, gaps and APB reads                       
 
 The rule that chan_ready falls in the cycle after the last free slot fills is
 checked by a concurrent assertion in the link receiver in every run, since
-slot occupancy is not visible at the ports.
+slot occupancy is not visible at the ports in general. The run test=store_full
+checks it at the ports where one slice's store alone is full and chan_valid is
+low, because chan_ready then rises only for the cycle of the waiting close.
 
 2 Coverage and mutants
 ======================
@@ -59,10 +66,13 @@ listed below with the reason that no test at the ports can catch them.
 =========================================  ======================================
 Survivor                                   Reason
 =========================================  ======================================
-``xmisr_sram_256x32``: A_REN tied high     Read data then changes only during
-                                           writes. An eliminator read and a
-                                           drain write never meet on one macro,
-                                           so no used read sees it.
+``xmisr_sram_256x32``: A_REN tied high     Read data then also changes on writes.
+                                           The capture flops take it at the edge
+                                           after the eliminator's read, before a
+                                           later write can change it, and a read
+                                           and a write never meet on one macro.
+                                           The traces of the current bench match
+                                           from zero, all-ones and random starts.
 ``xmisr_cdc_handshake``: busy stuck at 0   A waiting LOG read is answered again
                                            in later cycles with a later read of
                                            the same word. The APB side samples
@@ -74,6 +84,48 @@ Survivor                                   Reason
 ``xmisr_accum``: batch end on every row    The log-point and run-end tags are
                                            set only on the last row of a batch,
                                            so the mutant changes no register.
+=========================================  ======================================
+
+The draws of seeds 1 to 3 leave the survivors in ``xmisr_store`` below. They
+were compared in the same way, with identical traces from zero, all-ones and
+random starts unless the reason says otherwise. The draw of seed 3 also ties
+A_REN high, in another macro.
+
+=========================================  ======================================
+Survivor                                   Reason
+=========================================  ======================================
+drain_pending never reset (seed 1)         The clock runs during a core reset,
+                                           which holds the eliminator and the
+                                           other drain idle, so a pending drain
+                                           starts and clears within two cycles.
+                                           START clears it as well.
+elim_slot never reset (seed 2)             Every START clears it, and nothing
+                                           reads it before the first close of a
+                                           run.
+macro 1 read with macro 0 (seed 2)         The extra read reaches only the
+                                           capture flops of macro 1, which the
+                                           row select ignores in that cycle. The
+                                           eliminator's own reads of macro 1 read
+                                           the macro again.
+drain 1's slot never loaded (seed 2)       From the all-ones start of the mutant
+                                           runs it holds 31, which no slot number
+                                           equals. From a zero start it holds 0,
+                                           and test=store_full catches it.
+every macro enabled (seed 3)               Idle macros then read. The row select
+                                           takes only the capture flops of the
+                                           macro that the eliminator read, so no
+                                           extra read reaches an output.
+drain 0 out of elim_blocked (seed 3)       The term never decides. The eliminator
+                                           starts back to back in its own phase,
+                                           which drains that start meanwhile
+                                           avoid, or behind the start of its
+                                           batch's drain. That drain is drain 0
+                                           whenever the eliminator is idle,
+                                           because drain 1 takes a batch only
+                                           while drain 0 writes an earlier,
+                                           unread one. A probe found the term
+                                           deciding in no cycle after reset over
+                                           all runs and 38 more random seeds.
 =========================================  ======================================
 
 3 Unit benches and models
