@@ -202,32 +202,95 @@ of the SRAM macro, which reads its fault requests from a package of the
 bench and finds its slice and macro from its instance path, so the same
 flips reach the macros in RTL and in the gate-level netlists.
 
-=================================  ====================================================
-Run                                Content
-=================================  ====================================================
-test=parity_single                 bit 0, K or K+1 flipped between write and read, in
-                                   each macro of each slice (36 cases): only that
-                                   slice's flag sets and stays set, the run fails, and
-                                   a K+1 flip fails a run whose signatures are right
-test=parity_double,parity_clear    two flips in one word and flips above K+1 leave
-                                   PERR at 0; START, core reset and both resets clear
-                                   the flags, an APB reset and writes to STATUS do not
-test=parity_sweep,parity_last      the faulty row moved one core cycle at a time
-                                   against a STATUS read, each read 0 before and 1
-                                   after; a fault on the last row fails the run; a
-                                   clean run after it passes; the first access after
-                                   a reset reads 0
-test=parity_random +seed=3         random traffic with K+1 flips and background reads
-=================================  ====================================================
+The model names each store word by its row in the run, which it finds from
+the word's slot. A flip can therefore be placed in any row of any batch,
+while both drains of the slice write, and in several rows of one slice. The
+model also records the core edges of interface section 6.1: R for the
+eliminator's read of each faulty word, the last store read of each slice
+(L is the latest of them) and W for the last write to the log macro. The
+reference model tells which slices close an interval with their last batch
+and whether the log writes those entries or drops them because it already
+holds 64 intervals. The final STATUS read checks LOG_FULL and LOG_COUNT
+against the same model.
 
-The bench passes on the patched RTL and in the sign-off run's gate-level
-simulation of the synthesized and final netlists. In the default draw of
-mutants 27 of 30 and 20 of 20 are caught, with the base's three survivors,
-and every mutant drawn in the parity logic over three draws was caught. The
-draw of seed 2 catches only 24 of 30, below the bar of 26, on survivors in
-the base logic that the frozen base tests leave open.
+From these edges the bench checks the flags and the run end exactly. For
+each STATUS read it computes the edge T at which the core takes the read.
+T is exact when no reset and no other core-side access came within five
+``apb_pclk`` cycles before the read's setup edge, and both ``apb_pclk`` edges
+of the transfer lie at least 1 ns from a ``core_clk`` edge. Such a read must
+show each PERR flag, DONE and FAIL exactly as section 6.1 gives them. Any
+other read is taken between T and its answer and is checked against both
+bounds.
 
-The bench does not pin the latency from a row's read to its flag, only that
-the flag is set three core cycles after the read and before run end. Flips
-of bits 0 and K are placed only where no two drains overlap, and each run
-holds at most one fault a slice.
+In every run of every test, ``result_done`` must rise once, at E, with
+``result_pass`` or ``result_fail`` at the same edge. When interval-log
+entries wait at run end, the bench hands each one to the log four edges
+after its slice's last read, lets the log take one a cycle with slice 0
+first, and so finds the edge G at which the last one is taken. E must then
+be the later of L+5 and G+2 when the entries are written, and W must be G+1.
+When they are dropped, E must be the later of L+5 and G+1. Without waiting
+entries E must be L+5. The last run of test=log has all four slices read
+last at one edge and drops the entries of its 65th interval, so it ends at
+L+9 (core edge 152,406). The order in which the log takes the entries does
+not change G, so it is not checked at the run end.
+
+The parity tests are listed below, with their Verilator times on one core.
+The sign-off runs join parity_overlap to parity_single, parity_twice to
+parity_double and parity_clear, and parity_slices and parity_run_end to
+parity_sweep and parity_last, so the bench keeps eleven runs. All eleven
+take 11.5 s to 13.8 s on the RTL in the sign-off runs.
+
+==========================  ====================================================  ======
+Test                        Content                                               Time
+==========================  ====================================================  ======
+test=parity_single          bit 0, K or K+1 flipped between write and read, in    0.12 s
+                            each macro of each slice (36 cases): only that
+                            slice's flag sets and stays set, the run fails, and
+                            a K+1 flip fails a run whose signatures are right
+test=parity_overlap         the same 36 cases in words written while the other    0.04 s
+                            drain of the slice writes another macro, with the
+                            overlap and the flipped row confirmed by the model
+                            and by the accumulators
+test=parity_double          two flips in one word and flips above K+1 leave       0.02 s
+                            PERR at 0
+test=parity_clear           START, core reset and both resets clear the flags,    0.05 s
+                            an APB reset and writes to STATUS do not
+test=parity_twice           two faults of one slice in different batches: the     0.01 s
+                            flag stays set, one result_done with FAIL, only that
+                            slice's flag
+test=parity_sweep           one STATUS read a run against a fault in one slice,   0.05 s
+                            moved until reads taken at T = R+1, R+2 and R+3
+                            have read the flag as 0, 0 and 1
+test=parity_slices          the same with faults in all four slices of one run,   0.05 s
+                            each flag set at its own edge, and with two slices
+                            whose faulty words are read at one edge
+test=parity_run_end         run ends at L+5 (70 and 1 patterns), at G+2 behind    1.80 s
+                            written entries (64 and 128 patterns) and at G+1
+                            behind the dropped entries of a 65th interval
+                            (4,160 patterns), and reads taken at T = E and E+1
+                            that show DONE and FAIL as 0 and 1
+test=parity_last            a fault on the last row fails the run, a clean run    0.02 s
+                            after it passes, the first access after a reset
+                            reads 0
+test=parity_random +seed=3  random traffic with K+1 flips and background reads    0.99 s
+==========================  ====================================================  ======
+
+Each new check was seen to fail on a damaged copy of the bench or of the
+patched RTL: flag edges of R+2 and R+4 expected, a flag set one cycle late,
+the flags of slices 1 and 3 swapped, a flag that does not hold, run ends of
+L+4 and L+6 expected, G+3 expected behind written entries and G+2 behind
+dropped ones, entries handed to the log at L+3, a full log that drops all
+waiting entries in one cycle, DONE expected one cycle late, a flip planned
+one row off, drains that do not overlap, and flips placed by write count as
+before. With G+2 expected behind dropped entries, test=log fails with
+``result_done rose at core edge 152406, expected 152407``, and
+test=parity_run_end fails likewise on its 4,160-pattern run.
+
+Every run passes on the patched RTL and in the sign-off run's gate-level
+simulation of the synthesized and final netlists, from each of the four
+start states. The default draw of mutants catches 27 of 30 and 20 of 20, with
+the base's three survivors. With the release 1.0 bench every mutant drawn in
+the parity logic over three draws was caught, and the draw of seed 2 caught
+only 24 of 30, below the bar of 26, on survivors in the base logic that the
+frozen base tests leave open. Those two draws have not been repeated with the
+new checks.

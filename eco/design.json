@@ -65,9 +65,9 @@
    "+test=core_reset,both_resets",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=parity_single",
-   "+test=parity_double,parity_clear",
-   "+test=parity_sweep,parity_last",
+   "+test=parity_single,parity_overlap",
+   "+test=parity_double,parity_clear,parity_twice",
+   "+test=parity_sweep,parity_slices,parity_run_end,parity_last",
    "+test=parity_random +seed=3"
   ]
  },
