@@ -26,14 +26,16 @@ test=workload          64 patterns of 512 beats, one unknown on even beats;    0
 test=rate              paired unknowns every fourth beat and 520-beat          0.5 s
                        patterns, the late pair, end pair and four-close cases
                        of specification section 4.3, and bursts of excess 24
-                       from beat 480, all at rate 100
+                       from beat 480, all at rate 100; the exact number of
+                       chan_ready stalls behind beats of 3 to 32 unknowns
 test=burst             staggered bursts over the four slices                   0.2 s
 test=store_full        all 24 slots filled, chan_ready falls and rises, and    0.5 s
                        each slice's store filled alone with chan_valid low,
                        chan_ready high for one cycle a freed slot, every 32
                        cycles in one phase, also across a late second drain
 test=xovf              X overflow, pattern end on the Kth unknown, one-beat     0.2 s
-                       batches
+                       batches; closes made alone after link gaps; the
+                       exact result_done edge of seven one-beat runs
 test=log               identical traffic in all slices, every log word, a LOG  2.1 s
                        read during the writes, 4,160 patterns (65 intervals)
 test=regs              register outcomes, START while busy, PATTERNS = 0,       0.1 s
@@ -59,90 +61,149 @@ low, because chan_ready then rises only for the cycle of the waiting close.
 ======================
 
 Coverage over all runs is 100% of lines (586) and of branches (239), from the
-sign-off command's coverage check. Its mutant check catches 27 of 30 mutants
-drawn over all modules and 20 of 20 in control logic (bars 26 and 14). The
-three survivors, and two that the draws of seeds 2 and 3 leave, were each
-applied by hand to a copy of the RTL and run through all twelve runs, with
-traces of every APB response, chan_ready and the result outputs, which matched
-the unchanged RTL line for line. They are listed below with the reason that no
-test at the ports can catch them.
+sign-off command's coverage check.
 
-=========================================  ======================================
-Survivor                                   Reason
-=========================================  ======================================
-``xmisr_sram_256x32``: A_REN tied high     Read data then also changes on writes.
-                                           The capture flops take it at the edge
-                                           after the eliminator's read, before a
-                                           later write can change it, and a read
-                                           and a write never meet on one macro.
-                                           The traces of the current bench match
-                                           from zero, all-ones and random starts.
-``xmisr_cdc_handshake``: busy stuck at 0   A waiting LOG read is answered again
-                                           in later cycles with a later read of
-                                           the same word. The APB side samples
-                                           the first answer's value or, if the
-                                           word's interval is written in those
-                                           cycles, the newer one, which the
-                                           interface specification allows
-                                           (section 4.2).
-``xmisr_accum``: batch end on every row    The log-point and run-end tags are
-                                           set only on the last row of a batch,
-                                           so the mutant changes no register.
-``xmisr_cdc_handshake``: held_address      Loaded in every cycle, it follows
-                                           apb_paddr, which the master holds
-                                           while the request is high. It is
-                                           decoded only for reads, and the
-                                           answer to a read that an APB reset
-                                           has cut is dropped.
-``xmisr_rst_sync``: test_mode stuck at 0   In scan_mode alone, the core then
-                                           leaves reset two core_clk cycles
-                                           after the pin. It is idle in those
-                                           cycles, and CORE_RESET refuses every
-                                           core-side access until four cycles
-                                           after the pin.
-=========================================  ======================================
+The mutant check was run on both configurations with the default draw and
+with seeds 1 to 4, each run with its own output folder. The bars are 26 of 30
+over all modules and 14 of 20 in control logic. The table below gives the
+caught counts of the release 1.0 bench and of the current bench, whose new
+checks answer the survivors of every draw.
 
-The draws of seeds 1 to 3 leave the survivors in ``xmisr_store`` below. They
-were compared in the same way, with identical traces from zero, all-ones and
-random starts unless the reason says otherwise. The draw of seed 3 also ties
-A_REN high, in another macro.
+=============  =======  ==================  ==================
+Configuration  Draw     All (release 1.0 /  Control (release
+                        now)                1.0 / now)
+=============  =======  ==================  ==================
+base           default  27 / 27             20 / 20
+base           seed 1   24 / 28             19 / 20
+base           seed 2   24 / 28             16 / 18
+base           seed 3   26 / 26             17 / 18
+base           seed 4   27 / 30             19 / 20
+parity         default  27 / 27             20 / 20
+parity         seed 1   25 / 28             19 / 20
+parity         seed 2   24 / 28             17 / 19
+parity         seed 3   26 / 26             17 / 19
+parity         seed 4   27 / 30             19 / 20
+=============  =======  ==================  ==================
 
-=========================================  ======================================
-Survivor                                   Reason
-=========================================  ======================================
-drain_pending never reset (seed 1)         The clock runs during a core reset,
-                                           which holds the eliminator and the
-                                           other drain idle, so a pending drain
-                                           starts and clears within two cycles.
-                                           START clears it as well.
-elim_slot never reset (seed 2)             Every START clears it, and nothing
-                                           reads it before the first close of a
-                                           run.
-macro 1 read with macro 0 (seed 2)         The extra read reaches only the
-                                           capture flops of macro 1, which the
-                                           row select ignores in that cycle. The
-                                           eliminator's own reads of macro 1 read
-                                           the macro again.
-drain 1's slot never loaded (seed 2)       From the all-ones start of the mutant
-                                           runs it holds 31, which no slot number
-                                           equals. From a zero start it holds 0,
-                                           and test=store_full catches it.
-every macro enabled (seed 3)               Idle macros then read. The row select
-                                           takes only the capture flops of the
-                                           macro that the eliminator read, so no
-                                           extra read reaches an output.
-drain 0 out of elim_blocked (seed 3)       The term never decides. The eliminator
-                                           starts back to back in its own phase,
-                                           which drains that start meanwhile
-                                           avoid, or behind the start of its
-                                           batch's drain. That drain is drain 0
-                                           whenever the eliminator is idle,
-                                           because drain 1 takes a batch only
-                                           while drain 0 writes an earlier,
-                                           unread one. A probe found the term
-                                           deciding in no cycle after reset over
-                                           all runs and 38 more random seeds.
-=========================================  ======================================
+The draws of the two configurations differ only where the parity patch
+changes an expression, and every mutant drawn in the parity logic, in any
+draw, is caught. The survivors of the release 1.0 bench that a test now catches are
+listed below with the test.
+
+==============================================  ===========  =================================
+Survivor                                        Draws        Caught by
+==============================================  ===========  =================================
+``xmisr_snapshot`` buffer 2 held busy           seed 1       test=rate, closes in clusters at
+                                                             the full rate
+CORE_RESET release synchronizer stage stuck     seed 1       test=core_reset, reads set up in
+                                                             the first apb_pclk cycles after
+                                                             ``core_rst_n`` rises
+``xmisr_store`` slot freed without its close    seed 1       test=store_full, chan_ready
+                                                             rhythm of a full store
+``xmisr_log`` read_pending lost                 seed 1       test=core_reset, LOG read taken
+                                                             behind the run-end log writes
+``xmisr_log`` read issued during a write        seed 1       the same read
+``xmisr_link_rx`` buffer room after a pop       seed 2       test=rate, exact chan_ready stalls
+                                                             behind multi-cycle beats
+``xmisr_log`` idle while the macro is idle      seed 2       test=core_reset, STATUS taken at
+                                                             E-1
+PATTERNS bit 13 stuck at 0                      seed 2       test=regs, PATTERNS read back
+``xmisr_store`` drain 1 slot bit 3 stuck        seed 2       test=store_full
+``xmisr_store`` drain 1 start held by the       seed 2       test=store_full
+eliminator
+``xmisr_apb_regs`` PSLVERR while waiting        seed 2       every run, PSLVERR and PRDATA 0
+                                                             while PREADY is 0
+``xmisr_xalloc`` batch open at run start        seed 3       test=xovf, one-beat run end
+CORE_RESET left out of the launch               seed 4       test=core_reset
+``xmisr_xalloc`` allocation step stuck odd      seed 4       test=rate and test=xovf
+``xmisr_xalloc`` last step early for odd        seed 4       test=rate and test=xovf
+counts
+``xmisr_xalloc`` batch open after a lone close  seed 4       test=xovf, closes made alone
+==============================================  ===========  =================================
+
+The survivors that remain were each applied by hand to a copy of the RTL and
+run through all twelve runs, with a trace of every output port at every
+``core_clk`` and ``apb_pclk`` edge. The traces matched those of the unchanged
+RTL line for line, from zero, all-ones and random starts unless the reason
+says otherwise. They are listed below with the reason that no test at the
+ports can catch them.
+
+=========================================  ===========  ======================================
+Survivor                                   Draws        Reason
+=========================================  ===========  ======================================
+``xmisr_sram_256x32``: A_REN tied high     default,     Read data then also changes on writes.
+                                           seed 3       The capture flops take it at the edge
+                                                        after the eliminator's read, before a
+                                                        later write can change it, and a read
+                                                        and a write never meet on one macro.
+``xmisr_cdc_handshake``: busy stuck at 0   default      A waiting LOG read is answered again
+                                                        in later cycles with a later read of
+                                                        the same word. The APB side samples
+                                                        the first answer's value or, if the
+                                                        word's interval is written in those
+                                                        cycles, the newer one, which the
+                                                        interface specification allows
+                                                        (section 4.2).
+``xmisr_accum``: batch end on every row    default      The log-point and run-end tags are
+                                                        set only on the last row of a batch,
+                                                        so the mutant changes no register.
+drain_pending never reset                  seed 1       The clock runs during a core reset,
+                                                        which holds the eliminator and the
+                                                        other drain idle, so a pending drain
+                                                        starts and clears within two cycles.
+                                                        START clears it as well.
+``xmisr_xalloc``: injection rank compare   seed 1       It acts only on a close-before beat of
+stuck at 1                                              one or two unknowns, where it adds the
+                                                        plane of that beat's own unknown into
+                                                        plane 15. That is an invertible change
+                                                        of the dependence columns, so every
+                                                        row's X-free outcome and bit stay the
+                                                        same.
+``xmisr_cdc_handshake``: held_address      seed 2       Loaded in every cycle, it follows
+loaded every cycle                                      apb_paddr, which the master holds
+                                                        while the request is high. It is
+                                                        decoded only for reads, and the
+                                                        answer to a read that an APB reset
+                                                        has cut is dropped.
+macro 1 read with macro 0                  seed 2       The extra read reaches only the
+                                                        capture flops of macro 1, which the
+                                                        row select ignores in that cycle.
+elim_slot never reset                      seed 2       Every START clears it, and nothing
+                                                        reads it before the first close of a
+                                                        run.
+drain 1's slot never loaded                seed 2,      From the all-ones start of the mutant
+                                           base only    runs it holds 31, which no slot number
+                                                        equals. From a zero start it holds 0,
+                                                        and test=store_full catches it.
+``xmisr_rst_sync``: test_mode stuck at 0   seed 3       In scan_mode alone, the core then
+                                                        leaves reset two core_clk cycles
+                                                        after the pin. It is idle in those
+                                                        cycles, and CORE_RESET refuses every
+                                                        core-side access until four cycles
+                                                        after the pin.
+``xmisr_elim``: stage valid ignores        seed 3       A run starts only when the core is
+run_start                                               idle, after the previous run's last
+                                                        row or after a core reset, which
+                                                        clears the read track, so no row is
+                                                        valid when run_start is high.
+drain 0 out of elim_blocked                seed 3       The term never decides. The eliminator
+                                                        starts back to back in its own phase,
+                                                        which drains that start meanwhile
+                                                        avoid, or behind the start of its
+                                                        batch's drain, which is drain 0
+                                                        whenever the eliminator is idle. A
+                                                        probe found the term deciding in no
+                                                        cycle after reset over all runs and 38
+                                                        more random seeds.
+every macro enabled                        seed 3,      Idle macros then read. The row select
+                                           base only    takes only the capture flops of the
+                                                        macro that the eliminator read. The
+                                                        parity bench catches it.
+``xmisr_elim``: basis row 18 written on    seed 3       Unknown 18 closes its batch right
+every insert                                            after its beat, so only one row of a
+                                                        batch has bit 18, and basis row 18 is
+                                                        never read after it becomes valid.
+=========================================  ===========  ======================================
 
 3 Unit benches and models
 =========================
@@ -288,9 +349,5 @@ test=parity_run_end fails likewise on its 4,160-pattern run.
 
 Every run passes on the patched RTL and in the sign-off run's gate-level
 simulation of the synthesized and final netlists, from each of the four
-start states. The default draw of mutants catches 27 of 30 and 20 of 20, with
-the base's three survivors. With the release 1.0 bench every mutant drawn in
-the parity logic over three draws was caught, and the draw of seed 2 caught
-only 24 of 30, below the bar of 26, on survivors in the base logic that the
-frozen base tests leave open. Those two draws have not been repeated with the
-new checks.
+start states (gate-level check of the current bench: 22 of 22 items). The
+mutant draws of both configurations are in section 2.
