@@ -63,9 +63,9 @@ low, because chan_ready then rises only for the cycle of the waiting close.
 Coverage over all runs is 100% of lines (586) and of branches (239), from the
 sign-off command's coverage check.
 
-The mutant check was run on both configurations with the default draw and
-with seeds 1 to 4, each run with its own output folder. The bars are 26 of 30
-over all modules and 14 of 20 in control logic. The table below gives the
+The mutant check was run on both configurations with the default draw and with
+seeds 1 to 4, each run with its own output folder (run 10). The bars are 26 of
+30 over all modules and 14 of 20 in control logic. The table below gives the
 caught counts of the release 1.0 bench and of the current bench, whose new
 checks answer the survivors of every draw.
 
@@ -121,12 +121,12 @@ counts
 ``xmisr_xalloc`` batch open after a lone close  seed 4       test=xovf, closes made alone
 ==============================================  ===========  =================================
 
-The survivors that remain were each applied by hand to a copy of the RTL and
-run through all twelve runs, with a trace of every output port at every
-``core_clk`` and ``apb_pclk`` edge. The traces matched those of the unchanged
-RTL line for line, from zero, all-ones and random starts unless the reason
-says otherwise. They are listed below with the reason that no test at the
-ports can catch them.
+The 15 survivors that remain, 14 distinct changes, were each applied by hand
+to a copy of the RTL and run through all twelve runs, with a trace of every
+output port at every ``core_clk`` and ``apb_pclk`` edge (run 10). The traces
+matched those of the unchanged RTL line for line, from zero, all-ones and
+random starts unless the reason says otherwise. They are listed below with the
+reason that no test at the ports can catch them.
 
 =========================================  ===========  ======================================
 Survivor                                   Draws        Reason
