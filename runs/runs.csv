@@ -8,3 +8,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 07,f718484,signoff,0.737,0,0.055,0,0,3926620,clean checkout; limits with capture mode and die area goal; make signoff rebuilt the layout bit for bit; SIGNOFF PASS (drc with extra rules)
 08,0bcad71,signoff,0.442,0,0.070,0,0,3926620,parity revision by ECO on run 07: 346 cells added 0 moved 50 removed; SIGNOFF PASS (drc with extra rules)
 09,44afe04,release,0.737/0.442,0,0.055/0.070,0,0,3926620,release 1.0: make signoff --release in a fresh clone; both revisions SIGNOFF PASS (base 30 passed; parity 31 passed)
+10,73c7003,release,0.737/0.442,0,0.055/0.070,0,0,3926620,release 1.0.1: mutant draws of seeds 1-4 met on both configurations; exact parity flag and run-end checks; make signoff --release in a fresh clone 12 passed; both revisions SIGNOFF PASS; layouts equal runs 07 and 08
