@@ -104,7 +104,8 @@ def main():
             print(" ".join(row))
 
         if arguments.write:
-            lines = ["# Written by scripts/layout_digest.py (make layout-digests)"]
+            lines = ["# Written by scripts/layout_digest.py --write, read by make layout-digests",
+                     "# The GDS file digest carries the writing time and is not compared"]
             lines += [" ".join(row) for row in rows]
             arguments.write.write_text("\n".join(lines) + "\n")
 
