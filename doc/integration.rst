@@ -318,4 +318,6 @@ the result rules that those flags feed. The outcomes that differ are listed
 in the Hollyhock-XMISR interface specification, section 6, and the function
 is specified in the Hollyhock-XMISR block specification, section 9. Chip
 software and the safety manager's checks that read STATUS or the result
-outputs must follow those rules when the parity revision is placed.
+outputs must follow those rules when the parity revision is placed. The
+core cycles at which a flag sets, at which a STATUS read shows it and at
+which the result follows are given in interface specification section 6.1.
