@@ -80,3 +80,8 @@ min = 100
 [[goal]]
 figure = "die_area_um2"
 max = 3926700
+
+# Power on the workload run at the typical corner, from release 1.1
+[[goal]]
+figure = "power_mw"
+max = 105
