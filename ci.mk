@@ -13,7 +13,7 @@ CI_STEPS = \
   "model|python3 model/run_models.py --jobs 4" \
   "unit|tests/unit/run.sh" \
   "place|$(MAKE) --no-print-directory place NUM_CORES=$(CI_CORES)" \
-  "floorplan-check|$(MAKE) --no-print-directory floorplan-check" \
+  "floorplan-check|$(MAKE) --no-print-directory floorplan-check NUM_CORES=$(CI_CORES)" \
   "floorplan-check-fails|tests/check_floorplan_bad.sh $(BUILD)/3_place.def" \
   "equivalence|$(MAKE) --no-print-directory equiv NUM_CORES=$(CI_CORES)" \
   "early|signoff run signoff/$(TOP).toml --early $(BUILD)/3_place.def -j $(CI_CORES) --out $(CI_OUT)/early"
@@ -54,15 +54,15 @@ PARITY_CHECKS  = BUILD=build/parity CHECKS=build/checks/parity CHECK_RTL=eco/des
 
 SIGNOFF_STEPS = \
   "layout|$(MAKE) --no-print-directory layout NUM_CORES=$(SIGNOFF_CORES)" \
-  "floorplan-check|$(MAKE) --no-print-directory floorplan-check" \
-  "own-checks|$(MAKE) --no-print-directory own-checks" \
+  "floorplan-check|$(MAKE) --no-print-directory floorplan-check NUM_CORES=$(SIGNOFF_CORES)" \
+  "own-checks|$(MAKE) --no-print-directory own-checks NUM_CORES=$(SIGNOFF_CORES)" \
   "parity-layout|$(MAKE) --no-print-directory parity-layout NUM_CORES=$(SIGNOFF_CORES)" \
-  "layout-digests|$(MAKE) --no-print-directory layout-digests && tests/layout_digest_bad.sh" \
+  "layout-digests|$(MAKE) --no-print-directory layout-digests NUM_CORES=$(SIGNOFF_CORES) && tests/layout_digest_bad.sh" \
   "parity-floorplan-check|CHECK_DESIGN=build/parity/6_final.def CHECK_REVISION=parity openroad -exit -no_init scripts/check_floorplan.tcl" \
   "parity-floorplan-check-fails|tests/check_floorplan_parity_bad.sh build/parity/6_final.def" \
-  "parity-own-checks|$(MAKE) --no-print-directory own-checks $(PARITY_CHECKS)" \
+  "parity-own-checks|$(MAKE) --no-print-directory own-checks NUM_CORES=$(SIGNOFF_CORES) $(PARITY_CHECKS)" \
   "parity-equiv|$(MAKE) --no-print-directory parity-equiv NUM_CORES=$(SIGNOFF_CORES)" \
-  "views|$(MAKE) --no-print-directory views" \
+  "views|$(MAKE) --no-print-directory views NUM_CORES=$(SIGNOFF_CORES)" \
   "signoff|signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP) $(SIGNOFF_ARGS)" \
   "signoff-parity|signoff run signoff/$(TOP)_parity.toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)_parity $(SIGNOFF_ARGS)"
 
