@@ -245,3 +245,103 @@ findings and a fault that the first ECO trial showed are listed below.
      - The tree takes the flops' outputs and drives bit K+1 of the macro;
        the spare write flops are removed and the chains rebalanced.
      - ECO run record; setup and hold in the parity sign-off run.
+
+Release 1.1 power recovery
+==========================
+
+The power recovery of release 1.1 (specification sections 5.3, 5.5, 5.6, 10
+and 11) was reviewed in the same way, by a reviewer who had only the
+requirements and the changed specification and worked the cases with small
+models of the eliminator and the planes. No serious fault was found. The
+findings below were fixed in the specification before the RTL was frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - The clocking of the basis valid bits was not given. Behind the row
+       gates, the clear at a batch boundary would reach only the rows that
+       the last insert clocks, and the next batch would reduce against stale
+       rows.
+     - moderate
+     - The valid bits are clocked on every cycle (section 5.5).
+     - Bench ``test=xovf`` and ``test=workload`` (back-to-back batches,
+       batches of one beat); eliminator unit bench (``tests/unit``).
+   * - W2
+     - The priority of a live bit's set and clear, and n_batch while a close
+       is pending, were not given. With the clear first and n_batch at 0,
+       two planes of a pending close made in front of a beat kept their
+       dependence into the next batch.
+     - moderate
+     - A set wins over a clear; n_batch is 0 while a close is pending; the
+       bound takes six bits (section 5.6).
+     - RTL assertion ``unselected_plane_still`` on every plane enable in
+       every bench run; seen to fail when plane 5's select was forced off.
+   * - W3
+     - "The enable does not wait for the close decision" could be read as
+       clocking the planes while the update stage waits for a free buffer
+       or slot, which would apply the waiting beat twice.
+     - moderate
+     - The plane enable is the front end's update or clear enable, low in
+       a stall; only the select comes from registers alone (section 5.6).
+     - Bench ``test=store_full`` and ``test=burst`` (stalls for a buffer or
+       slot), with the assertion of W2.
+   * - W4
+     - "Plane update" left out the clears of a close alone and of a
+       multi-cycle beat's first cycle, so plane 0 would keep the old
+       signature.
+     - minor
+     - "Plane update or clear" in the gate table.
+     - Bench ``test=xovf`` (closes made alone, multi-cycle beats), with the
+       assertion of W2.
+   * - W5
+     - The waiting buffer, the log entry and the slot counts could not be
+       checked, because the registers behind each gate were not named.
+     - moderate
+     - Registers named for every gate, and the ungated ones listed
+       (section 5.6).
+     - Bench ``test=store_full`` (both drains held with a buffer waiting).
+   * - W6
+     - At the fixed outline, the smaller logic starts at 48.6%, not 52%.
+     - moderate
+     - The outline of release 1.0 is kept, and the shortfall is stated
+       (section 8.1) and listed as open.
+     - Floorplan check: the utilization line is open under
+       ``floorplan-utilization`` in the pending list.
+   * - W7
+     - The parity revision rested on the release 1.0 database, with a
+       write-data slack measured before the drain read path changed.
+     - moderate
+     - The ECO is run on the release 1.1 base and section 9 gives its
+       figures.
+     - Parity ECO and sign-off runs of release 1.1.
+   * - W8
+     - No setup figure was given for the new gate enables or the drain read
+       path through the row select, whose clocks differ.
+     - moderate
+     - Worst slacks stated in section 5.6 from the sign-off run.
+     - Sign-off slack check, func, capture and shift at the slow and fast
+       corners.
+   * - W9
+     - The power table's columns did not add to the stated totals.
+     - minor
+     - Totals stated as sums of unrounded figures.
+     - None needed (wording).
+   * - W10
+     - "Three quarters went into clocking flops" did not fit the unit
+       figures.
+     - minor
+     - 69% in the clock tree and flop clock pins, from run 11.
+     - Power record of run 11.
+   * - W11
+     - The clock gate row, the snapshot saving and the APB gate fractions
+       were worded wrongly.
+     - minor
+     - Wording corrected in sections 10.1, 10.4 and 11.2.
+     - None needed (wording).

@@ -404,8 +404,12 @@ later if no buffer or slot is free.
 Each slice has three snapshot buffers of (K+1) x 32 bits, served by two drains.
 An idle drain takes the oldest loaded buffer that no drain holds, so buffers
 reach the drains in load order and every batch is written to the slot taken at
-its close. The buffer shifts out one row per cycle to its drain, which writes it
-to the store, and is free again from the cycle after its last row.
+its close. A buffer is clocked only in the cycle of the close that loads it. A
+drain reads row i of its buffer, bit i of each of the K+1 planes, through one
+32:1 select a plane, with i the count of rows that the drain has written. The
+drain writes one row per cycle to the store, and the buffer is free again from
+the cycle after its last row. Each buffer's select takes the row count of the
+drain that holds it, so the two drains never share a select.
 
 5.4 Store
 ---------
@@ -446,7 +450,81 @@ basis and takes no forwarded row, and clearing the basis for the new batch
 takes priority over the last update of the previous batch, so batches follow
 each other without a bubble.
 
-5.6 Clocking of the store
+Each basis row has a clock gate of its own. An insert with pivot q clocks row
+q, which takes r2, and every row j with B[j][q] = 1, which takes B[j] ^ r2. No
+other row is clocked. Clearing a batch clears only the valid bits, so a row
+that is not valid may hold any value, and may take the xor of an insert, until
+it becomes valid as a pivot row. The valid bits themselves are clocked on every
+cycle, so the clear of a new batch's first row takes effect whatever the last
+insert of the previous batch clocked.
+
+5.6 Clock gates
+---------------
+
+Registers that load only on some cycles sit behind a clock gate with a test
+enable (``xmisr_clk_gate``), so that they take no clock on other cycles. The
+gates, the registers behind each and their enables are listed below. Every
+enable is a function of registers and logic of the same cycle, and
+``scan_en`` forces every gate open.
+
+==========================================  =========  ===================================================
+Registers                                   Gates      Enable
+==========================================  =========  ===================================================
+signature plane 0 (``u_misr.plane[0]``)     1 a slice  plane update or clear, or run start
+dependence plane k (``u_misr.plane[k]``),   K a slice  plane update or clear while plane k is selected,
+k = 1 to K                                             or run start
+snapshot buffer b (``u_snapshot``), b = 0   3 a slice  the close that loads buffer b
+to 2
+basis row j (``u_elim.basis[j]``), j = 1    K a slice  insert with pivot j, or with pivot q and
+to K                                                   B[j][q] = 1
+forwarded row and pivot                     1 a slice  stage 2 holds a row
+slot tags, and the buffer, slot and store   1 a slice  close
+position offered to a drain while both
+drains are held (``u_store``)
+accumulator (``u_accum.accumulator``)       1 a slice  X-free bit or run start
+link buffer entry e, data and flags of      2          entry e is the write entry and chan_ready is high
+128 channels (``u_link_rx``)
+golden copy (``u_run_ctrl``)                1          run start accepted
+pattern count and golden values             5          APB write to the register
+(``u_apb_regs``)
+==========================================  =========  ===================================================
+
+Every other register is clocked on every cycle of its clock. Among them are
+the basis valid bits, the plane live bits, the slot and buffer counts and
+flags of the store, the drain and eliminator positions, the macro pin and read
+capture flops, the log entry of each accumulator and the beat registers of the
+front end.
+
+The plane update or clear enable is the front end's own: it is high in a cycle
+that updates the planes with a beat, and in a cycle that clears them for a
+close before a beat or a close alone. It is low while the update stage stalls
+for a free buffer or slot, and in the cycles of a multi-cycle beat that neither
+close nor update.
+
+A dependence plane k may hold a one once unknown k of the batch has been
+injected, and stays so until the planes are cleared at a close. The front end
+keeps one live bit a plane for this. In a cycle with the plane enable, live
+bit k becomes one if the cycle injects unknown k, and otherwise keeps its
+value unless the cycle clears the planes, so a set wins over a clear. A plane
+is selected while its live bit is one, and also while a beat is in the update
+stage and k <= n_batch + min(n_beat, K), which bounds the unknowns that the
+beat can bring. n_batch is the count of the open batch, which is already 0
+while a close after a beat is pending, and the bound is at most 2K - 1 = 35,
+so it takes six bits. The select is taken from registers of the update stage
+alone, and only the plane enable above comes from the close and stall
+decisions of the cycle. A plane that is not selected holds zero and takes no
+unknown, so it would not change if it were clocked. An assertion in the RTL
+checks exactly that on every plane enable.
+
+A gate's clock arrives earlier than that of the registers behind it, so its
+enable has less time than a flop's data input. In the sign-off run of run 12
+at the slow corner, the worst setup slacks of the enables are 0.789 ns for the
+dependence planes, 0.813 ns for the basis rows, where the eliminator loop ends,
+and 1.273 ns for the snapshot buffers. The drain's write data, from the row
+count through the buffer's row select and the drain's buffer select to the
+flops beside the macro pins, is the block's worst path at 0.146 ns.
+
+5.7 Clocking of the store
 -------------------------
 
 Every macro's address, write data and enables come from flops beside its pins,
@@ -512,10 +590,10 @@ capture     1            0          scan_clk on every flop (test only)
 ==========  ===========  =========  =============================================
 
 Every flop is a scan flop, in eight chains balanced within one flop, stitched by
-location. No chain ends on the first stage of a synchronizer. Clock gates with
-a test enable sit on the MISR planes, the snapshot buffers, the basis, the
-accumulators and the APB register groups, and ``scan_en`` forces them on. The
-SRAM BIST pins are tied off.
+location. No chain ends on the first stage of a synchronizer. The clock gates
+of section 5.6 each have a test enable, and ``scan_en`` forces them open in
+shift. In capture they follow their functional enables. The SRAM BIST pins
+are tied off.
 
 7 Units
 =======
@@ -532,7 +610,7 @@ xmisr_link_rx             input buffers and chan_ready
 xmisr_slice               one slice
 xmisr_xalloc              unknown ranks, index allocation and batch close
 xmisr_misr                K+1 MISR planes
-xmisr_snapshot            snapshot buffers and their drains
+xmisr_snapshot            snapshot buffers and their row selects
 xmisr_store               slots, agent phases, macro muxes, read capture
 xmisr_elim                two-stage eliminator
 xmisr_accum               serial-input signature register and log capture
@@ -573,6 +651,12 @@ die area                                       3.927 mm2
 The core is A_free plus the blocked area. The die adds the margins, which
 keep the core on the site and row grid. The placed design of run 06 starts at 52.09%
 of the free row area.
+
+Release 1.1 keeps this outline, fixed at the freeze of release 1.0, so that
+the block's footprint in the chip does not change. Its gated logic is smaller,
+and its placed design starts at 48.55% of the same free area (run 12). The
+shortfall against the 52% target is listed as open, and the lower density
+leaves more room to the channels between the macros.
 
 8.2 Regions
 -----------
@@ -755,8 +839,8 @@ chains are within one flop again.
 10.1 Cells by unit
 ------------------
 
-The synthesized netlist of run 06 (commit a219844) holds 80,519 standard cells
-and the 13 macros. Flops, clock gates and macros keep their register or
+The synthesized netlist of run 12, the first layout of release 1.1, holds
+66,581 standard cells and the 13 macros. Flops, clock gates and macros keep their register or
 instance names (``g_slice[0].u_slice.u_misr.plane[3]$_DFF_P_``) and count in
 the unit that the name gives. The flops of the synchronizer wrappers, and the
 clock gates with the test clock mux, count in rows of their own, as do the
@@ -779,8 +863,10 @@ LEF outline.
    :end-before: .. stages
 
 The drains sit in the store unit (``u_store``) with the agents, so the snapshot
-buffers (``u_snapshot``) hold only the buffer flops and their load and shift
-muxes. Both tables are written by ``make size-tables`` from the build folder.
+buffers (``u_snapshot``) hold only the buffer flops. Every clock gate counts in
+the row of clock gates. The row selects of the buffers feed the drains' write
+data, and the walk counts them in the store. Both tables are written by ``make size-tables`` from the
+build folder.
 
 10.2 Cells added by the layout
 ------------------------------
@@ -797,12 +883,12 @@ standard cells.
    :start-after: .. stages
    :end-before: .. end
 
-Over the whole layout the standard cells grow by 11,434. The repair steps add
-10,487 cells and the clock tree 2,747, hold repair 1,166, the scan enable tree
-1,344, tie cells 3,408, port buffers 344, antenna diodes 77, and the scan port
-buffers and lockup latches 18, while 8,157 buffers, inverters and gates of
-synthesis are removed. The scan swap adds no cell but 219,432 um2, because
-each of the 15,108 flops grows by about 14.5 um2.
+Over the whole layout the standard cells grow by 12,608. The repair steps add
+10,106 cells and the clock tree 3,067, hold repair 760, the scan enable tree
+1,383, tie cells 3,408, port buffers 344, antenna diodes 56, and the scan port
+buffers and lockup latches 19, while 6,535 buffers and inverters of synthesis
+are removed. The scan swap adds no cell but 220,495 um2, because each of the
+15,180 flops grows by about 14.5 um2.
 
 10.3 Departure from the estimate
 --------------------------------
@@ -819,10 +905,11 @@ snapshot buffers, 3 x (K+1) x 32                     1,824      7,296
 basis, K x (K+1), and K valid bits                   360        1,440
 eliminator rows, 2(K+1) + K, and control             67         268
 store: macro pins, read capture, tags and agents     334        1,336
-unknown allocation: ranks (32 x 5), beat and flags   255        1,020
+unknown allocation: ranks (32 x 5), beat, flags      273        1,092
+and K plane live bits
 accumulator and log entry                            66         264
 link receiver, log, run control, APB and crossings              1,052
-total                                                           15,108
+total                                                           15,180
 ===================================================  =========  ========
 
 The design departs from the estimate in four places.
@@ -830,28 +917,29 @@ The design departs from the estimate in four places.
 1. Storage. The three snapshot buffers hold almost half of the flops, because
    each one keeps every plane of a closed batch. The planes, the buffers and
    the basis together hold 11,168 flops.
-2. Logic per flop. Synthesis gives 65,411 combinational cells, 4.3 a flop. The
-   planes take 8.3 a flop for the injection of two unknowns a cycle at any
-   channel into any plane, the eliminator 6.2 for its reduction tree and
-   column selects, and the snapshot buffers 2.1 for the load and shift mux of
-   every bit.
-3. Buffers of synthesis. Of the 6,473 buffers, 1,982 carry only constants.
-   The layout removes all of them and rebuffers the design.
-4. Layout. The kit has no flop without reset, so the RESET_B pins of the
-   14,267 flops without reset are tied high, eight pins a tie cell (1,836
-   cells), and each tied macro pin has a tie cell of its own (1,574 cells).
-   Scan, the clock tree and repair add the cells of section 10.2.
+2. Logic per flop. Synthesis gives 51,401 combinational cells, 3.4 a flop. The
+   planes take 8.5 a flop for the injection of two unknowns a cycle at any
+   channel into any plane, and the eliminator 4.5 for its reduction tree and
+   column selects. The 228 row selects of the snapshot buffers count in the
+   store.
+3. Buffers of synthesis. The layout removes the 5,765 buffers of synthesis
+   and rebuffers the design.
+4. Layout. The kit has no flop without reset, so the RESET_B pins of the flops
+   without reset are tied high, eight pins a tie cell, and each tied macro pin
+   has a tie cell of its own (3,408 tie cells in all). Scan, the clock tree and
+   repair add the cells of section 10.2.
 
-The corrected plan at K = 18 is 80,519 standard cells at synthesis and 91,953
-after routing, with 1,674,697 um2 of standard-cell area. It replaces the
-requirements' 31,000.
+The corrected plan at K = 18 is 66,581 standard cells at synthesis and 79,189
+after routing, with 1,599,382 um2 of standard-cell area. It replaces the
+requirements' 31,000. Release 1.0 had 80,519 and 91,953 cells, with buffers
+that shifted their rows out (section 10.4).
 
 10.4 Area recovery
 ------------------
 
-The candidates below are open. No change is made for them, because the RTL is
-frozen and the base layout is signed off. The savings are estimates from the
-tables above.
+The candidates below were listed at release 1.0. The snapshot change was made
+in release 1.1 for its power (section 11) and the other two are open. The
+savings of the open ones are estimates from the tables of release 1.0.
 
 =================  ==============================================  =======  ========  ======
 Candidate          Change                                          Cells    um2       Status
@@ -860,12 +948,81 @@ macro ties         one tie cell for up to eight tied pins of a     -1,355   -9,8
                    macro (219 instead of 1,574)
 reset ties         32 RESET_B pins a tie cell instead of eight     -1,390   -10,088   open
                    (446 instead of 1,836)
-snapshot muxes     buffers that only load, read through a 32:1     -12,500  -30,000   open
-                   mux a plane (57 a slice of 11 cells)
+snapshot muxes     buffers that only load, read through a 32:1     -13,938  -94,317   done
+                   mux a plane (57 a slice of 11 cells), with
+                   the other changes of section 11
 =================  ==============================================  =======  ========  ======
 
 The macro ties need only a flow change. At 32 pins a tie cell the reset ties
 would exceed the kit's fanout limit of eight, so that change needs the
-sign-off electrical check to accept constant nets above the limit. The snapshot change replaces the
-15,003 mux cells (121,084 um2) with 228 read muxes of 399 um2 each, and also
-removes the buffer trees of the shift selects, which are not counted here.
+sign-off electrical check to accept constant nets above the limit. The
+figures of the snapshot change are the synthesized netlists of release 1.0 and
+release 1.1 (run 12), which also hold the other changes of section 11.
+
+11 Power
+========
+
+11.1 Budget by unit
+-------------------
+
+Power is judged on the bench's workload run (section 4.3) at the typical
+corner, with the activity of the final netlist, and is held to at most 105 mW.
+Of release 1.0's 134.6 mW, 69% went into the clock tree and the clock pins of
+flops, and most of that into registers that loaded on few of the cycles that
+clocked them. Release
+1.1 puts those registers behind the clock gates of section 5.6.
+
+The budget by unit is given below, with the figures of release 1.0 (run 11)
+and of the first layout of release 1.1 (run 12). Each figure holds the unit's
+flops, its logic and the clock tree cells that clock only that unit. The clock
+root holds the tree cells that clock several units. The reserve covers the
+parity revision and the spread between layouts. The totals are sums of the
+unrounded figures.
+
+=====================================  ===========  ===========  ===========
+Unit                                   Release 1.0  Release 1.1  Budget
+=====================================  ===========  ===========  ===========
+store, with the 12 macros (4 slices)   38.2 mW      37.3 mW      38.5 mW
+MISR planes (4 slices)                 26.9 mW      20.8 mW      22.0 mW
+unknown allocation (4 slices)          10.9 mW      12.1 mW      12.5 mW
+eliminator (4 slices)                  15.6 mW      5.3 mW       6.0 mW
+snapshot buffers (4 slices)            26.7 mW      4.1 mW       4.5 mW
+link receiver                          6.3 mW       4.1 mW       4.5 mW
+accumulators (4 slices)                2.4 mW       2.4 mW       2.5 mW
+log, run control, APB, crossings       2.6 mW       1.5 mW       2.0 mW
+clock root                             5.1 mW       4.9 mW       5.5 mW
+reserve                                                          7.0 mW
+total                                  134.6 mW     92.6 mW      105.0 mW
+=====================================  ===========  ===========  ===========
+
+The store's macros take 25.0 mW of its share. Each macro is enabled only in the
+cycles in which an agent reads or writes it, so their power follows the rows
+that the workload moves and has no part to recover. The allocation unit grows
+by the 72 plane live bits and the clock tree of its beat registers, which load
+on every cycle of the workload.
+
+11.2 Clock gates on the workload
+--------------------------------
+
+The fraction of its clock's cycles in which each group of gates is open on the
+workload is listed below (run 12). The APB gates are on apb_clk, the others
+on core_clk.
+
+=============================================  ======  ==================
+Gates                                          Open    Range
+=============================================  ======  ==================
+signature plane 0                              0.981
+dependence planes 1 to K                       0.512   0.054 to 0.981
+snapshot buffers 0, 1, 2                       0.010   0.000 to 0.027
+basis rows 1 to K                              0.031   0.020 to 0.054
+forwarded row and pivot                        0.919
+slot tags and waiting buffer                   0.029
+accumulators                                   0.500
+link buffer entries                            0.490
+golden copy, pattern count, golden values      0.000
+=============================================  ======  ==================
+
+The workload puts one unknown on every even beat, so dependence plane k is
+open from the beat that brings unknown k to the close, and the planes open on
+average half of the time. A basis row is clocked about once a batch for its
+pivot and on the few inserts whose pivot column it holds.

@@ -9,7 +9,7 @@ diff -ruN a/rtl/hollyhock_xmisr.sv b/rtl/hollyhock_xmisr.sv
    logic [SLICES-1:0]       log_valid;
    logic [SLICES-1:0][31:0] log_entry;
    logic [SLICES-1:0]       log_taken;
-@@ -183,6 +184,7 @@
+@@ -184,6 +185,7 @@
      .accumulator      (accumulator),
      .finished         (finished),
      .x_overflow       (x_overflow),
@@ -17,7 +17,7 @@ diff -ruN a/rtl/hollyhock_xmisr.sv b/rtl/hollyhock_xmisr.sv
      .log_valid        (log_valid),
      .log_idle         (log_idle),
      .log_full         (log_full),
-@@ -264,7 +266,8 @@
+@@ -266,7 +268,8 @@
        .log_entry        (log_entry[slice]),
        .log_taken        (log_taken[slice]),
        .finished         (finished[slice]),
@@ -30,7 +30,7 @@ diff -ruN a/rtl/hollyhock_xmisr.sv b/rtl/hollyhock_xmisr.sv
 diff -ruN a/rtl/xmisr_run_ctrl.sv b/rtl/xmisr_run_ctrl.sv
 --- a/rtl/xmisr_run_ctrl.sv
 +++ b/rtl/xmisr_run_ctrl.sv
-@@ -27,6 +27,7 @@
+@@ -28,6 +28,7 @@
    input  logic [SLICES-1:0][31:0]  accumulator,
    input  logic [SLICES-1:0]        finished,
    input  logic [SLICES-1:0]        x_overflow,
@@ -38,7 +38,7 @@ diff -ruN a/rtl/xmisr_run_ctrl.sv b/rtl/xmisr_run_ctrl.sv
    input  logic [SLICES-1:0]        log_valid,
  
    // Interval log
-@@ -121,8 +122,8 @@
+@@ -129,8 +130,8 @@
        result_fail <= 1'b0;
      end else if (run_end) begin
        result_done <= 1'b1;
@@ -49,7 +49,7 @@ diff -ruN a/rtl/xmisr_run_ctrl.sv b/rtl/xmisr_run_ctrl.sv
      end
    end
  
-@@ -134,7 +135,7 @@
+@@ -142,7 +143,7 @@
    logic [31:0] status_word;
    logic [31:0] register_word;
  
@@ -71,7 +71,7 @@ diff -ruN a/rtl/xmisr_slice.sv b/rtl/xmisr_slice.sv
  );
  
    // Front end to planes and store
-@@ -124,7 +125,8 @@
+@@ -128,7 +129,8 @@
      .row_final       (row_final),
      .row_log_point   (row_log_point),
      .row_run_last    (row_run_last),
@@ -84,7 +84,7 @@ diff -ruN a/rtl/xmisr_slice.sv b/rtl/xmisr_slice.sv
 diff -ruN a/rtl/xmisr_store.sv b/rtl/xmisr_store.sv
 --- a/rtl/xmisr_store.sv
 +++ b/rtl/xmisr_store.sv
-@@ -24,7 +24,8 @@
+@@ -25,7 +25,8 @@
    output logic             row_final,
    output logic             row_log_point,
    output logic             row_run_last,
@@ -94,7 +94,7 @@ diff -ruN a/rtl/xmisr_store.sv b/rtl/xmisr_store.sv
  );
  
    localparam int SLOT_WORDS  = ROWS / MACROS;
-@@ -316,14 +317,14 @@
+@@ -326,14 +327,14 @@
    logic [MACROS-1:0]        write_parity;
    logic [MACROS-1:0][31:0]  read_data;
    logic [MACROS-1:0][K:0]   read_capture;
@@ -114,7 +114,7 @@ diff -ruN a/rtl/xmisr_store.sv b/rtl/xmisr_store.sv
  
      assign drain0_on = drain_use[0] && (drain_at[0].macro == 2'(m));
      assign drain1_on = drain_use[1] && (drain_at[1].macro == 2'(m));
-@@ -347,14 +348,12 @@
+@@ -357,14 +358,12 @@
        end else begin
          macro_address[m] <= elim_at.word;
        end
@@ -133,7 +133,7 @@ diff -ruN a/rtl/xmisr_store.sv b/rtl/xmisr_store.sv
      xmisr_sram_256x32 u_macro (
        .clk        (clk),
        .enable     (macro_enable[m]),
-@@ -432,15 +431,44 @@
+@@ -442,15 +441,44 @@
    assign row_log_point = captured.log_point && captured.final_row;
    assign row_run_last  = captured.run_last && captured.final_row;
  

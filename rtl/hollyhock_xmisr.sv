@@ -169,6 +169,7 @@ module hollyhock_xmisr
   xmisr_run_ctrl u_run_ctrl (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .request_valid    (request_valid),
     .request_address  (request_address),
     .request_write    (request_write),
@@ -228,6 +229,7 @@ module hollyhock_xmisr
   xmisr_link_rx u_link_rx (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .run_start        (run_start),
     .last_pattern     (last_pattern),
     .chan_valid       (chan_valid),

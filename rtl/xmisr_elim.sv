@@ -25,9 +25,9 @@ module xmisr_elim
   output logic       result_run_last
 );
 
-  logic [K:0] basis [1:K];
+  logic [K:1][K:0] basis;
   logic [K:1] basis_valid;
-  logic       basis_clk;
+  logic       forward_clk;
 
   // --------------------------------------------------------------------------
   // Stage 1
@@ -123,21 +123,37 @@ module xmisr_elim
   assign insert = stage_valid && !free;
   assign clear  = run_start || (row_valid && row_first);
 
-  xmisr_clk_gate u_basis_gate (
-    .clk         (clk),
-    .enable      (stage_valid),
-    .test_enable (scan_en),
-    .gated_clk   (basis_clk)
-  );
+  // An insert clocks only the pivot row and the rows that hold the pivot
+  // column
+  for (genvar j = 1; j <= K; j++) begin : g_basis
 
-  always_ff @(posedge basis_clk) begin
-    for (int j = 1; j <= K; j++) begin
-      if (insert && pivot[j]) begin
+    logic row_clk;
+
+    xmisr_clk_gate u_row_gate (
+      .clk         (clk),
+      .enable      (insert && (pivot[j] || hit[j])),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (pivot[j]) begin
         basis[j] <= settled;
-      end else if (insert && hit[j]) begin
+      end else begin
         basis[j] <= basis[j] ^ settled;
       end
     end
+
+  end
+
+  xmisr_clk_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
     forward_row   <= settled;
     forward_pivot <= pivot;
   end

@@ -7,6 +7,7 @@ module xmisr_link_rx
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        run_start,
   input  logic [15:0]                 last_pattern,
 
@@ -93,11 +94,18 @@ module xmisr_link_rx
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
 
-    always_ff @(posedge clk) begin
-      if (entry_load[entry]) begin
-        entry_data[entry]  <= chan_data;
-        entry_xflag[entry] <= chan_xflag;
-      end
+    logic entry_clk;
+
+    xmisr_clk_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data[entry]  <= chan_data;
+      entry_xflag[entry] <= chan_xflag;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -7,6 +7,7 @@ module xmisr_run_ctrl
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // Requests from the APB domain
   input  logic                     request_valid,
@@ -91,10 +92,17 @@ module xmisr_run_ctrl
   end
 
   // Loaded at START before any use
-  always_ff @(posedge clk) begin
-    if (start_accept) begin
-      golden_copy <= apb_golden;
-    end
+  logic golden_clk;
+
+  xmisr_clk_gate u_golden_gate (
+    .clk         (clk),
+    .enable      (start_accept),
+    .test_enable (scan_en),
+    .gated_clk   (golden_clk)
+  );
+
+  always_ff @(posedge golden_clk) begin
+    golden_copy <= apb_golden;
   end
 
   // ==========================================================================

@@ -35,6 +35,7 @@ module xmisr_slice
   logic             plane_enable;
   logic             plane_close_before;
   logic             plane_inject;
+  logic [K:1]       plane_select;
   logic [31:0]      beat_data;
   logic [31:0]      beat_xflag;
   logic [K:1][31:0] inject;
@@ -42,7 +43,7 @@ module xmisr_slice
   // Planes to snapshot buffers to store
   logic [K:0][31:0] snapshot_data;
   logic [2:0]       buffer_load;
-  logic [2:0]       buffer_shift;
+  logic [2:0][4:0]  buffer_index;
   logic [2:0][K:0]  buffer_row;
 
   // Store to eliminator
@@ -79,6 +80,7 @@ module xmisr_slice
     .plane_enable       (plane_enable),
     .plane_close_before (plane_close_before),
     .plane_inject       (plane_inject),
+    .plane_select       (plane_select),
     .beat_data          (beat_data),
     .beat_xflag         (beat_xflag),
     .inject             (inject),
@@ -92,6 +94,7 @@ module xmisr_slice
     .plane_enable       (plane_enable),
     .plane_close_before (plane_close_before),
     .plane_inject       (plane_inject),
+    .plane_select       (plane_select),
     .beat_data          (beat_data),
     .beat_xflag         (beat_xflag),
     .inject             (inject),
@@ -102,7 +105,7 @@ module xmisr_slice
     .clk           (clk),
     .scan_en       (scan_en),
     .buffer_load   (buffer_load),
-    .buffer_shift  (buffer_shift),
+    .buffer_index  (buffer_index),
     .snapshot_data (snapshot_data),
     .buffer_row    (buffer_row)
   );
@@ -110,6 +113,7 @@ module xmisr_slice
   xmisr_store u_store (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .run_start       (run_start),
     .close           (close),
     .close_log_point (close_log_point),
@@ -117,7 +121,7 @@ module xmisr_slice
     .close_ready     (close_ready),
     .slot_free_next  (slot_free_next),
     .buffer_load     (buffer_load),
-    .buffer_shift    (buffer_shift),
+    .buffer_index    (buffer_index),
     .buffer_row      (buffer_row),
     .row_valid       (row_valid),
     .row_first       (row_first),

@@ -7,6 +7,7 @@ module xmisr_store
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             run_start,
 
   input  logic             close,
@@ -16,7 +17,7 @@ module xmisr_store
   output logic             slot_free_next,
 
   output logic [2:0]       buffer_load,
-  output logic [2:0]       buffer_shift,
+  output logic [2:0][4:0]  buffer_index,
   input  logic [2:0][K:0]  buffer_row,
 
   output logic             row_valid,
@@ -113,9 +114,19 @@ module xmisr_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Tags and the waiting buffer change only at a close
+  logic close_clk;
+
+  xmisr_clk_gate u_close_gate (
+    .clk         (clk),
+    .enable      (close),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
+  );
+
+  always_ff @(posedge close_clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (close && (alloc_slot == 5'(slot))) begin
+      if (alloc_slot == 5'(slot)) begin
         tag_log_point[slot] <= close_log_point;
         tag_run_last[slot]  <= close_run_last;
       end
@@ -191,12 +202,10 @@ module xmisr_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (close) begin
-      waiting_buffer <= load_buffer;
-      waiting_slot   <= alloc_slot;
-      waiting_at     <= alloc_at;
-    end
+  always_ff @(posedge close_clk) begin
+    waiting_buffer <= load_buffer;
+    waiting_slot   <= alloc_slot;
+    waiting_at     <= alloc_at;
   end
 
   // --------------------------------------------------------------------------
@@ -225,9 +234,10 @@ module xmisr_store
                        && !(drain_use[0] && (drain_at[0].macro == drain_at[1].macro));
   assign drain_use      = drain_active | drain_start;
 
-  for (genvar b = 0; b < 3; b++) begin : g_shift
-    assign buffer_shift[b] = (drain_use[0] && (drain_buffer[0] == 2'(b)))
-                          || (drain_use[1] && (drain_buffer[1] == 2'(b)));
+  // Each buffer presents the row of the engine that holds it
+  for (genvar b = 0; b < 3; b++) begin : g_index
+    assign buffer_index[b] = ((drain_pending[1] || drain_active[1]) && (drain_buffer[1] == 2'(b)))
+                           ? drain_row[1] : drain_row[0];
   end
 
   for (genvar e = 0; e < 2; e++) begin : g_drain

@@ -25,6 +25,7 @@ module xmisr_xalloc
   output logic                plane_enable,
   output logic                plane_close_before,
   output logic                plane_inject,
+  output logic [K:1]          plane_select,
   output logic [31:0]         beat_data,
   output logic [31:0]         beat_xflag,
   output logic [K:1][31:0]    inject,
@@ -223,6 +224,39 @@ module xmisr_xalloc
         end else begin
           inject[k][c] = pre_xflag[c] && (open_target[k] == {1'b0, pre_rank[c]});
         end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Plane selects
+  // --------------------------------------------------------------------------
+
+  // plane_live marks the planes that may hold a one. A beat's unknowns land
+  // at most alloc planes above batch_count, so the select is taken from
+  // registers alone and stays off the close decision. After a spill it may
+  // open a few planes that hold zero, which only costs their clock.
+  logic [K:1] plane_live;
+  logic [5:0] inject_top;
+  logic [5:0] live_top;
+
+  assign inject_top = 6'(batch_count) + 6'(alloc);
+  assign live_top   = (before_needed ? 6'd0 : 6'(batch_count)) + 6'(alloc);
+
+  always_comb begin
+    for (int k = 1; k <= K; k++) begin
+      plane_select[k] = plane_live[k] || (pre_valid && (6'(k) <= inject_top));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plane_live <= '0;
+    end else if (run_start) begin
+      plane_live <= '0;
+    end else if (plane_enable) begin
+      for (int k = 1; k <= K; k++) begin
+        plane_live[k] <= (plane_live[k] && !before_needed) || (plane_inject && (6'(k) <= live_top));
       end
     end
   end
