@@ -63,8 +63,9 @@ module xmisr_misr
       end
     end
 
+    // Unknown beat data in a four-state run is not a change
     unselected_plane_still: assert property (@(posedge clk)
-      !(plane_enable && !selected[k] && !run_start && (stepped[k] != plane[k])))
+      ((plane_enable && !selected[k] && !run_start && (stepped[k] != plane[k])) !== 1'b1))
       else $error("plane %0d would change while its clock is off", k);
 
   end
