@@ -80,6 +80,13 @@ reason = "only word-aligned accesses are decoded (interface specification, secti
 # scan_clk and the resets are held inactive, so no entry takes those modes.
 
 [[crossing]]
+scheme = "other"
+from   = ["u_apb_regs.*", "u_cdc.held_*", "u_cdc.u_core_reset_release.*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "a chain that ends in the APB domain drives its scan_out, which carries data only in shift, where both domains run on scan_clk; listed first, so that the entries below do not take these ends"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_cdc.request", "u_cdc.acknowledge"]
 modes  = ["func"]
@@ -103,9 +110,3 @@ from   = ["u_cdc.response_data_held", "u_cdc.response_error_held"]
 modes  = ["func"]
 reason = "held stable in the core domain while the acknowledge is high; the APB side takes them only behind the synchronized acknowledge"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_apb_regs.*", "u_apb_rst_sync.*"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "a chain that ends in the APB domain drives its scan_out, which carries data only in shift, where both domains run on scan_clk"
