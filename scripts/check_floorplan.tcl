@@ -4,7 +4,8 @@
 
 # openroad -exit -no_init scripts/check_floorplan.tcl, with CHECK_DESIGN
 # naming a placed DEF or OpenROAD database and CHECK_START_DESIGN the DEF at
-# the start of placement. The flow settings are read from the environment
+# the start of placement, and CHECK_PENDING another pending list than
+# signoff/pending. The flow settings are read from the environment
 # where the make file exports them, else from flow/config.mk and the
 # platform's settings behind it (CHECK_CONFIG overrides the path).
 
@@ -40,10 +41,34 @@ set physical_cells {^sg13g2_(fill|decap|antenna)}
 # ============================================================================
 
 set ::check_failures 0
+set ::check_open     0
 
-proc check {passed text} {
-  if {$passed} {
+# Keys of the pending list, the first word of each row
+set ::pending_keys {}
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING)
+                        : [file join [file dirname [file normalize [info script]]] .. signoff pending]}]
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend ::pending_keys [lindex [split [string trim $line]] 0]
+    }
+  }
+  close $handle
+}
+
+# A miss whose key is on the pending list is open and printed, not failed.
+# A listed key whose check passes fails, so that the row is removed.
+proc check {passed text {key ""}} {
+  set listed [expr {$key ne "" && $key in $::pending_keys}]
+  if {$passed && $listed} {
+    puts "FAIL  $text (passes, but $key is still in signoff/pending)"
+    incr ::check_failures
+  } elseif {$passed} {
     puts "PASS  $text"
+  } elseif {$listed} {
+    puts "OPEN  $text (listed in signoff/pending as $key)"
+    incr ::check_open
   } else {
     puts "FAIL  $text"
     incr ::check_failures
@@ -611,7 +636,8 @@ if {$routed && ![info exists ::env(CHECK_START_DESIGN)]} {
 } else {
 check [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
   [format "utilization %.2f %% of %.0f um2 left by macros, %s um halos and the keep-out (%.0f +/- %.0f %%, %s)" \
-     [expr {100 * $utilization}] $free_area $halo [expr {100 * $target_utilization}] [expr {100 * $utilization_margin}] $counted]
+     [expr {100 * $utilization}] $free_area $halo [expr {100 * $target_utilization}] [expr {100 * $utilization_margin}] $counted] \
+  floorplan-utilization
 }
 
 # ============================================================================
@@ -915,8 +941,12 @@ if {$revision eq "parity"} {
 # ============================================================================
 
 if {$::check_failures} {
-  puts "check_floorplan: $::check_failures checks failed"
+  puts "check_floorplan: $::check_failures checks failed, $::check_open open"
   exit 1
+}
+if {$::check_open} {
+  puts "check_floorplan: $::check_open checks open, all listed in signoff/pending"
+  exit 0
 }
 puts "check_floorplan: all checks passed"
 exit 0

@@ -89,6 +89,28 @@ expect_failure() {
   fi
 }
 
+# The pending list: an open item fails without its row, and a row whose
+# check passes fails too
+: >"$work/no_rows"
+echo "floorplan-utilization  listed by the test" >"$work/utilization_row"
+if grep -q '^OPEN  utilization' "$work/good.log"; then
+  pending_case=no_rows
+  pending_line='^FAIL  utilization'
+else
+  pending_case=utilization_row
+  pending_line='^FAIL  utilization.*still in signoff/pending'
+fi
+(cd "$root" && CHECK_PENDING=$work/$pending_case CHECK_DESIGN=$work/good.def \
+  openroad -exit -no_init "$check" >"$work/pending.log" 2>&1)
+status=$?
+if [[ $status -ne 0 ]] && grep -q "$pending_line" "$work/pending.log"; then
+  echo "PASS  pending ($pending_case): $(grep -m1 "$pending_line" "$work/pending.log")"
+  passed=$((passed + 1))
+else
+  echo "FAIL  pending ($pending_case): exit $status, no line matching '$pending_line'"
+  failed=$((failed + 1))
+fi
+
 expect_failure pin_east  'chan_\* pins on the south edge'
 expect_failure macro_r90 '[0-9]* macros in R0 or MX'
 expect_failure parity_missing 'parity write and read flops of bit K+1'
