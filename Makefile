@@ -35,7 +35,7 @@ FLOORPLAN_SCRIPTS = flow/keep_parity.tcl flow/plan.tcl flow/tracks.tcl flow/fast
                     flow/macros.tcl flow/regions.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_SCRIPTS     = flow/stitch.tcl flow/views.tcl flow/check_place.tcl flow/report_place.tcl \
                     flow/ir.tcl flow/image.tcl
-CTS_SCRIPTS       = flow/clock_detach.tcl flow/clock_tree.tcl flow/macro_clock.tcl
+CTS_SCRIPTS       = flow/pre_cts.tcl flow/clock_detach.tcl flow/gate_place.tcl flow/clock_tree.tcl flow/macro_clock.tcl
 ROUTE_SCRIPTS     = flow/route_layers.tcl
 FINAL_SCRIPTS     = flow/views.tcl flow/report_final.tcl flow/macro_clock.tcl flow/image.tcl
 ifeq ($(SCAN),1)

@@ -96,7 +96,7 @@ export MACRO_CLOCK_LEAD    = 0.3
 export MACRO_CLOCK_BUFFER  = sg13g2_buf_8
 export STORE_MACRO_PATTERN = *u_store*
 
-export PRE_CTS_TCL            = $(FLOW_DIR)/clock_detach.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.1
