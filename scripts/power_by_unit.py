@@ -300,6 +300,14 @@ def main():
                 if clock > 0 and all(rate(f"{name}.{pin}") == 0 for pin in others):
                     samples[master].append(internal / clock)
         energy = {master: sorted(values)[len(values) // 2] for master, values in samples.items()}
+        pooled = sorted(value for values in samples.values() for value in values)
+        if not pooled:
+            raise Failure("no flop keeps its other pins still, so the clock energy is unknown")
+
+        # A cell without such a flop, such as a lockup latch, takes the median of all
+        for master, *_ in power.values():
+            if cells[master].sequential and not cells[master].macro and master not in energy:
+                energy[master] = pooled[len(pooled) // 2]
 
         # Power by row and kind
         table = {row: [0.0] * len(KINDS) for row in ROWS}
@@ -309,8 +317,6 @@ def main():
             cell, row = cells[master], rows.get(name, OTHER)
             if name in tree or cell.macro or not cell.sequential:
                 table[row][0 if name in tree else 4 if cell.macro else 3] += total
-            elif master not in energy:
-                raise Failure(f"no {master} keeps its output still, so its clock energy is unknown")
             else:
                 clock = min(internal, energy[master] * rate(f"{name}.{cell.clock_pins[0]}"))
                 table[row][1] += clock
@@ -344,7 +350,8 @@ def main():
     print(f"Other holds {other[0]:,} cells and {other[1] * 1e3:.2f} mW, of which {other[2]:,} are "
           "physical cells (fill, antenna) that the netlist leaves out.")
     print("Internal energy per clock toggle, median over the flops whose other pins never toggle: "
-          + ", ".join(f"{master} {value * 1e15:.2f} fJ ({len(samples[master]):,})" for master, value in energies) + ".\n")
+          + ", ".join(f"{master} {value * 1e15:.2f} fJ ({len(samples[master]):,} flops)" if samples[master]
+                   else f"{master} {value * 1e15:.2f} fJ (median of all)" for master, value in energies) + ".\n")
 
     lines = [["unit", "flops", "clocked"]]
     lines += [[label(row), f"{len(fractions[row]):,}", f"{sum(fractions[row]) / len(fractions[row]):.3f}"]
