@@ -28,6 +28,17 @@ name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
 # ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+# The locked bench never ends a run behind one slice's lone interval entry,
+# where result_done must still wait two cycles after LOG_COUNT counts it.
+[[extra_bench]]
+top      = "hollyhock_xmisr_extra_tb"
+files    = ["tests/extra/hollyhock_xmisr_extra_tb.sv"]
+plusargs = ["+test=log_last"]
+
+# ----------------------------------------------------------------------------
 # Macros and scan
 # ----------------------------------------------------------------------------
 
