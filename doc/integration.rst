@@ -104,8 +104,9 @@ of the technology LEF are set. The maximum and minimum files are the
 nominal file with its capacitance unit set to 1.12 pF and 0.88 pF, and
 resistance kept, as the sign-off extraction does. On the base layout the
 router's extraction reads 2.2 % more total capacitance than the sign-off
-extraction, and the slack from the views (setup +0.738 ns at the slow
-corner, hold +0.058 ns at the fast corner) is within 3 ps of sign-off's.
+extraction, and the slack from the views of run 14 (setup +0.331 ns at the
+slow corner, hold +0.046 ns at the fast corner) is within 10 ps of
+sign-off's (+0.321 ns and +0.048 ns).
 
 The constraints of each mode are read on the layout with all three corners
 and their parasitics loaded, and written back. The port delays therefore
@@ -186,6 +187,12 @@ feeding it where TopMetal2 straps, 200 um apart a net, cross these straps.
 A coarser feed raises the drop. Keep the TopMetal2 pitch at 200 um or finer
 over the block, or budget the difference, since the drops of the levels add.
 
+The block takes 91.8 mW (base) and 92.2 mW (parity revision) on the bench's
+workload at the typical corner, against a budget of 105 mW (run 14). Of
+that, the 12 store macros take 25.0 mW and the clock tree 21.6 mW. The
+figure comes from an activity without cell delays, so glitch power is left
+out.
+
 5 Clocks
 ========
 
@@ -193,16 +200,16 @@ over the block, or budget the difference, since the drops of the levels add.
 -------------------
 
 The insertion delays below are for balancing the chip's clock tree. They
-were measured by ``make views`` on the signed-off base layout of run 06, at
+were measured by ``make views`` on the signed-off base layout of run 14, at
 each corner with its own parasitics, from the clock port with a zero input
 transition and without derates. Clock gates are not counted as sinks.
 
 ======================  =========  ===============  ===============  ===============
 Sinks                   Count      slow (ns)        typical (ns)     fast (ns)
 ======================  =========  ===============  ===============  ===============
-core_clk registers      14,908     1.579 to 1.790   1.034 to 1.177   0.715 to 0.830
-core_clk SRAM clocks    13         1.195 to 1.562   0.802 to 1.016   0.578 to 0.703
-apb_pclk registers      200        1.055 to 1.107   0.671 to 0.704   0.452 to 0.473
+core_clk registers      14,980     1.695 to 1.899   1.088 to 1.223   0.741 to 0.835
+core_clk SRAM clocks    13         1.365 to 1.626   0.887 to 1.041   0.613 to 0.724
+apb_pclk registers      200        1.056 to 1.140   0.665 to 0.724   0.452 to 0.487
 ======================  =========  ===============  ===============  ===============
 
 The SRAMs are clocked ahead of the registers that capture their read data,
@@ -283,10 +290,10 @@ The chains of the base revision are listed below.
 =======  ========  ===========  ==========  ===================  ================
 Chain    Flops     Core flops   APB flops   Lockup latch         Last flop
 =======  ========  ===========  ==========  ===================  ================
-0        1,889     1,707        182         after flop 1,707     APB domain
-1        1,889     1,871        18          after flop 1,871     APB domain
-2, 3     1,889     1,889        0           none                 core domain
-4 to 7   1,888     1,888        0           none                 core domain
+0        1,898     1,720        178         after flop 1,720     APB domain
+1, 2     1,898     1,887        11          after flop 1,887     APB domain
+3        1,898     1,898        0           none                 core domain
+4 to 7   1,897     1,897        0           none                 core domain
 =======  ========  ===========  ==========  ===================  ================
 
 The order of every chain is written by the layout flow as
@@ -299,10 +306,10 @@ are listed below, and its own chain file gives their order.
 =======  ========  ===========  ==========  ===================  ================
 Chain    Flops     Core flops   APB flops   Lockup latch         Last flop
 =======  ========  ===========  ==========  ===================  ================
-0        1,888     1,706        182         after flop 1,706     APB domain
-1        1,888     1,870        18          after flop 1,870     APB domain
-2, 3     1,888     1,888        0           none                 core domain
-4 to 7   1,887     1,887        0           none                 core domain
+0        1,897     1,719        178         after flop 1,719     APB domain
+1, 2     1,897     1,886        11          after flop 1,886     APB domain
+3        1,897     1,897        0           none                 core domain
+4 to 7   1,896     1,896        0           none                 core domain
 =======  ========  ===========  ==========  ===================  ================
 
 The BIST ports of the 13 SRAM macros are tied off inside the block

@@ -517,12 +517,12 @@ unknown, so it would not change if it were clocked. An assertion in the RTL
 checks exactly that on every plane enable.
 
 A gate's clock arrives earlier than that of the registers behind it, so its
-enable has less time than a flop's data input. In the sign-off run of run 12
-at the slow corner, the worst setup slacks of the enables are 0.789 ns for the
-dependence planes, 0.813 ns for the basis rows, where the eliminator loop ends,
-and 1.273 ns for the snapshot buffers. The drain's write data, from the row
+enable has less time than a flop's data input. In the sign-off run of run 14
+at the slow corner, the worst setup slacks of the enables are 0.761 ns for the
+dependence planes, 0.767 ns for the basis rows, where the eliminator loop ends,
+and 1.469 ns for the snapshot buffers. The drain's write data, from the row
 count through the buffer's row select and the drain's buffer select to the
-flops beside the macro pins, is the block's worst path at 0.146 ns.
+flops beside the macro pins, is the block's worst path at 0.321 ns.
 
 5.7 Clocking of the store
 -------------------------
@@ -654,7 +654,7 @@ of the free row area.
 
 Release 1.1 keeps this outline, fixed at the freeze of release 1.0, so that
 the block's footprint in the chip does not change. Its gated logic is smaller,
-and its placed design starts at 48.55% of the same free area (run 12). The
+and its placed design starts at 48.55% of the same free area (run 14). The
 shortfall against the 52% target is listed as open, and the lower density
 leaves more room to the channels between the macros.
 
@@ -693,6 +693,14 @@ ahead of the registers, from an earlier tap of the tree, and every clock leaf
 drives at most seven sinks, one below the kit's fanout limit, so that the
 four flops of the parity revision can each join a leaf near its read check
 (section 9.4).
+
+Before the tree is built, each clock gate is moved to the middle of the
+registers that it clocks, and its subtree is built from there. The placer
+leaves a gate near its enable logic, on average 246 um and up to 659 um from
+its registers (run 13), and the gated subtrees then crossed that distance.
+With the gates moved, the register skew at the slow corner fell from 0.70 ns
+to 0.57 ns. A dependence plane's 32 flops still spread over up to 560 um of
+the front end, because they sit by channel beside the other planes' bits.
 
 9 Parity revision
 =================
@@ -778,8 +786,9 @@ No read is made outside a run, so no flag sets between runs.
 9.3 Logic
 ---------
 
-The change is placed beside the data it reads. Its cells, as the ECO of run 07
-made them, are listed below.
+The change is placed beside the data it reads. Its cells, as the ECO of run 14
+made them on the base of release 1.1, are listed below. The ECO of run 07 on
+release 1.0 made the same cells.
 
 ==========================  =========================================  ===========
 Part                        Implementation                             Cells
@@ -806,18 +815,20 @@ each macro's write-data mux, and no net carries a drain's row alone, so each
 macro needs its own tree. New cells take the place of runs of filler cells of
 exactly their width, so no placed cell moves and no filler is added. The 12
 write-data flops of bit K+1 that the base kept for the change are removed
-with the buffers and tie cells that only they used (50 cells), because their
+with the buffers and tie cells that only they used (51 cells), because their
 D side is too late for the tree (section 9.4). Removed cells and removed
 fillers do not count against the 400 cells that may be added or moved.
 
 9.4 Timing, clocking and scan
 -----------------------------
 
-The D pins of the write-data flops have 1.7 to 3.0 ns of setup slack at the
-slow corner, and a macro's 19 write-data flops lie over about 550 um. Five xor
-levels across that span took 1.5 to 2.7 ns in a first trial (run record
-*Parity ECO*), so the tree takes the flops' outputs instead and drives bit K+1
-of the macro directly, with over 3 ns of slack. The macro's data pins need
+The D pins of the write-data flops had 1.7 to 3.0 ns of setup slack at the
+slow corner in release 1.0, and have as little as 0.32 ns in release 1.1,
+behind the row select of the snapshot buffers. A macro's 19 write-data flops
+lie over about 550 um, and five xor levels across that span took 1.5 to 2.7
+ns in a first trial (run record *Parity ECO*), so the tree takes the flops'
+outputs instead and drives bit K+1 of the macro directly, with at least 2.7
+ns of slack in run 14. The macro's data pins need
 about 0.33 ns of hold at the fast corner, and the shortest input of a tree of
 19 passes only three gates, so a delay cell is placed behind each tree.
 
@@ -839,7 +850,7 @@ chains are within one flop again.
 10.1 Cells by unit
 ------------------
 
-The synthesized netlist of run 12, the first layout of release 1.1, holds
+The synthesized netlist of run 14, the signed-off layout of release 1.1, holds
 66,581 standard cells and the 13 macros. Flops, clock gates and macros keep their register or
 instance names (``g_slice[0].u_slice.u_misr.plane[3]$_DFF_P_``) and count in
 the unit that the name gives. The flops of the synchronizer wrappers, and the
@@ -883,11 +894,11 @@ standard cells.
    :start-after: .. stages
    :end-before: .. end
 
-Over the whole layout the standard cells grow by 12,608. The repair steps add
-10,106 cells and the clock tree 3,067, hold repair 760, the scan enable tree
-1,383, tie cells 3,408, port buffers 344, antenna diodes 56, and the scan port
-buffers and lockup latches 19, while 6,535 buffers and inverters of synthesis
-are removed. The scan swap adds no cell but 220,495 um2, because each of the
+Over the whole layout the standard cells grow by 11,482. The repair steps add
+9,141 cells and the clock tree 3,010, hold repair 649, the scan enable tree
+1,492, tie cells 3,408, port buffers 344, antenna diodes 37, and the scan port
+buffers and lockup latches 19, while 6,614 buffers and inverters of synthesis
+are removed and repair remaps 403 cells of logic into 399. The scan swap adds no cell but 220,495 um2, because each of the
 15,180 flops grows by about 14.5 um2.
 
 10.3 Departure from the estimate
@@ -929,8 +940,8 @@ The design departs from the estimate in four places.
    has a tie cell of its own (3,408 tie cells in all). Scan, the clock tree and
    repair add the cells of section 10.2.
 
-The corrected plan at K = 18 is 66,581 standard cells at synthesis and 79,189
-after routing, with 1,599,382 um2 of standard-cell area. It replaces the
+The corrected plan at K = 18 is 66,581 standard cells at synthesis and 78,063
+after routing, with 1,589,387 um2 of standard-cell area. It replaces the
 requirements' 31,000. Release 1.0 had 80,519 and 91,953 cells, with buffers
 that shifted their rows out (section 10.4).
 
@@ -957,7 +968,7 @@ The macro ties need only a flow change. At 32 pins a tie cell the reset ties
 would exceed the kit's fanout limit of eight, so that change needs the
 sign-off electrical check to accept constant nets above the limit. The
 figures of the snapshot change are the synthesized netlists of release 1.0 and
-release 1.1 (run 12), which also hold the other changes of section 11.
+release 1.1 (run 14), which also hold the other changes of section 11.
 
 11 Power
 ========
@@ -973,26 +984,27 @@ clocked them. Release
 1.1 puts those registers behind the clock gates of section 5.6.
 
 The budget by unit is given below, with the figures of release 1.0 (run 11)
-and of the first layout of release 1.1 (run 12). Each figure holds the unit's
+and of release 1.1 (run 14). Each figure holds the unit's
 flops, its logic and the clock tree cells that clock only that unit. The clock
 root holds the tree cells that clock several units. The reserve covers the
-parity revision and the spread between layouts. The totals are sums of the
+parity revision, which adds 0.35 mW (92.18 mW in run 14), and the spread
+between layouts. The totals are sums of the
 unrounded figures.
 
 =====================================  ===========  ===========  ===========
 Unit                                   Release 1.0  Release 1.1  Budget
 =====================================  ===========  ===========  ===========
-store, with the 12 macros (4 slices)   38.2 mW      37.3 mW      38.5 mW
-MISR planes (4 slices)                 26.9 mW      20.8 mW      22.0 mW
-unknown allocation (4 slices)          10.9 mW      12.1 mW      12.5 mW
+store, with the 12 macros (4 slices)   38.2 mW      37.1 mW      38.5 mW
+MISR planes (4 slices)                 26.9 mW      20.3 mW      22.0 mW
+unknown allocation (4 slices)          10.9 mW      12.0 mW      12.5 mW
 eliminator (4 slices)                  15.6 mW      5.3 mW       6.0 mW
-snapshot buffers (4 slices)            26.7 mW      4.1 mW       4.5 mW
+snapshot buffers (4 slices)            26.7 mW      4.0 mW       4.5 mW
 link receiver                          6.3 mW       4.1 mW       4.5 mW
 accumulators (4 slices)                2.4 mW       2.4 mW       2.5 mW
 log, run control, APB, crossings       2.6 mW       1.5 mW       2.0 mW
-clock root                             5.1 mW       4.9 mW       5.5 mW
-reserve                                                          7.0 mW
-total                                  134.6 mW     92.6 mW      105.0 mW
+clock root                             5.1 mW       5.1 mW       6.0 mW
+reserve                                                          6.5 mW
+total                                  134.6 mW     91.8 mW      105.0 mW
 =====================================  ===========  ===========  ===========
 
 The store's macros take 25.0 mW of its share. Each macro is enabled only in the
@@ -1005,7 +1017,7 @@ on every cycle of the workload.
 --------------------------------
 
 The fraction of its clock's cycles in which each group of gates is open on the
-workload is listed below (run 12). The APB gates are on apb_clk, the others
+workload is listed below (run 14). The APB gates are on apb_clk, the others
 on core_clk.
 
 =============================================  ======  ==================

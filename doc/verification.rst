@@ -60,30 +60,45 @@ low, because chan_ready then rises only for the cycle of the waiting close.
 2 Coverage and mutants
 ======================
 
-Coverage over all runs is 100% of lines (586) and of branches (239), from the
-sign-off command's coverage check.
+Coverage over all runs of the RTL of release 1.1 is 100% of lines (593) and
+of branches (236) by the locked bench alone, from the sign-off command's
+coverage check.
 
 The mutant check was run on both configurations with the default draw and with
-seeds 1 to 4, each run with its own output folder (run 10). The bars are 26 of
-30 over all modules and 14 of 20 in control logic. The table below gives the
-caught counts of the release 1.0 bench and of the current bench, whose new
-checks answer the survivors of every draw.
+seeds 1 to 4, each run with its own output folder: on the RTL of release
+1.0.1 with its bench (run 10), and on the RTL of release 1.1 with the same
+locked bench (runs 13 and 14). The bars are 26 of 30 over all modules and 14
+of 20 in control logic. The table below gives the caught counts of the
+release 1.0 bench, of the release 1.0.1 bench on its RTL, and of that bench on
+the RTL of release 1.1. The new RTL moves the draw in the files it changes.
 
-=============  =======  ==================  ==================
-Configuration  Draw     All (release 1.0 /  Control (release
-                        now)                1.0 / now)
-=============  =======  ==================  ==================
-base           default  27 / 27             20 / 20
-base           seed 1   24 / 28             19 / 20
-base           seed 2   24 / 28             16 / 18
-base           seed 3   26 / 26             17 / 18
-base           seed 4   27 / 30             19 / 20
-parity         default  27 / 27             20 / 20
-parity         seed 1   25 / 28             19 / 20
-parity         seed 2   24 / 28             17 / 19
-parity         seed 3   26 / 26             17 / 19
-parity         seed 4   27 / 30             19 / 20
-=============  =======  ==================  ==================
+=============  =======  ======================  ======================
+Configuration  Draw     All (1.0 / 1.0.1 /      Control (1.0 / 1.0.1 /
+                        1.1)                    1.1)
+=============  =======  ======================  ======================
+base           default  27 / 27 / 27            20 / 20 / 20
+base           seed 1   24 / 28 / 28            19 / 20 / 20
+base           seed 2   24 / 28 / 27            16 / 18 / 18
+base           seed 3   26 / 26 / 26            17 / 18 / 19
+base           seed 4   27 / 30 / 30            19 / 20 / 20
+parity         default  27 / 27 / 27            20 / 20 / 20
+parity         seed 1   25 / 28 / 29            19 / 20 / 20
+parity         seed 2   24 / 28 / 28            17 / 19 / 18
+parity         seed 3   26 / 26 / 26            17 / 19 / 20
+parity         seed 4   27 / 30 / 30            19 / 20 / 20
+=============  =======  ======================  ======================
+
+Every draw meets both bars with the locked bench alone, which is what binds
+at a release. One survivor of release 1.1, in base seed 2, is caught by an
+extra bench outside the locked files (``tests/extra/hollyhock_xmisr_extra_tb.sv``,
+run as the sign-off command's extra bench in CI), which makes that draw 28 of
+30: slice 3's interval entry left out of the run end ends the run two cycles
+early when that entry waits alone. Its run ``test=log_last`` sweeps a STATUS
+read across the run end with each slice in turn the last to log, and checks
+that result_done rises at least two core cycles after LOG_COUNT counts the
+interval (interface section 3). It passes on both revisions' RTL (1,019
+checks, 1.3 s) and fails on the mutant. The parity bench catches the same
+change.
 
 The draws of the two configurations differ only where the parity patch
 changes an expression, and every mutant drawn in the parity logic, in any
@@ -121,12 +136,14 @@ counts
 ``xmisr_xalloc`` batch open after a lone close  seed 4       test=xovf, closes made alone
 ==============================================  ===========  =================================
 
-The 15 survivors that remain, 14 distinct changes, were each applied by hand
-to a copy of the RTL and run through all twelve runs, with a trace of every
-output port at every ``core_clk`` and ``apb_pclk`` edge (run 10). The traces
-matched those of the unchanged RTL line for line, from zero, all-ones and
-random starts unless the reason says otherwise. They are listed below with the
-reason that no test at the ports can catch them.
+The survivors that remain were each applied by hand to a copy of the RTL and
+run through all twelve runs, with a trace of every output port at every
+``core_clk`` and ``apb_pclk`` edge (runs 10 and 14). The traces matched those
+of the unchanged RTL line for line, from zero, all-ones and random starts
+unless the reason says otherwise. They are listed below with the reason that
+no test at the ports can catch them. Two of them (the injection rank compare
+and basis row 18) come from the draws of release 1.0.1 only, because release
+1.1 changed the expressions that they were drawn from.
 
 =========================================  ===========  ======================================
 Survivor                                   Draws        Reason
@@ -171,10 +188,15 @@ macro 1 read with macro 0                  seed 2       The extra read reaches o
 elim_slot never reset                      seed 2       Every START clears it, and nothing
                                                         reads it before the first close of a
                                                         run.
-drain 1's slot never loaded                seed 2,      From the all-ones start of the mutant
-                                           base only    runs it holds 31, which no slot number
+drain 1's slot never loaded                seed 2       From the all-ones start of the mutant
+                                                        runs it holds 31, which no slot number
                                                         equals. From a zero start it holds 0,
-                                                        and test=store_full catches it.
+                                                        and test=store_full catches it in
+                                                        both benches. A probe found the term
+                                                        that it feeds deciding in no cycle
+                                                        of the 491,251 with drain 1 pending,
+                                                        over all runs of both benches and 20
+                                                        more random seeds.
 ``xmisr_rst_sync``: test_mode stuck at 0   seed 3       In scan_mode alone, the core then
                                                         leaves reset two core_clk cycles
                                                         after the pin. It is idle in those
@@ -203,6 +225,13 @@ every macro enabled                        seed 3,      Idle macros then read. T
 every insert                                            after its beat, so only one row of a
                                                         batch has bit 18, and basis row 18 is
                                                         never read after it becomes valid.
+``xmisr_xalloc``: plane 17's select stuck  seed 1,      Plane 17 is then clocked on every
+at 1 (release 1.1)                         base         plane update. A plane that is not
+                                                        selected holds zero and takes no
+                                                        unknown, so the extra clocks load zero
+                                                        into zero, and only power changes. The
+                                                        assertion unselected_plane_still
+                                                        checks that in every run.
 =========================================  ===========  ======================================
 
 3 Unit benches and models
@@ -251,6 +280,19 @@ parity targets are the 12 read-capture flops, the four flags, no spare write
 flop and bit K+1 of every store macro driven by the parity logic.
 ``tests/check_floorplan_parity_bad.sh`` sees that check fail on a copy with
 one flag renamed.
+
+A miss whose key stands in ``signoff/pending`` is printed as OPEN and does
+not fail the floorplan check, and a listed key whose check passes fails it,
+so that the row is removed. Release 1.1 lists the starting utilization
+(``floorplan-utilization``), because it keeps the outline of release 1.0
+around smaller logic (48.55% against 52 +/- 1%). The failure test sees the
+utilization line fail when the row is left out.
+
+``scripts/power_by_unit.py`` groups the sign-off power check's instance table
+by unit and kind, and gives the flops of each unit and the open fraction of
+every clock gate (run records 11 and 14). It fails on a table cut short, a
+missing or spoiled line, or an activity without the core clock or a flop's
+clock pin, which ``tests/power_by_unit_bad.sh`` shows.
 
 5 Parity revision
 =================
