@@ -147,7 +147,7 @@ revision's write parity and read check are built on those flops by the ECO,
 and gating them would change the frozen structure that the ECO script finds.
 The allocation's beat registers load on every cycle of the workload, and the
 macro enables are already high only in access cycles. All six changes go into
-one RTL revision, whose first layout is run 12.
+one RTL revision, whose layouts are runs 12 and 13.
 
 Checked: the check's total against the table's sum, and the group totals of
 the sign-off report (clock 34.193, sequential 66.250, combinational 9.194,
