@@ -64,6 +64,7 @@ SIGNOFF_STEPS = \
   "parity-equiv|$(MAKE) --no-print-directory parity-equiv NUM_CORES=$(SIGNOFF_CORES)" \
   "views|$(MAKE) --no-print-directory views NUM_CORES=$(SIGNOFF_CORES)" \
   "signoff|signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP) $(SIGNOFF_ARGS)" \
+  "power-table|$(MAKE) --no-print-directory power-table NUM_CORES=$(SIGNOFF_CORES) && tests/power_by_unit_bad.sh" \
   "signoff-parity|signoff run signoff/$(TOP)_parity.toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)_parity $(SIGNOFF_ARGS)"
 
 # Both final layouts against the digests of the signed-off build

@@ -20,3 +20,19 @@ size-tables:
 	  --stage route=$(BUILD)/5_route.odb \
 	  --stage final=$(BUILD)/6_final.def \
 	  --router $(PNR_EXE) --output $(SIZE_TABLES)
+
+# ----------------------------------------------------------------------------
+# Power by unit
+# ----------------------------------------------------------------------------
+
+# From the power check of the last whole sign-off run of the base
+POWER_RUN ?= build/signoff/$(TOP)
+
+.PHONY: power-table
+power-table:
+	python3 scripts/power_by_unit.py \
+	  --instances $(POWER_RUN)/power/instances.tsv \
+	  --activity $(POWER_RUN)/activity/activity.tcl \
+	  --netlist $(BUILD)/6_final.v \
+	  --liberty $(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --macro-liberty $(SRAM_VIEWS)/lib/$(SIZE_SRAM)_typ_1p20V_25C.lib
