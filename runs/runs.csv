@@ -9,3 +9,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 08,0bcad71,signoff,0.442,0,0.070,0,0,3926620,parity revision by ECO on run 07: 346 cells added 0 moved 50 removed; SIGNOFF PASS (drc with extra rules)
 09,44afe04,release,0.737/0.442,0,0.055/0.070,0,0,3926620,release 1.0: make signoff --release in a fresh clone; both revisions SIGNOFF PASS (base 30 passed; parity 31 passed)
 10,73c7003,release,0.737/0.442,0,0.055/0.070,0,0,3926620,release 1.0.1: mutant draws of seeds 1-4 met on both configurations; exact parity flag and run-end checks; make signoff --release in a fresh clone 12 passed; both revisions SIGNOFF PASS; layouts equal runs 07 and 08
+11,73c7003,analysis,0.737,0,0.055,0,0,3926620,power of release 1.0.1 by unit and kind: 134.63 mW; 69% in the clock tree and flop clock pins; six gating changes estimated at about 50 mW
+12,uncommitted,route,,,,0,0,3926620,first gated layout (basis as an unpacked array): 92.62 mW; sign-off rtl check error (inferred memory) and crossings fail on new chain ends
+13,e2be121,signoff,0.146,0,0.051,0,not run,3926620,packed basis; every finished check passed at 91.74 mW; DRC stopped; clock gates up to 659 um from their registers; parity ECO 92.10 mW
+14,9d354dd,signoff,0.321/0.319,0,0.048/0.053,0,0,3926620,clock gates at the middle of their registers; base SIGNOFF PASS 29 passed at 91.83 mW (drc with extra rules); parity ECO 346 added 0 moved at 92.18 mW; recorded
