@@ -320,14 +320,17 @@ findings below were fixed in the specification before the RTL was frozen.
      - moderate
      - The ECO is run on the release 1.1 base and section 9 gives its
        figures.
-     - Parity ECO and sign-off runs of release 1.1.
+     - Run 14: the ECO on the new base (346 cells added, none moved,
+       EQUIVALENT) and its whole sign-off run (30 passed).
    * - W8
      - No setup figure was given for the new gate enables or the drain read
        path through the row select, whose clocks differ.
      - moderate
-     - Worst slacks stated in section 5.6 from the sign-off run.
-     - Sign-off slack check, func, capture and shift at the slow and fast
-       corners.
+     - Worst slacks stated in section 5.6 from the sign-off run; clock
+       gates moved to the middle of their registers before the tree.
+     - Run 14: sign-off slack check, func, capture and shift at the slow
+       and fast corners (gate enables +0.761 ns or more, drain write data
+       +0.321 ns, hold +0.048 ns).
    * - W9
      - The power table's columns did not add to the stated totals.
      - minor

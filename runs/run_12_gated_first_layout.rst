@@ -16,8 +16,10 @@ its own output folder, before the whole run::
    PASS  power        4 of 4 items passed, 151 s
    figures: power_mw=92.624
 
-The goal of 105 mW was met at the first layout, 42.0 mW below release
-1.0.1. Synthesis gave 66,581 standard cells against 80,519, and the routed
+The power check needs a routed layout, and the whole flow takes about four
+minutes on eight threads, so each candidate of this release was routed and
+judged by the power check rather than at global route. The goal of 105 mW
+was met at the first layout, 42.0 mW below release 1.0.1. Synthesis gave 66,581 standard cells against 80,519, and the routed
 layout 79,189 cells against 91,953, with the worst slow-corner setup slack of
 the flow's report at 0.323 ns (a recovery path of scan_mode, which sign-off
 holds at 0) and no overflow or router violation.
