@@ -13,3 +13,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 12,uncommitted,route,,,,0,0,3926620,first gated layout (basis as an unpacked array): 92.62 mW; sign-off rtl check error (inferred memory) and crossings fail on new chain ends
 13,e2be121,signoff,0.146,0,0.051,0,not run,3926620,packed basis; every finished check passed at 91.74 mW; DRC stopped; clock gates up to 659 um from their registers; parity ECO 92.10 mW
 14,9d354dd,signoff,0.321/0.319,0,0.048/0.053,0,0,3926620,clock gates at the middle of their registers; base SIGNOFF PASS 29 passed at 91.83 mW (drc with extra rules); parity ECO 346 added 0 moved at 92.18 mW; recorded
+15,c4ce940,release,0.321/0.319,0,0.048/0.053,0,0,3926620,release 1.1: make signoff --release in a fresh clone 13 passed in 40 min; both revisions SIGNOFF PASS (base 30 passed; parity 31 passed); layouts equal run 14; 91.8 and 92.2 mW
