@@ -482,7 +482,7 @@ slot tags, and the buffer, slot and store   1 a slice  close
 position offered to a drain while both
 drains are held (``u_store``)
 accumulator (``u_accum.accumulator``)       1 a slice  X-free bit or run start
-link buffer entry e, data and flags of      2          entry e is the write entry and chan_ready is high
+link buffer entry e, data and X flags of    2          entry e is the write entry and chan_ready is high
 128 channels (``u_link_rx``)
 golden copy (``u_run_ctrl``)                1          run start accepted
 pattern count and golden values             5          APB write to the register
@@ -492,8 +492,8 @@ pattern count and golden values             5          APB write to the register
 Every other register is clocked on every cycle of its clock. Among them are
 the basis valid bits, the plane live bits, the slot and buffer counts and
 flags of the store, the drain and eliminator positions, the macro pin and read
-capture flops, the log entry of each accumulator and the beat registers of the
-front end.
+capture flops, the log entry of each accumulator, the pattern tags of the link
+buffer entries and the beat registers of the front end.
 
 The plane update or clear enable is the front end's own: it is high in a cycle
 that updates the planes with a beat, and in a cycle that clears them for a
