@@ -76,10 +76,12 @@ load_ff = 10
 figure = "bench_link_rate_pct"
 min = 100
 
-# Outline fixed at RTL freeze: 4:3, 52% starting utilization, 2288.12 x 1716.09 um
+# Outline fixed at the RTL freeze of release 1.1: 4:3, 52% starting utilization
+# of the area left by macros, halos and the keep-out. The cap lies at about 51.5%
+# of that netlist's cell area; the outline itself is derived by the flow at 52%.
 [[goal]]
 figure = "die_area_um2"
-max = 3926700
+max = 3750000
 
 # Power on the workload run at the typical corner, from release 1.1
 [[goal]]
