@@ -32,10 +32,10 @@ export SCAN ?= 1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# From `make outline`: 4:3 die, 52 % of the core left by macros, halos and
-# the keep-out, with every flop counted as its scan twin
-export DIE_AREA          = 0 0 2288.12 1716.09
-export CORE_AREA         = 10.08 11.34 2278.04 1704.75
+# From `make outline` on the netlist of the release 1.1 freeze: 4:3 die,
+# 52 % of the core left by macros, halos and the keep-out
+export DIE_AREA          = 0 0 2223.64 1667.73
+export CORE_AREA         = 10.08 11.34 2213.56 1656.39
 export CORE_MARGINS      = 10.08 11.34
 export START_UTILIZATION = 0.52
 
@@ -77,7 +77,9 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/stitch.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/tie_share.tcl
 export SCAN_PORT_BUFFER       = sg13g2_buf_4
+export SCAN_ENABLE_BUFFER     = sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -27,38 +27,91 @@ proc master_area {master} {
 # Cell area at the start of placement
 # ----------------------------------------------------------------------------
 
-set logic_area 0.0
-set flop_count 0
-set scan_extra 0.0
-set tie_extra  0.0
-set cell_count 0
+# Loads of a tie cell, past the buffers of synthesis
+proc tie_loads {inst} {
+  set loads {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue driver]
+    foreach iterm [$driver getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} continue
+        set load_inst [$load getInst]
+        if {[string match sg13g2_buf_* [[$load_inst getMaster] getName]]} {
+          lappend queue $load_inst
+        } else {
+          lappend loads $load
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+set logic_area  0.0
+set flop_count  0
+set scan_extra  0.0
+set buffer_area 0.0
+set buffer_count 0
+set cell_count  0
+set tied        [dict create]
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   incr cell_count
+  set name [$master getName]
   set area [master_area $master]
   set logic_area [expr {$logic_area + $area}]
 
   # Every flop becomes its scan twin after the floorplan
-  set twin [$db findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
-  if {[string match sg13g2_df* [$master getName]] && $twin ne "NULL"} {
+  set twin [$db findMaster [regsub {^sg13g2_df} $name sg13g2_sdf]]
+  if {[string match sg13g2_df* $name] && $twin ne "NULL"} {
     incr flop_count
     set scan_extra [expr {$scan_extra + [master_area $twin] - $area}]
   }
 
-  # Tie fan-out repair gives every tied pin a cell of its own
-  if {[string match sg13g2_tie* [$master getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
-      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-      set tie_extra [expr {$tie_extra + ($loads - 1) * $area}]
+  # Placement removes the buffers of synthesis and buffers anew
+  if {[string match sg13g2_buf_* $name]} {
+    incr buffer_count
+    set buffer_area [expr {$buffer_area + $area}]
+  }
+
+  # Tied pins: eight of one value a tie cell, on each macro apart
+  if {[string match sg13g2_tie* $name]} {
+    foreach load [tie_loads $inst] {
+      set load_inst [$load getInst]
+      set group [expr {[[$load_inst getMaster] isBlock] ? [$load_inst getName] : "cells"}]
+      dict incr tied "$name $group"
     }
   }
 }
 
-set cell_area [expr {$logic_area + $scan_extra + $tie_extra}]
+set tie_count 0
+set tie_area  0.0
+dict for {key pins} $tied {
+  set tie_master [$db findMaster [lindex $key 0]]
+  set cells [expr {($pins + 7) / 8}]
+  incr tie_count $cells
+  set tie_area [expr {$tie_area + $cells * [master_area $tie_master]}]
+}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    set tie_area [expr {$tie_area - [master_area [$inst getMaster]]}]
+  }
+}
+
+# Scan enable tree: one buffer for every eight scan flops, level by level
+set scan_master [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
+set scan_buffers 0
+for {set loads $flop_count} {$loads > 8} {set loads [expr {($loads + 7) / 8}]} {
+  incr scan_buffers [expr {($loads + 7) / 8}]
+}
+set scan_tree [expr {$scan_buffers * [master_area $scan_master]}]
+
+set cell_area [expr {$logic_area + $scan_extra - $buffer_area + $tie_area + $scan_tree}]
 set macro_master [$db findMaster $::env(STORE_MACRO)]
 set macro_w [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_h [expr {double([$macro_master getHeight]) / $dbu}]
@@ -177,7 +230,9 @@ puts [format "%-40s %12d" "standard cells" $cell_count]
 puts [format "%-40s %12d" "flops" $flop_count]
 puts [format "%-40s %12.0f um2" "cell area as synthesized" $logic_area]
 puts [format "%-40s %12.0f um2" "scan flops over plain flops" $scan_extra]
-puts [format "%-40s %12.0f um2" "tie cells after fan-out repair" $tie_extra]
+puts [format "%-40s %12.0f um2" "buffers of synthesis ($buffer_count)" [expr {-$buffer_area}]]
+puts [format "%-40s %12.0f um2" "tie cells, eight pins a cell ($tie_count)" $tie_area]
+puts [format "%-40s %12.0f um2" "scan enable tree ($scan_buffers)" $scan_tree]
 puts [format "%-40s %12.0f um2" "cell area at placement start" $cell_area]
 puts [format "%-40s %12.0f um2" "free area at [expr {$utilization * 100}] %" $free_needed]
 puts [format "%-40s %12.0f um2" "macros, halos and keep-out in the core" $blocked]

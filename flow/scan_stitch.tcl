@@ -348,7 +348,7 @@ foreach members $bands chain $chain_of_band {
 # group behind a buffer at its centre, level by level, until eight or fewer
 # drive the port's net. A net never shares its buffer's name, because the
 # name map of a parasitics file holds both in one space.
-set tree_master [$db findMaster sg13g2_buf_4]
+set tree_master [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
 set tree_fanout 8
 
 proc scan_groups {items fanout} {
