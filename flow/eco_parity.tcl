@@ -346,6 +346,29 @@ for {set s 0} {$s < $slices} {incr s} {
     set scan_in [eco_pin_net $flop SCD]
     set q_net   [eco_output $flop]
     set copies  [eco_buffered $q_net]
+
+    # A spare flop at the end of a chain hands its scan_out, and the port
+    # buffer beside the pin, to the flop before it in the chain
+    foreach copy $copies {
+      if {[llength [$copy getBTerms]] == 0} continue
+      if {$copy eq $q_net} {
+        foreach bterm [$copy getBTerms] {
+          $bterm disconnect
+          $bterm connect $scan_in
+        }
+        continue
+      }
+      set net $copy
+      while {$net ne $q_net} {
+        set buffer [eco_driver $net]
+        set net [eco_pin_net $buffer A]
+      }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $scan_in
+      puts "eco: [$flop getName] ended a chain, [$buffer getName] now takes its scan input"
+    }
+    set copies [eco_buffered $q_net]
+
     foreach copy $copies {
       foreach iterm [eco_loads $copy] {
         if {[eco_is_buffer [$iterm getInst]]} continue
