@@ -67,7 +67,10 @@ export PDN_STRAP_WIDTH  = 4.0
 export PDN_STRAP_PITCH  = 151.2
 export PDN_STRAP_OFFSET = 37.8
 export PDN_FEED_PITCH   = 200
-export IR_DROP_LIMIT    = 3
+
+# The block's share of the 3 % per rail; the chip's grid above the feed
+# points keeps the other half, since the two drops add
+export IR_DROP_LIMIT    = 1.5
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -58,19 +58,36 @@ line "core_clk registers" [llength $pins]
 report_clock_skew -setup > $reports/final_clock_skew.txt
 report_clock_skew -hold >> $reports/final_clock_skew.txt
 
-# Lead of each macro's clock over its capture flops at the slow corner
+# Lead of each macro's clock over its capture flops at the slow corner, and
+# the worst hold slack at its driven inputs, which the repair holds with the
+# least margin
 source [file dirname [info script]]/macro_clock.tcl
 set leads {}
+set input_holds {}
 set channel [open $reports/final_macro_leads.txt w]
+puts $channel [format "%-62s %8s %8s %12s" macro captures "lead ns" "input hold"]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set captures [capture_flops $inst]
   set lead [expr {[capture_arrival $captures] - [late_arrival [$inst findITerm $::env(MACRO_CLOCK_PIN)]]}]
   lappend leads $lead
-  puts $channel [format "%-62s %3d %7.3f" [$inst getName] [llength $captures] $lead]
+  set hold {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      lappend hold $slack
+    }
+  }
+  if {![llength $hold]} {
+    error "report_final: no timed input on [$inst getName]"
+  }
+  set hold [tcl::mathfunc::min {*}$hold]
+  lappend input_holds $hold
+  puts $channel [format "%-62s %8d %8.3f %12.3f" [$inst getName] [llength $captures] $lead $hold]
 }
 close $channel
 line "macro clock lead (slow)" [format "%.3f-%.3f" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]] ns
+line "worst hold slack at macro inputs" [format %.3f [tcl::mathfunc::min {*}$input_holds]] ns
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -640,6 +640,44 @@ check [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
   floorplan-utilization
 }
 
+# ----------------------------------------------------------------------------
+# Density by region
+# ----------------------------------------------------------------------------
+
+# The placer is free over the band, the channels and the spine, so the
+# density that each region reached is reported, not held to a limit.
+if {$block_ok && [llength $row_boxes] == 4} {
+  set block_east  [expr {[lindex $row_boxes 0 2] + $halo_x}]
+  set block_south [expr {[lindex $row_boxes 0 1] - $halo_y}]
+  set regions [list \
+    band      [list $core_x0 $core_y0 $core_x1 $block_south] \
+    channel_a [list $core_x0 [expr {[lindex $row_boxes 0 3] + $halo_y}] $block_east [expr {[lindex $row_boxes 1 1] - $halo_y}]] \
+    channel_b [list $core_x0 [expr {[lindex $row_boxes 2 3] + $halo_y}] $block_east [expr {[lindex $row_boxes 3 1] - $halo_y}]] \
+    spine     [list $block_east $block_south $core_x1 $core_y1]]
+  set region_cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp $physical_cells [$master getName]]} continue
+    lassign [microns [$inst getBBox]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    foreach {name box} $regions {
+      lassign $box rx0 ry0 rx1 ry1
+      if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
+        dict incr region_cells $name [expr {round(($x1 - $x0) * ($y1 - $y0))}]
+        break
+      }
+    }
+  }
+  foreach {name box} $regions {
+    lassign $box rx0 ry0 rx1 ry1
+    set free [expr {($rx1 - $rx0) * ($ry1 - $ry0) - [union_area $boxes $box]}]
+    set cells [expr {[dict exists $region_cells $name] ? [dict get $region_cells $name] : 0}]
+    note [format "%-9s %7.1f x %6.1f um, %8.0f um2 free, cells %8.0f um2, density %5.1f %%" \
+      $name [expr {$rx1 - $rx0}] [expr {$ry1 - $ry0}] $free $cells [expr {$free > 0 ? 100 * $cells / $free : 0}]]
+  }
+}
+
 # ============================================================================
 # Scan chains
 # ============================================================================

@@ -48,6 +48,7 @@ fi
 # ----------------------------------------------------------------------------
 
 die_width=$(awk '/^DIEAREA/ { print $7; exit }' "$design")
+die_height=$(awk '/^DIEAREA/ { print $8; exit }' "$design")
 
 # core_rst_n moved from the west edge to the east edge
 awk -v x="$die_width" '
@@ -60,6 +61,12 @@ awk '
   !done && /RM_IHPSG13_1P_256x32_c2_bm_bist \+ (FIXED|PLACED|FIRM)/ && /slice.*0/ {
     sub(/ (N|FS|S|FN) ;$/, " W ;"); done = 1 }
   { print }' "$design" >"$work/macro_r90.def"
+
+# A placed flop moved 100 um inside the keep-out's corner
+awk -v x="$die_width" -v y="$die_height" '
+  !done && / sg13g2_sdfrbpq_1 \+ PLACED \(/ {
+    sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " x - 100000 " " y - 100000 " )"); done = 1 }
+  { print }' "$design" >"$work/cell_in_keepout.def"
 
 # Parity read-capture flop of slice 2, macro 1, renamed
 sed 's/g_slice\\\[2\\\]\.u_slice\.u_store\.read_parity\\\[1\\\]\$_DFF_P_ /g_slice\\[2\\].u_slice.u_store.read_spare\\[1\\]$_DFF_P_ /g' \
@@ -114,6 +121,7 @@ fi
 expect_failure pin_east  'chan_\* pins on the south edge'
 expect_failure macro_r90 '[0-9]* macros in R0 or MX'
 expect_failure parity_missing 'parity write and read flops of bit K+1'
+expect_failure cell_in_keepout 'no cell in the keep-out'
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
