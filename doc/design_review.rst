@@ -348,3 +348,91 @@ findings below were fixed in the specification before the RTL was frozen.
      - minor
      - Wording corrected in sections 10.1, 10.4 and 11.2.
      - None needed (wording).
+
+Release 1.2 outline
+===================
+
+The outline of release 1.2 (specification section 8.1, derived at 52% for
+the release 1.1 netlist) and the floorplan around it were reviewed by a
+reviewer who had only the requirements, specification sections 8.1 to 8.3
+and the layout document, and who worked the store block, channels, pins,
+log paths, grid and SRAM hold through them with the kit's LEF and Liberty
+figures. No serious fault was found. The findings below were fixed in the
+documents, the flow or its checks before the release layouts were signed
+off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The plan gave the spine only the log macro and its writer, which
+       would leave the band and channels at 63 to 65% for 52% overall,
+       and the band too small for the four front ends.
+     - moderate
+     - The placer is free over band, channels and spine, and one front end
+       moves into the spine (section 8.2). The floorplan check reports the
+       density of each region.
+     - Floorplan check on run 16: band 55.7%, channels 59.8% and 53.1%,
+       spine 54.3%; global routing without overflow.
+   * - F2
+     - The drop check took the whole 3% for the block, though the drops of
+       the block and the chip add.
+     - moderate
+     - The block takes 1.5% a rail and leaves 1.5% to the chip (section
+       8.3, integration notes). The placement fails above the share.
+     - Run 16: 0.92% and 0.78% at placement (fast, no workload), 0.12% at
+       sign-off with the workload.
+   * - F3
+     - Nothing placed the log's read data register, and its path from the
+       log macro has about 1.1 to 1.6 ns for wire after the SRAM's clock to
+       output.
+     - moderate
+     - The placer puts it between the log and the APB side, up to 900 um
+       from the log's pins (section 8.2). No region is added, because the
+       path meets with the macro lead.
+     - Run 16: +0.395 ns at placement; sign-off slack check at the slow
+       corner.
+   * - F4
+     - The layout document said nothing of rows, rails or vias in the fuse
+       keep-out, and the check seemed to cover only macros.
+     - moderate
+     - The layout document states the cut rows, the hard blockage and the
+       Metal1 to Metal4 obstructions, and what the floorplan check fails on.
+     - Floorplan check on run 16; its failing-input test moves a flop into
+       the keep-out and sees the check fail.
+   * - F5
+     - Store block, band and core heights did not add up with 180 um
+       channels.
+     - minor
+     - The rows snap to the row grid, so the channels are 183.6 um and the
+       block 863 um high (section 8.2).
+     - None needed (wording); the floorplan check measures the gaps.
+   * - F6
+     - The grid's sizing argument (rail drop growing with the square of the
+       strap pitch, 300 um allowed) did not follow from the kit's sheet
+       resistance at the average power.
+     - minor
+     - The layout document gives the measured hot spots, where dense cells
+       draw several times the average current, and drops the extrapolation.
+     - Drop map of run 16 at placement (worst 12.2 mV at 1928, 272 um).
+   * - F7
+     - The 0.1 ns hold margin of the settings was not the margin the layout
+       kept at the SRAM inputs (+0.048 ns).
+     - minor
+     - The margin is stated as the repair's aim, and the final report lists
+       each macro's worst input hold.
+     - Run 16 final report (+0.052 ns, slice 3 macro 2); sign-off hold at
+       the fast corner on both revisions.
+   * - F8
+     - Figures disagreed: 15,084 flops in one place, the tie cells' area,
+       and layout results of an older run.
+     - minor
+     - 15,180 flops, the tie term stated net of the ties of synthesis, and
+       the results of run 16.
+     - None needed (wording).

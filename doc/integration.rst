@@ -161,7 +161,10 @@ equals the router's within 2 ps.
 3 Block boundary
 ================
 
-The die is 2288.12 x 1716.09 um. The chip's fuse bank takes the 260 x 260 um
+The die is 2223.64 x 1667.73 um, fixed again in release 1.2 for the logic of
+release 1.1. Releases 1.0 and 1.1 were 2288.12 x 1716.09 um, so the LEF
+outline and the pin positions of release 1.2 differ from theirs, while the
+pin order along each edge is the same. The chip's fuse bank takes the 260 x 260 um
 square at the northeast corner, where the block draws nothing on Metal1 to
 Metal4. The block routes signals on Metal1 to Metal5, and TopMetal2 is left
 to the chip, and the block has no shape on it.
@@ -186,6 +189,9 @@ pitch of 151.2 um a net. The block's static drop was computed with the chip
 feeding it where TopMetal2 straps, 200 um apart a net, cross these straps.
 A coarser feed raises the drop. Keep the TopMetal2 pitch at 200 um or finer
 over the block, or budget the difference, since the drops of the levels add.
+The block takes 1.5 % of the 3 % a rail, and its flow fails a placement
+above that share. The chip's grid from the pads or bumps to the feed points
+may therefore drop at most 1.5 % a rail.
 
 The block takes 91.8 mW (base) and 92.2 mW (parity revision) on the bench's
 workload at the typical corner, against a budget of 105 mW (run 14). Of

@@ -517,12 +517,15 @@ unknown, so it would not change if it were clocked. An assertion in the RTL
 checks exactly that on every plane enable.
 
 A gate's clock arrives earlier than that of the registers behind it, so its
-enable has less time than a flop's data input. In the sign-off run of run 14
-at the slow corner, the worst setup slacks of the enables are 0.761 ns for the
-dependence planes, 0.767 ns for the basis rows, where the eliminator loop ends,
-and 1.469 ns for the snapshot buffers. The drain's write data, from the row
-count through the buffer's row select and the drain's buffer select to the
-flops beside the macro pins, is the block's worst path at 0.321 ns.
+enable has less time than a flop's data input. On the sign-off layout and
+parasitics of release 1.2 (run 16) at the slow corner, the worst setup
+slacks of the enables are 0.754 ns for the dependence planes, 0.845 ns for
+the basis rows, where the eliminator loop ends, and 1.554 ns for the
+snapshot buffers (0.761, 0.767 and 1.469 ns in release 1.1). The drain's
+write data, from the drain's registers through the buffer's row select and
+the drain's buffer select to the flops beside the macro pins, is the
+block's worst path at 0.538 ns (``drain_pending`` to ``macro_data``, 0.321
+ns in release 1.1).
 
 5.7 Clocking of the store
 -------------------------
@@ -632,31 +635,40 @@ xmisr_sram_256x32         wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
 -----------
 
 The outline is a 4:3 rectangle sized for 52% starting utilization over the
-area that macros, halos and the keep-out leave. It was fixed at RTL freeze
-from the synthesized netlist, with every flop counted as its scan twin, as
-follows.
+area that macros, halos and the keep-out leave. It is derived from the
+synthesized netlist by the flow's outline step and was fixed again at the
+RTL freeze of release 1.1, whose gated logic is smaller than that of release
+1.0. The cell area at the start of placement counts every flop as its scan
+twin, leaves out the buffers of synthesis, which placement removes, and adds
+the tie cells at eight tied pins a cell and the scan enable tree at one
+buffer for every eight scan flops, as the flow makes them. The derivation
+for the release 1.1 netlist is given below.
 
 =============================================  ======================
 Term                                           Value
 =============================================  ======================
-cell area at placement start (A_cells)         1,562,378 um2
-free area, A_cells / 0.52                      3,004,573 um2
-macros with 10 um halos, and keep-out          835,979 um2
-core area                                      3,840,552 um2
+cell area as synthesized                       1,235,421 um2
+scan flops over plain flops (15,180)           +220,341 um2
+buffers of synthesis (5,765)                   -49,617 um2
+tie cells at eight pins, 2,005 for 10          +14,479 um2
+scan enable tree (2,170 buffers)               +31,498 um2
+cell area at placement start (A_cells)         1,452,122 um2
+free area, A_cells / 0.52                      2,792,543 um2
+macros with 10 um halos, and keep-out          832,252 um2
+core area                                      3,624,835 um2
 core margins (x, y)                            10.08 um, 11.34 um
-die, 4:3                                       2288.12 x 1716.09 um
-die area                                       3.927 mm2
+die, 4:3                                       2223.64 x 1667.73 um
+die area                                       3.708 mm2
 =============================================  ======================
 
-The core is A_free plus the blocked area. The die adds the margins, which
-keep the core on the site and row grid. The placed design of run 06 starts at 52.09%
-of the free row area.
+The core is the free area plus the blocked area. The die adds the margins,
+which keep the core on the site and row grid. The placed design starts at
+51.89% of the free area (run 16).
 
-Release 1.1 keeps this outline, fixed at the freeze of release 1.0, so that
-the block's footprint in the chip does not change. Its gated logic is smaller,
-and its placed design starts at 48.55% of the same free area (run 14). The
-shortfall against the 52% target is listed as open, and the lower density
-leaves more room to the channels between the macros.
+Releases 1.0 and 1.1 used an outline of 2288.12 x 1716.09 um (3.927 mm2),
+derived for the larger logic of release 1.0 with every tied pin counted as
+a tie cell of its own. The release 1.1 logic, placed with a tie cell for
+every tied macro pin, started at 48.55% of it (run 14).
 
 8.2 Regions
 -----------
@@ -671,6 +683,19 @@ east of the block under the 260 x 260 um fuse keep-out at the northeast,
 which holds no cell and no Metal1 to Metal4. The band south of the block
 holds the link pins and the front ends, slice 0 at the west, and the APB
 register file and result flops sit in the southwest corner by the west pins.
+In the outline of section 8.1 the spine is 436.5 um wide between the halos
+of the store block and the log macro, and the south band is 768.7 um high
+under the halo of slice 0's row. The rows are snapped to the row grid from
+the north edge, so each channel is 183.6 um between the macro edges and the
+store block is 1330 x 863 um.
+
+The placer is free over the band, the channels and the spine, and one
+front end moves up into the spine besides the log writer (slice 2's in run
+16). The regions then reach similar densities, 55.7% in the band, 59.8% and
+53.1% in the channels and 54.3% in the spine, every placed cell counted
+(run 16). The log's read data register is placed by the placer between the
+log macro and the APB side, up to 900 um from the log's pins, and its path
+from the macro meets the period with the lead of section 8.4.
 The layout document (Hollyhock-XMISR layout) gives the pin order, the grid
 and the clock tree in detail.
 
@@ -680,8 +705,10 @@ and the clock tree in detail.
 The grid uses Metal5 stripes over every SRAM's Metal4 supply pins and
 TopMetal1 straps 4 um wide at a pitch of 151.2 um a net, which are the
 block's supply pins. The chip is assumed to feed the block where its
-TopMetal2 straps, 200 um apart a net, cross the TopMetal1 straps. The static
-drop is then held within 3% a rail with half the limit to spare.
+TopMetal2 straps, 200 um apart a net, cross the TopMetal1 straps. The drops
+of the block and of the chip's grid above the feed points add, so the block
+takes 1.5% of the 3% a rail and leaves the rest to the chip. The flow fails
+a placement whose drop exceeds the block's share.
 
 8.4 Clocking
 ------------
@@ -786,9 +813,9 @@ No read is made outside a run, so no flag sets between runs.
 9.3 Logic
 ---------
 
-The change is placed beside the data it reads. Its cells, as the ECO of run 14
-made them on the base of release 1.1, are listed below. The ECO of run 07 on
-release 1.0 made the same cells.
+The change is placed beside the data it reads. Its cells, as the ECO of run 16
+made them on the base of release 1.2, are listed below. The ECOs on the bases
+of releases 1.0 and 1.1 made the same cells.
 
 ==========================  =========================================  ===========
 Part                        Implementation                             Cells
@@ -815,7 +842,7 @@ each macro's write-data mux, and no net carries a drain's row alone, so each
 macro needs its own tree. New cells take the place of runs of filler cells of
 exactly their width, so no placed cell moves and no filler is added. The 12
 write-data flops of bit K+1 that the base kept for the change are removed
-with the buffers and tie cells that only they used (51 cells), because their
+with the buffers and tie cells that only they used (48 cells in release 1.2), because their
 D side is too late for the tree (section 9.4). Removed cells and removed
 fillers do not count against the 400 cells that may be added or moved.
 
@@ -828,13 +855,18 @@ behind the row select of the snapshot buffers. A macro's 19 write-data flops
 lie over about 550 um, and five xor levels across that span took 1.5 to 2.7
 ns in a first trial (run record *Parity ECO*), so the tree takes the flops'
 outputs instead and drives bit K+1 of the macro directly, with at least 2.7
-ns of slack in run 14. The macro's data pins need
+ns of slack in run 14 and 2.12 ns in run 16. The macro's data pins need
 about 0.33 ns of hold at the fast corner, and the shortest input of a tree of
 19 passes only three gates, so a delay cell is placed behind each tree.
 
 The read check takes the row select's outputs inside the eliminator's first
 stage, five xor levels deep, and leaves the SRAM read path unchanged. Its new
-load on each row bit is one xor input and a short wire, about 15 to 50 ps.
+load on each row bit is one xor input and a wire to it. Where the new cells
+stand far from the select, as in slice 3 of run 16 (up to 131 um from their
+targets), that load is no longer small: the worst path into the eliminator's
+row register, from the read track's macro field, has 0.239 ns of slack in
+the parity layout against 1.190 ns in the base, and is the parity revision's
+worst setup path.
 
 Each flag is clocked from the nearest ungated leaf of the register tree that
 has at most seven sinks in the base, a different leaf for each flag, so that no
@@ -842,7 +874,9 @@ leaf exceeds the kit's fanout limit of eight. The clock tree and the macros are
 not changed. Each flag goes into a different one of the four shortest chains.
 The removed write-data flops leave their chains, and flops are handed from the
 longest to the shortest chain, by rewiring scan inputs alone, until the eight
-chains are within one flop again.
+chains are within one flop again. A removed flop that ends a chain, as one
+does in release 1.2, hands the path to its ``scan_out`` to the flop before
+it.
 
 10 Size
 =======
@@ -949,13 +983,15 @@ that shifted their rows out (section 10.4).
 ------------------
 
 The candidates below were listed at release 1.0. The snapshot change was made
-in release 1.1 for its power (section 11) and the other two are open. The
-savings of the open ones are estimates from the tables of release 1.0.
+in release 1.1 for its power (section 11), and the macro ties in release 1.2
+as a flow change (the layout document, section 6). The reset ties stay open.
+The savings of the macro ties are those of run 16 against run 14, and those
+of the reset ties an estimate from the tables of release 1.0.
 
 =================  ==============================================  =======  ========  ======
 Candidate          Change                                          Cells    um2       Status
 =================  ==============================================  =======  ========  ======
-macro ties         one tie cell for up to eight tied pins of a     -1,355   -9,834    open
+macro ties         one tie cell for up to eight tied pins of a     -1,355   -9,834    done
                    macro (219 instead of 1,574)
 reset ties         32 RESET_B pins a tie cell instead of eight     -1,390   -10,088   open
                    (446 instead of 1,836)
@@ -964,11 +1000,11 @@ snapshot muxes     buffers that only load, read through a 32:1     -13,938  -94,
                    the other changes of section 11
 =================  ==============================================  =======  ========  ======
 
-The macro ties need only a flow change. At 32 pins a tie cell the reset ties
-would exceed the kit's fanout limit of eight, so that change needs the
-sign-off electrical check to accept constant nets above the limit. The
-figures of the snapshot change are the synthesized netlists of release 1.0 and
-release 1.1 (run 14), which also hold the other changes of section 11.
+At 32 pins a tie cell the reset ties would exceed the kit's fanout limit of
+eight, so that change needs the sign-off electrical check to accept constant
+nets above the limit. The figures of the snapshot change are the synthesized
+netlists of release 1.0 and release 1.1 (run 14), which also hold the other
+changes of section 11.
 
 11 Power
 ========

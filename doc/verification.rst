@@ -62,7 +62,8 @@ low, because chan_ready then rises only for the cycle of the waiting close.
 
 Coverage over all runs of the RTL of release 1.1 is 100% of lines (593) and
 of branches (236) by the locked bench alone, from the sign-off command's
-coverage check.
+coverage check. Release 1.2 changes only the layout, so the RTL, the benches
+and the table below stand, and its sign-off runs repeat the default draw.
 
 The mutant check was run on both configurations with the default draw and with
 seeds 1 to 4, each run with its own output folder: on the RTL of release
@@ -283,10 +284,14 @@ one flag renamed.
 
 A miss whose key stands in ``signoff/pending`` is printed as OPEN and does
 not fail the floorplan check, and a listed key whose check passes fails it,
-so that the row is removed. Release 1.1 lists the starting utilization
-(``floorplan-utilization``), because it keeps the outline of release 1.0
-around smaller logic (48.55% against 52 +/- 1%). The failure test sees the
-utilization line fail when the row is left out.
+so that the row is removed. Release 1.1 listed the starting utilization
+(``floorplan-utilization``), because it kept the outline of release 1.0
+around smaller logic (48.55% against 52 +/- 1%). Release 1.2 derives the
+outline again and starts at 51.89% (run 16), so the row is gone. The
+failure test sees the utilization line fail on a row that lists it, and the
+keep-out line fail on a flop moved into the keep-out. The check also notes
+the density that the band, the channels and the spine reached, without a
+limit.
 
 ``scripts/power_by_unit.py`` groups the sign-off power check's instance table
 by unit and kind, and gives the flops of each unit and the open fraction of

@@ -97,8 +97,10 @@ dict for {key pins} $tied {
   incr tie_count $cells
   set tie_area [expr {$tie_area + $cells * [master_area $tie_master]}]
 }
+set synthesis_ties {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    lappend synthesis_ties $inst
     set tie_area [expr {$tie_area - [master_area [$inst getMaster]]}]
   }
 }
@@ -231,7 +233,7 @@ puts [format "%-40s %12d" "flops" $flop_count]
 puts [format "%-40s %12.0f um2" "cell area as synthesized" $logic_area]
 puts [format "%-40s %12.0f um2" "scan flops over plain flops" $scan_extra]
 puts [format "%-40s %12.0f um2" "buffers of synthesis ($buffer_count)" [expr {-$buffer_area}]]
-puts [format "%-40s %12.0f um2" "tie cells, eight pins a cell ($tie_count)" $tie_area]
+puts [format "%-40s %12.0f um2" "tie cells ($tie_count for the [llength $synthesis_ties] of synthesis)" $tie_area]
 puts [format "%-40s %12.0f um2" "scan enable tree ($scan_buffers)" $scan_tree]
 puts [format "%-40s %12.0f um2" "cell area at placement start" $cell_area]
 puts [format "%-40s %12.0f um2" "free area at [expr {$utilization * 100}] %" $free_needed]
