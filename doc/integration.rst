@@ -102,11 +102,12 @@ The parasitics are extracted once with the platform's rules
 (``IHP_rcx_patterns.rules``), which are nominal, after the via resistances
 of the technology LEF are set. The maximum and minimum files are the
 nominal file with its capacitance unit set to 1.12 pF and 0.88 pF, and
-resistance kept, as the sign-off extraction does. On the base layout the
-router's extraction reads 2.2 % more total capacitance than the sign-off
-extraction, and the slack from the views of run 14 (setup +0.331 ns at the
-slow corner, hold +0.046 ns at the fast corner) is within 10 ps of
-sign-off's (+0.321 ns and +0.048 ns).
+resistance kept, as the sign-off extraction does. On the base layout of
+run 14 the router's extraction read 2.2 % more total capacitance than the
+sign-off extraction. The func slack from the views of release 1.2 (setup
++0.527 ns at the slow corner, hold +0.042 ns at the fast corner) is within
+11 ps of sign-off's (+0.538 ns and +0.040 ns, run 17), and the shift hold
+(+0.006 ns) within 3 ps.
 
 The constraints of each mode are read on the layout with all three corners
 and their parasitics loaded, and written back. The port delays therefore
@@ -193,9 +194,9 @@ The block takes 1.5 % of the 3 % a rail, and its flow fails a placement
 above that share. The chip's grid from the pads or bumps to the feed points
 may therefore drop at most 1.5 % a rail.
 
-The block takes 91.8 mW (base) and 92.2 mW (parity revision) on the bench's
-workload at the typical corner, against a budget of 105 mW (run 14). Of
-that, the 12 store macros take 25.0 mW and the clock tree 21.6 mW. The
+The block takes 91.9 mW (base) and 92.3 mW (parity revision) on the bench's
+workload at the typical corner, against a budget of 105 mW (run 17). Of
+that, the 13 macros take 25.0 mW and the clock tree 21.9 mW. The
 figure comes from an activity without cell delays, so glitch power is left
 out.
 
@@ -206,16 +207,17 @@ out.
 -------------------
 
 The insertion delays below are for balancing the chip's clock tree. They
-were measured by ``make views`` on the signed-off base layout of run 14, at
-each corner with its own parasitics, from the clock port with a zero input
-transition and without derates. Clock gates are not counted as sinks.
+were measured by ``make views`` on the signed-off base layout of release 1.2
+(runs 16 and 17), at each corner with its own parasitics, from the clock
+port with a zero input transition and without derates. Clock gates are not
+counted as sinks.
 
 ======================  =========  ===============  ===============  ===============
 Sinks                   Count      slow (ns)        typical (ns)     fast (ns)
 ======================  =========  ===============  ===============  ===============
-core_clk registers      14,980     1.695 to 1.899   1.088 to 1.223   0.741 to 0.835
-core_clk SRAM clocks    13         1.365 to 1.626   0.887 to 1.041   0.613 to 0.724
-apb_pclk registers      200        1.056 to 1.140   0.665 to 0.724   0.452 to 0.487
+core_clk registers      14,980     1.594 to 1.842   1.034 to 1.185   0.711 to 0.815
+core_clk SRAM clocks    13         1.341 to 1.431   0.873 to 0.938   0.592 to 0.661
+apb_pclk registers      200        0.999 to 1.125   0.635 to 0.717   0.438 to 0.486
 ======================  =========  ===============  ===============  ===============
 
 The SRAMs are clocked ahead of the registers that capture their read data,

@@ -884,7 +884,7 @@ it.
 10.1 Cells by unit
 ------------------
 
-The synthesized netlist of run 14, the signed-off layout of release 1.1, holds
+The synthesized netlist of the release 1.1 freeze, laid out in release 1.2 (run 16), holds
 66,581 standard cells and the 13 macros. Flops, clock gates and macros keep their register or
 instance names (``g_slice[0].u_slice.u_misr.plane[3]$_DFF_P_``) and count in
 the unit that the name gives. The flops of the synchronizer wrappers, and the
@@ -928,11 +928,11 @@ standard cells.
    :start-after: .. stages
    :end-before: .. end
 
-Over the whole layout the standard cells grow by 11,482. The repair steps add
-9,141 cells and the clock tree 3,010, hold repair 649, the scan enable tree
-1,492, tie cells 3,408, port buffers 344, antenna diodes 37, and the scan port
-buffers and lockup latches 19, while 6,614 buffers and inverters of synthesis
-are removed and repair remaps 403 cells of logic into 399. The scan swap adds no cell but 220,495 um2, because each of the
+Over the whole layout the standard cells grow by 11,078. The repair steps add
+9,861 cells and the clock tree 3,019, hold repair 994, the scan enable tree
+1,359, tie cells 2,053, port buffers 344, antenna diodes 39, and the scan port
+buffers and lockup latches 19, while 6,612 buffers and inverters of synthesis
+are removed and repair remaps 478 cells of logic into 480. The scan swap adds no cell but 220,495 um2, because each of the
 15,180 flops grows by about 14.5 um2.
 
 10.3 Departure from the estimate
@@ -970,12 +970,12 @@ The design departs from the estimate in four places.
 3. Buffers of synthesis. The layout removes the 5,765 buffers of synthesis
    and rebuffers the design.
 4. Layout. The kit has no flop without reset, so the RESET_B pins of the flops
-   without reset are tied high, eight pins a tie cell, and each tied macro pin
-   has a tie cell of its own (3,408 tie cells in all). Scan, the clock tree and
+   without reset are tied high, eight pins a tie cell, as are the tied pins of
+   each macro (2,063 tie cells in all). Scan, the clock tree and
    repair add the cells of section 10.2.
 
-The corrected plan at K = 18 is 66,581 standard cells at synthesis and 78,063
-after routing, with 1,589,387 um2 of standard-cell area. It replaces the
+The corrected plan at K = 18 is 66,581 standard cells at synthesis and 77,659
+after routing, with 1,587,135 um2 of standard-cell area (run 16). It replaces the
 requirements' 31,000. Release 1.0 had 80,519 and 91,953 cells, with buffers
 that shifted their rows out (section 10.4).
 
@@ -1027,21 +1027,25 @@ parity revision, which adds 0.35 mW (92.18 mW in run 14), and the spread
 between layouts. The totals are sums of the
 unrounded figures.
 
-=====================================  ===========  ===========  ===========
-Unit                                   Release 1.0  Release 1.1  Budget
-=====================================  ===========  ===========  ===========
-store, with the 12 macros (4 slices)   38.2 mW      37.1 mW      38.5 mW
-MISR planes (4 slices)                 26.9 mW      20.3 mW      22.0 mW
-unknown allocation (4 slices)          10.9 mW      12.0 mW      12.5 mW
-eliminator (4 slices)                  15.6 mW      5.3 mW       6.0 mW
-snapshot buffers (4 slices)            26.7 mW      4.0 mW       4.5 mW
-link receiver                          6.3 mW       4.1 mW       4.5 mW
-accumulators (4 slices)                2.4 mW       2.4 mW       2.5 mW
-log, run control, APB, crossings       2.6 mW       1.5 mW       2.0 mW
-clock root                             5.1 mW       5.1 mW       6.0 mW
-reserve                                                          6.5 mW
-total                                  134.6 mW     91.8 mW      105.0 mW
-=====================================  ===========  ===========  ===========
+=====================================  ===========  ===========  ===========  ===========
+Unit                                   Release 1.0  Release 1.1  Release 1.2  Budget
+=====================================  ===========  ===========  ===========  ===========
+store, with the 12 macros (4 slices)   38.2 mW      37.1 mW      36.6 mW      38.5 mW
+MISR planes (4 slices)                 26.9 mW      20.3 mW      20.6 mW      22.0 mW
+unknown allocation (4 slices)          10.9 mW      12.0 mW      11.8 mW      12.5 mW
+eliminator (4 slices)                  15.6 mW      5.3 mW       5.3 mW       6.0 mW
+snapshot buffers (4 slices)            26.7 mW      4.0 mW       4.0 mW       4.5 mW
+link receiver                          6.3 mW       4.1 mW       4.1 mW       4.5 mW
+accumulators (4 slices)                2.4 mW       2.4 mW       2.4 mW       2.5 mW
+log, run control, APB, crossings       2.6 mW       1.5 mW       1.6 mW       2.0 mW
+clock root                             5.1 mW       5.1 mW       5.4 mW       6.0 mW
+reserve                                                                       6.5 mW
+total                                  134.6 mW     91.8 mW      91.9 mW      105.0 mW
+=====================================  ===========  ===========  ===========  ===========
+
+The release 1.2 column is the power table of run 17 (``make power-table``),
+the same logic in the outline of section 8.1, whose parity revision takes
+92.31 mW.
 
 The store's macros take 25.0 mW of its share. Each macro is enabled only in the
 cycles in which an agent reads or writes it, so their power follows the rows
