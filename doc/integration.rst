@@ -164,8 +164,11 @@ equals the router's within 2 ps.
 
 The die is 2223.64 x 1667.73 um, fixed again in release 1.2 for the logic of
 release 1.1. Releases 1.0 and 1.1 were 2288.12 x 1716.09 um, so the LEF
-outline and the pin positions of release 1.2 differ from theirs, while the
-pin order along each edge is the same. The chip's fuse bank takes the 260 x 260 um
+outline and the south pins of release 1.2 differ from theirs, while the
+pin order along each edge is the same. The west pins keep their places, and
+the south pins move with the narrower quarters of the edge (``chan_data[0]``
+from x = 231.84 to 223.68 um, ``chan_ready`` from 1145.76 to 1113.60 um).
+The chip's fuse bank takes the 260 x 260 um
 square at the northeast corner, where the block draws nothing on Metal1 to
 Metal4. The block routes signals on Metal1 to Metal5, and TopMetal2 is left
 to the chip, and the block has no shape on it.

@@ -92,24 +92,24 @@ The figures of run 14 (release 1.1) and run 16 are listed below, from the
 sign-off checks at the slow and fast corners and the power check at the
 typical corner unless noted.
 
-====================================  =====================  =====================
-Figure                                Run 14                 Run 16
-====================================  =====================  =====================
-die                                   2288.12 x 1716.09 um   2223.64 x 1667.73 um
-die area                              3,926,620 um2          3,708,431 um2
-starting utilization                  48.55 %                51.89 %
-routed wire length                    6,035,710 um           6,013,754 um
-global routing overflow               0                      0
-global routing usage (flow)           20.73 %                22.07 %
-worst setup slack, slow               +0.321 ns              +0.538 ns
-worst hold slack, fast (func)         +0.048 ns              +0.040 ns
-worst hold slack, fast (shift)        +0.048 ns or more      +0.008 ns
-power on the workload                 91.83 mW               91.94 mW
-static drop (sign-off)                0.19 % VDD, 0.22 % VSS 0.12 %
-standard cells after routing          78,063                 77,659
-tie cells                             3,418                  2,063
-hold buffers                          649                    994
-====================================  =====================  =====================
+====================================  ========================  ========================
+Figure                                Run 14                    Run 16
+====================================  ========================  ========================
+die                                   2288.12 x 1716.09 um      2223.64 x 1667.73 um
+die area                              3,926,620 um2             3,708,431 um2
+starting utilization                  48.55 %                   51.89 %
+routed wire length                    6,035,710 um              6,013,754 um
+global routing overflow               0                         0
+global routing usage (flow)           20.73 %                   22.07 %
+worst setup slack, slow               +0.321 ns                 +0.538 ns
+worst hold slack, fast (func)         +0.048 ns                 +0.040 ns
+worst hold slack, fast (shift)        +0.048 ns or more         +0.008 ns
+power on the workload                 91.83 mW                  91.94 mW
+static drop (sign-off)                0.19 % VDD, 0.22 % VSS    0.12 %
+standard cells after routing          78,063                    77,659
+tie cells                             3,418                     2,063
+hold buffers                          649                       994
+====================================  ========================  ========================
 
 The tie cells fell by 1,355 as planned, but the total by only 404. The tree
 stage found 1,025 hold misses where run 14 found 539, and global routing

@@ -3,9 +3,9 @@
    run_17_signoff_new_outline.rst  whole sign-off runs in the new outline
    ===========================================================================
 
-=============================================
+==============================================
 Run 17: whole sign-off runs in the new outline
-=============================================
+==============================================
 
 The layouts of run 16, with the configuration of commit 0aedb06, were
 judged by a whole sign-off run of each revision, each with its own output
