@@ -35,7 +35,7 @@ VIEWS_RC_fast_1p32V_m40C = min
 
 views_libs = $(VIEWS_CELL_LIBS)/sg13g2_stdcell_$(1).lib $(VIEWS_SRAM_LIBS)/$(VIEWS_MACRO)_$(VIEWS_SRAM_$(1)).lib
 
-VIEWS_CLOCKS_func    = apb_clk 20.00 core_clk 7.14
+VIEWS_CLOCKS_func    = apb_clk 20.00 core_clk 6.45
 VIEWS_CLOCKS_shift   = scan_clk 40.00
 VIEWS_CLOCKS_capture = scan_clk 40.00
 

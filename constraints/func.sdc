@@ -4,7 +4,7 @@
 
 source /opt/signoff/sdc.tcl
 
-set core_period 7.14
+set core_period 6.45
 set apb_period  20.0
 
 # ============================================================================

@@ -25,8 +25,8 @@
  "clocks": [
   {
    "port": "core_clk",
-   "period_ns": 7.14,
-   "target_ns": 7.14
+   "period_ns": 6.45,
+   "target_ns": 6.45
   },
   {
    "port": "apb_pclk",

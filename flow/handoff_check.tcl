@@ -298,7 +298,7 @@ proc check_liberty {} {
   if {![llength $cell]} {
     error "$path has no cell $top"
   }
-  set periods [dict create core_clk 7.14 apb_pclk 20.0]
+  set periods [dict create core_clk 6.45 apb_pclk 20.0]
   dict for {name kind} $ports {
     if {[lindex $kind 1] in {POWER GROUND}} continue
     if {![dict exists $arcs $name]} {

@@ -14,7 +14,7 @@ top_supply_layer = "TopMetal1"     # grid on Metal5 and TopMetal1; TopMetal2 bel
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 7.14                   # 140 MHz from a clock pad
+period_ns = 6.45                   # 155 MHz grade from a clock pad (140 MHz required)
 uncertainty_ns = [0.05, 0.21]
 
 [[timing.clock]]
@@ -76,12 +76,12 @@ load_ff = 10
 figure = "bench_link_rate_pct"
 min = 100
 
-# Outline fixed at the RTL freeze of release 1.1: 4:3, 52% starting utilization
-# of the area left by macros, halos and the keep-out. The cap lies at about 51.5%
-# of that netlist's cell area; the outline itself is derived by the flow at 52%.
+# Outline of release 1.2, derived at 52% starting utilization of the area left
+# by macros, halos and the keep-out: 2223.64 x 1667.73 um. It stays for every
+# speed grade, so the block remains a drop-in for the chip.
 [[goal]]
 figure = "die_area_um2"
-max = 3750000
+max = 3708432
 
 # Power on the workload run at the typical corner, from release 1.1
 [[goal]]

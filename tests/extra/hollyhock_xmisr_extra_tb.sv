@@ -79,7 +79,7 @@ module hollyhock_xmisr_extra_tb;
   // Clocks and edge counts
   // ==========================================================================
 
-  real     core_period_ns = 7.14;
+  real     core_period_ns = 6.45;
   longint  core_edge      = 0;
   realtime core_edge_time = 0.0;
   longint  apb_edge       = 0;
