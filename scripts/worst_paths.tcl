@@ -75,6 +75,51 @@ proc run_inputs {run mode corner} {
 }
 
 # ============================================================================
+# Path groups
+# ============================================================================
+
+# Key, title, start and end of each group; an end is a kind and its patterns
+set path_groups {
+  drain_data   "Drain write data"                {}                               {cells *u_store.macro_data*}
+  plane_gate   "Dependence-plane gate enables"   {}                               {cells *u_plane_gate.u_cell}
+  row_gate     "Basis-row gate enables"          {}                               {cells *u_row_gate.u_cell}
+  other_gate   "Other clock gate enables"        {}                               {cells {*u_buffer_gate.u_cell *u_close_gate.u_cell
+                                                                                    *u_forward_gate.u_cell *u_accumulator_gate.u_cell
+                                                                                    *u_golden_gate.u_cell *u_entry_gate.u_cell
+                                                                                    *u_patterns_gate.u_cell}}
+  elim_loop    "Eliminator basis loop"           {cells *u_elim.*}                {cells *u_elim.*}
+  row_select   "Read row into the eliminator"    {cells {*u_store.read_capture* *u_store.captured*}}
+                                                                                  {cells *u_elim.*}
+  read_check   "Parity read check flag"          {}                               {cells *u_store.parity_error*}
+  read_capture "SRAM read capture"               {macros}                         {cells *u_store.read_capture*}
+  macro_pins   "SRAM input pins"                 {}                               {macros}
+  link_input   "Channel link inputs"             {ports {chan_valid chan_pattern_end chan_data* chan_xflag*}}
+                                                                                  {}
+  chan_ready   "Ready output"                    {}                               {ports chan_ready}
+  results      "Result outputs"                  {}                               {ports {result_pass result_fail result_done}}
+  apb_input    "APB inputs"                      {ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}}
+                                                                                  {}
+  apb_output   "APB outputs"                     {}                               {ports {apb_prdata* apb_pready apb_pslverr}}
+  core_to_apb  "Crossings core_clk to apb_clk"   {clocks core_clk}                {clocks apb_clk}
+  apb_to_core  "Crossings apb_clk to core_clk"   {clocks apb_clk}                 {clocks core_clk}
+  resets       "Synchronized resets"             {cells {u_core_rst_sync.* u_apb_rst_sync.*}}
+                                                                                  {}
+}
+
+# The read check exists only in the parity revision
+set optional_groups {read_check}
+
+proc group_objects {kind {patterns {}}} {
+  switch $kind {
+    cells  { return [get_cells -quiet $patterns] }
+    ports  { return [get_ports -quiet $patterns] }
+    clocks { return [get_clocks -quiet $patterns] }
+    macros { return [get_cells -quiet -filter "ref_name == $::sram_cell" *] }
+  }
+  error "unknown kind of group end $kind"
+}
+
+# ============================================================================
 # Timing session of one mode and corner
 # ============================================================================
 
@@ -128,6 +173,31 @@ proc time_session {mode corner} {
   report_checks -path_delay $side -group_path_count $::shown_paths -endpoint_path_count 1 \
     -format full_clock_expanded -fields $fields -digits 4 > $stem.$kind.rpt
   report_worst_slack -$side -digits 4 > $stem.worst.rpt
+
+  # Worst setup path of each group of the functional mode
+  if {$mode eq "func" && $corner eq $::slow_corner} {
+    foreach {key title from to} $::path_groups {
+      set ends {}
+      foreach {side spec} [list from $from to $to] {
+        if {$spec eq ""} continue
+        set objects [group_objects {*}$spec]
+        if {![llength $objects]} {
+          if {$key in $::optional_groups} {
+            set ends none
+            break
+          }
+          error "the group $key finds nothing for -$side $spec"
+        }
+        lappend ends -$side $objects
+      }
+      if {$ends eq "none"} {
+        close [open $stem.group_$key.rpt w]
+        continue
+      }
+      report_checks -path_delay max {*}$ends -group_path_count 1 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields $fields -digits 4 > $stem.group_$key.rpt
+    }
+  }
 
   # Setup on the path that sets the worst hold figure, for the room left to
   # delay its data
@@ -797,6 +867,26 @@ if {[has_other $scan_paths] && ![has_other $func_paths]} {
   lappend text "Other is time borrowed by a latch endpoint, given as a negative value." ""
 }
 lappend text [budget_table Mode $scan_paths {capture shift}]
+
+lappend text {*}[section "1.3 Groups of the functional mode" ~]
+lappend text "The worst setup path of each group in func is listed below, as timed in the same session." \
+  "A group is named by where its paths start or end." ""
+set group_rows {}
+foreach {key title from to} $path_groups {
+  set file [input_file [file join $work func_$slow_corner.group_$key.rpt]]
+  if {[file size $file] == 0 && $key in $optional_groups} {
+    lappend group_rows [list $title "not in this revision" "" "" "" ""]
+    continue
+  }
+  set paths [by_slack [parse_paths $file]]
+  if {![llength $paths]} {
+    fail "the group $key has no path in $file"
+  }
+  set path [lindex $paths 0]
+  lappend group_rows [list $title [literal [end_name $path start]] [literal [end_name $path end]] \
+                        [ns [dict get $path logic]] [ns [dict get $path wire]] [ns [dict get $path slack]]]
+}
+lappend text [rst_table {Group Start End Logic Wire Slack} $group_rows]
 
 lappend text {*}[section "2 Hold at $fast_corner" -]
 set number 0
