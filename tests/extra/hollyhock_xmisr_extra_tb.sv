@@ -370,16 +370,26 @@ module hollyhock_xmisr_extra_tb;
           $sformatf("slice %0d: STATUS %h after the run, expected DONE and LOG_COUNT 1", last_slice, status));
   endtask
 
+  function automatic bit swept(int slice);
+    for (int offset = -3; offset <= 1; offset++) begin
+      if (!offsets_seen[slice].exists(offset)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // The read lands at a fixed apb_pclk edge, so where it falls against the
+  // run end depends on the core period. The beat moves one cycle a run
+  // until every cycle around the run end has been read.
   task automatic test_log_last();
     int first_delay;
     int last_delay;
     first_delay = 0;
-    last_delay  = 8;
+    last_delay  = 24;
     void'($value$plusargs("first_delay=%d", first_delay));
     void'($value$plusargs("last_delay=%d", last_delay));
 
     for (int s = 0; s < SLICES; s++) begin
-      for (int delay = first_delay; delay <= last_delay; delay++) begin
+      for (int delay = first_delay; delay <= last_delay && !swept(s); delay++) begin
         log_last_run(s, delay);
       end
     end
