@@ -74,7 +74,7 @@ reason = "only word-aligned accesses are decoded (interface specification, secti
 
 [[crossing]]
 scheme = "other"
-from   = ["u_apb_regs.*", "u_cdc.held_*", "u_cdc.u_acknowledge_sync.stage2"]
+from   = ["u_apb_regs.*", "u_apb_rst_sync.stage2"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "a chain that ends in the APB domain drives its scan_out, which carries data only in shift, where both domains run on scan_clk; listed first, so that the entries below do not take these ends"
