@@ -490,16 +490,22 @@ for {set s 0} {$s < $slices} {incr s} {
   lassign [eco_xor_tree [lsort -integer -index {1 0} $inputs] "rchk_s$s"] row_xor point
 
   # The parity bit takes the same choice as the row, from the read track's
-  # macro field, in which 3 selects macro 0
+  # macro field, in which 3 selects macro 0. The field's flops start the row
+  # select into the eliminator, the slowest path of the read, so the mux
+  # stands beside them and the long wires go to the parity flops and the
+  # mux output instead.
   set parity {}
   for {set m 0} {$m < $macros} {incr m} {
     lappend parity [eco_output [eco_inst "$store.read_parity\[$m\]\$_DFF_P_"]]
   }
-  set macro_low  [eco_tap [eco_output [eco_inst "$store.captured\[4\]\$_DFF_PP0_"]] $point]
-  set macro_high [eco_tap [eco_output [eco_inst "$store.captured\[5\]\$_DFF_PP0_"]] $point]
+  set field_low  [eco_inst "$store.captured\[4\]\$_DFF_PP0_"]
+  set field_high [eco_inst "$store.captured\[5\]\$_DFF_PP0_"]
+  set field_point [eco_midpoint [eco_center $field_low] [eco_center $field_high]]
+  set macro_low  [eco_tap [eco_output $field_low] $field_point]
+  set macro_high [eco_tap [eco_output $field_high] $field_point]
   set row_parity [eco_gate sg13g2_mux4_1 [eco_name rpar_s$s] \
                     [list A0 [lindex $parity 0] A1 [lindex $parity 1] A2 [lindex $parity 2] \
-                          A3 [lindex $parity 0] S0 $macro_low S1 $macro_high] $point]
+                          A3 [lindex $parity 0] S0 $macro_low S1 $macro_high] $field_point]
 
   # With an odd number of inverted bits the last gate is an xnor
   set master [expr {$inverted % 2 ? "sg13g2_xnor2_1" : "sg13g2_xor2_1"}]
