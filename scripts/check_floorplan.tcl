@@ -869,28 +869,36 @@ check [expr {![llength $chain_faults]}] "chains run from scan_in to scan_out, wi
 # The parity revision takes over bit K+1 of every store macro. Its write-data
 # flops are constant and its read-capture flops are unread in this design, so
 # synthesis and the floorplan step can drop them. Each of the 24 must be kept
-# and wired to its macro pin through buffers alone.
+# and wired to its macro pin through buffers, or through inverters in pairs,
+# which timing repair puts in as well.
 set repeater_cells {^sg13g2_(buf|dlygate)}
+set inverter_cells {^sg13g2_inv_}
 
 proc unescaped {name} {
   string map {\\ {}} $name
 }
 
 proc drives_pin {net target pin} {
-  set queue [list $net]
+  set queue [list [list $net 0]]
   set seen  [dict create]
   for {set next 0} {$next < [llength $queue]} {incr next} {
-    set net [lindex $queue $next]
+    lassign [lindex $queue $next] net inverted
     if {$net eq "NULL" || [dict exists $seen $net]} continue
     dict set seen $net 1
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
       if {$inst eq $target && [[$iterm getMTerm] getName] eq $pin} {
-        return 1
+        if {!$inverted} {
+          return 1
+        }
+        continue
       }
-      if {[regexp $::repeater_cells [[$inst getMaster] getName]]} {
-        lappend queue [output_net $inst]
+      set master [[$inst getMaster] getName]
+      if {[regexp $::repeater_cells $master]} {
+        lappend queue [list [output_net $inst] $inverted]
+      } elseif {[regexp $::inverter_cells $master]} {
+        lappend queue [list [output_net $inst] [expr {!$inverted}]]
       }
     }
   }

@@ -72,6 +72,33 @@ awk -v x="$die_width" -v y="$die_height" '
 sed 's/g_slice\\\[2\\\]\.u_slice\.u_store\.read_parity\\\[1\\\]\$_DFF_P_ /g_slice\\[2\\].u_slice.u_store.read_spare\\[1\\]$_DFF_P_ /g' \
   "$design" >"$work/parity_missing.def"
 
+# An inverter put between a parity read macro pin and its capture flop
+python3 - "$design" "$work/parity_inverted.def" <<'PYTHON'
+import re
+import sys
+
+source, target = sys.argv[1:3]
+flop = r"g_slice\[3\].u_slice.u_store.read_parity\[1\]$_DFF_P_"
+lines = open(source).read().split("\n")
+out = []
+section = ""
+for line in lines:
+    if re.match(r"^(COMPONENTS|NETS) \d+ ;", line):
+        section = line.split()[0]
+        line = re.sub(r"\d+", lambda count: str(int(count.group()) + 1), line, count=1)
+    elif line.startswith("END COMPONENTS"):
+        out.append(place)
+    elif line.startswith("END NETS"):
+        out.append(f"    - damage_net ( damage_inverter Y ) ( {flop} D ) + USE SIGNAL ;")
+    elif section == "COMPONENTS" and line.startswith(f"    - {flop} "):
+        at = re.search(r"\+ PLACED \( -?\d+ -?\d+ \) \S+", line).group()
+        place = f"    - damage_inverter sg13g2_inv_1 {at} ;"
+    elif section == "NETS" and f"( {flop} D )" in line:
+        line = line.replace(f"( {flop} D )", "( damage_inverter A )")
+    out.append(line)
+open(target, "w").write("\n".join(out))
+PYTHON
+
 expect_failure() {
   local name=$1 pattern=$2
   if cmp -s "$design" "$work/$name.def"; then
@@ -122,6 +149,7 @@ expect_failure pin_east  'chan_\* pins on the south edge'
 expect_failure macro_r90 '[0-9]* macros in R0 or MX'
 expect_failure parity_missing 'parity write and read flops of bit K+1'
 expect_failure cell_in_keepout 'no cell in the keep-out'
+expect_failure parity_inverted 'parity flops wired to bit'
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
