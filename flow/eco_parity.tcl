@@ -446,61 +446,120 @@ proc eco_reached {net depth} {
   return $reached
 }
 
-# Returns the gate and its sense: 1 for the row bit, -1 for its inverse
+# The registers that a net depends on, through at most depth gates. A cone
+# that goes deeper ends in an empty name, which no caller accepts.
+proc eco_cone_starts {net depth} {
+  set starts {}
+  set front  [list $net]
+  for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+    set next {}
+    foreach from $front {
+      set driver [eco_driver $from]
+      if {$driver eq "NULL"} {
+        lappend starts [$from getName]
+        continue
+      }
+      set master [$driver getMaster]
+      if {[$master isBlock] || [string match sg13g2_sdf* [$master getName]]
+          || [string match sg13g2_tie* [$master getName]]} {
+        lappend starts [$driver getName]
+        continue
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set front [lsort -unique $next]
+  }
+  if {[llength $front]} {
+    lappend starts ""
+  }
+  lsort -unique $starts
+}
+
+# Returns the gate whose output is row bit i, and its sense: 1 for the bit,
+# -1 for its inverse. Of the gates that all three capture flops reach, the
+# nearest is taken whose cone holds only those flops and the macro field,
+# since synthesis can merge the select into the eliminator's own gates.
+# Returns nothing where no net carries the bare row bit.
 proc eco_row_gate {store i} {
   set cones {}
+  set allowed [lmap bit {4 5} { [eco_inst "$store.captured\[$bit\]\$_DFF_PP0_"] getName }]
   for {set m 0} {$m < $::macros} {incr m} {
     set flop [eco_inst "$store.read_capture\[[expr {$m * $::row_bits + $i}]\]\$_DFF_P_"]
     lappend cones [eco_reached [eco_output $flop] 4]
+    lappend allowed [$flop getName]
   }
-  set best "NULL"
-  set best_level 99
+  set candidates {}
   dict for {inst entry} [lindex $cones 0] {
     if {![dict exists [lindex $cones 1] $inst] || ![dict exists [lindex $cones 2] $inst]} continue
     set deepest [tcl::mathfunc::max [lindex $entry 0] \
                    [lindex [dict get [lindex $cones 1] $inst] 0] [lindex [dict get [lindex $cones 2] $inst] 0]]
-    if {$deepest < $best_level} {
-      set best       $inst
-      set best_level $deepest
+    lappend candidates [list $inst $deepest]
+  }
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    set gate [lindex $candidate 0]
+    set senses [lsort -unique [lmap cone $cones {lindex [dict get $cone $gate] 1}]]
+    if {[llength $senses] != 1 || $senses == 0} continue
+    set pure 1
+    foreach start [eco_cone_starts [eco_output $gate] 16] {
+      if {$start ni $allowed} {
+        set pure 0
+        break
+      }
+    }
+    if {$pure} {
+      return [list $gate $senses]
     }
   }
-  if {$best eq "NULL"} {
-    error "eco: no gate selects row bit $i of $store"
-  }
-  set senses [lsort -unique [lmap cone $cones {lindex [dict get $cone $best] 1}]]
-  if {[llength $senses] != 1 || $senses == 0} {
-    error "eco: row bit $i of $store reaches [$best getName] with senses $senses"
-  }
-  list $best $senses
+  return {}
 }
 
 set flags {}
 for {set s 0} {$s < $slices} {incr s} {
   set store "g_slice\[$s\].u_slice.u_store"
 
+  # The read track's macro field, in which 3 selects macro 0. Its flops
+  # start the row select into the eliminator, the slowest path of the
+  # read, so the muxes that the check adds stand beside them and the long
+  # wires go to their data inputs and outputs instead.
+  set field_low   [eco_inst "$store.captured\[4\]\$_DFF_PP0_"]
+  set field_high  [eco_inst "$store.captured\[5\]\$_DFF_PP0_"]
+  set field_point [eco_midpoint [eco_center $field_low] [eco_center $field_high]]
+
   # Row bits as the eliminator's select gives them, with the parity bit
-  # joined at the last gate
+  # joined at the last gate. A bit that no net carries bare is selected
+  # again from its capture flops.
   set inputs {}
   set inverted 0
   for {set i 0} {$i < $row_bits} {incr i} {
-    lassign [eco_row_gate $store $i] gate sense
-    lappend inputs [list [eco_output $gate] [eco_center $gate]]
-    if {$sense < 0} { incr inverted }
+    set found [eco_row_gate $store $i]
+    if {[llength $found]} {
+      lassign $found gate sense
+      lappend inputs [list [eco_output $gate] [eco_center $gate]]
+      if {$sense < 0} { incr inverted }
+      continue
+    }
+    set bits {}
+    for {set m 0} {$m < $macros} {incr m} {
+      lappend bits [eco_output [eco_inst "$store.read_capture\[[expr {$m * $row_bits + $i}]\]\$_DFF_P_"]]
+    }
+    set row_bit [eco_gate sg13g2_mux4_1 [eco_name rsel_s$s] \
+                   [list A0 [lindex $bits 0] A1 [lindex $bits 1] A2 [lindex $bits 2] A3 [lindex $bits 0] \
+                         S0 [eco_tap [eco_output $field_low] $field_point] \
+                         S1 [eco_tap [eco_output $field_high] $field_point]] $field_point]
+    puts "eco: row bit $i of [eco_plain $field_low] has no bare net; a mux selects it from the capture flops"
+    lappend inputs [list $row_bit $field_point]
   }
   lassign [eco_xor_tree [lsort -integer -index {1 0} $inputs] "rchk_s$s"] row_xor point
 
-  # The parity bit takes the same choice as the row, from the read track's
-  # macro field, in which 3 selects macro 0. The field's flops start the row
-  # select into the eliminator, the slowest path of the read, so the mux
-  # stands beside them and the long wires go to the parity flops and the
-  # mux output instead.
+  # The parity bit takes the same choice as the row
   set parity {}
   for {set m 0} {$m < $macros} {incr m} {
     lappend parity [eco_output [eco_inst "$store.read_parity\[$m\]\$_DFF_P_"]]
   }
-  set field_low  [eco_inst "$store.captured\[4\]\$_DFF_PP0_"]
-  set field_high [eco_inst "$store.captured\[5\]\$_DFF_PP0_"]
-  set field_point [eco_midpoint [eco_center $field_low] [eco_center $field_high]]
   set macro_low  [eco_tap [eco_output $field_low] $field_point]
   set macro_high [eco_tap [eco_output $field_high] $field_point]
   set row_parity [eco_gate sg13g2_mux4_1 [eco_name rpar_s$s] \
