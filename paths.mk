@@ -15,3 +15,13 @@ worst-paths:
 	WORST_PATHS_RUN=$(WORST_PATHS_RUN) WORST_PATHS_OUT=$(WORST_PATHS_OUT) \
 	  WORST_PATHS_WORK=$(WORST_PATHS_WORK) WORST_PATHS_JOBS=$(WORST_PATHS_JOBS) \
 	  openroad -exit -no_init -threads 1 scripts/worst_paths.tcl
+
+# The func setup slack of a sign-off run's layout at another core period,
+# such as the 7.14 ns that the requirements ask for
+SLACK_RUN       ?= build/signoff/$(TOP)
+SLACK_PERIOD_NS ?= 7.14
+
+.PHONY: slack-at-period
+slack-at-period:
+	SLACK_RUN=$(SLACK_RUN) SLACK_PERIOD_NS=$(SLACK_PERIOD_NS) \
+	  openroad -exit -no_init -threads 4 scripts/slack_at_period.tcl
