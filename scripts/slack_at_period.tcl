@@ -25,6 +25,10 @@ foreach name {SLACK_RUN SLACK_PERIOD_NS FLOW_HOME PDK_ROOT} {
 set root   [file dirname [file dirname [file normalize [info script]]]]
 set run    [file normalize $::env(SLACK_RUN)]
 set period $::env(SLACK_PERIOD_NS)
+set work   [file join $root build checks slack_at_period]
+if {![file isdirectory $run]} {
+  fail "the sign-off run folder $run does not exist"
+}
 set corner slow_1p08V_125C
 
 # ----------------------------------------------------------------------------
@@ -40,7 +44,8 @@ set count [regsub -line {^set core_period \S+$} $text "set core_period $period" 
 if {$count != 1} {
   fail "constraints/func.sdc sets core_period $count times, not once"
 }
-set sdc [file join $run slack_at_period.sdc]
+file mkdir $work
+set sdc [file join $work func.sdc]
 set channel [open $sdc w]
 puts -nonewline $channel $text
 close $channel
