@@ -15,6 +15,12 @@ parity revision is made by an ECO on the routed base revision and keeps its
 ports, outline, pins, supply grid and clock tree, so the two can be swapped
 in the chip without a change of floorplan or budgets.
 
+From release 1.3 both revisions are signed off with core_clk at 6.45 ns
+(155 MHz) at the slow corner, a speed grade of the 140 MHz part that the
+requirements ask for. The outline, pins, pin order, supply grid and port
+budgets in ns are those of release 1.2, so the grade is a drop-in for it.
+At 7.14 ns the same layouts have 0.79 ns of setup slack (section 5.2).
+
 Each revision is built by the make targets below.
 
 ==========  =========================  ==================  ======================
@@ -104,10 +110,10 @@ of the technology LEF are set. The maximum and minimum files are the
 nominal file with its capacitance unit set to 1.12 pF and 0.88 pF, and
 resistance kept, as the sign-off extraction does. On the base layout of
 run 14 the router's extraction read 2.2 % more total capacitance than the
-sign-off extraction. The func slack from the views of release 1.2 (setup
-+0.527 ns at the slow corner, hold +0.042 ns at the fast corner) is within
-11 ps of sign-off's (+0.538 ns and +0.040 ns, run 17), and the shift hold
-(+0.006 ns) within 3 ps.
+sign-off extraction. The func slack from the base views of release 1.3
+(setup +0.118 ns at the slow corner, hold +0.056 ns at the fast corner) is
+within 22 ps of sign-off's (+0.096 ns and +0.053 ns, run 20), and the shift
+hold (+0.021 ns) within 1 ps. Release 1.2's views were within 11 ps.
 
 The constraints of each mode are read on the layout with all three corners
 and their parasitics loaded, and written back. The port delays therefore
@@ -163,9 +169,12 @@ equals the router's within 2 ps.
 ================
 
 The die is 2223.64 x 1667.73 um, fixed again in release 1.2 for the logic of
-release 1.1. Releases 1.0 and 1.1 were 2288.12 x 1716.09 um, so the LEF
-outline and the south pins of release 1.2 differ from theirs, while the
-pin order along each edge is the same. The west pins keep their places, and
+release 1.1 and kept in release 1.3. Releases 1.0 and 1.1 were 2288.12 x
+1716.09 um, so the LEF outline and the south pins of releases 1.2 and 1.3
+differ from theirs, while the pin order along each edge is the same. The
+LEF of release 1.3 has the size, pins, pin shapes, layers and directions of
+release 1.2's. Its pin antenna figures and Metal5 obstruction shapes
+differ, because the router wired the new layout differently. The west pins keep their places, and
 the south pins move with the narrower quarters of the edge (``chan_data[0]``
 from x = 231.84 to 223.68 um, ``chan_ready`` from 1145.76 to 1113.60 um).
 The chip's fuse bank takes the 260 x 260 um
@@ -197,9 +206,10 @@ The block takes 1.5 % of the 3 % a rail, and its flow fails a placement
 above that share. The chip's grid from the pads or bumps to the feed points
 may therefore drop at most 1.5 % a rail.
 
-The block takes 91.9 mW (base) and 92.3 mW (parity revision) on the bench's
-workload at the typical corner, against a budget of 105 mW (run 17). Of
-that, the 13 macros take 25.0 mW and the clock tree 21.9 mW. The
+The block takes 101.2 mW (base) and 101.6 mW (parity revision) on the
+bench's workload at 155 MHz at the typical corner, against a budget of 105
+mW (run 20). Of that, the 13 macros take 27.7 mW and the clock tree 23.6
+mW. At 140 MHz release 1.2 took 91.9 and 92.3 mW (run 17). The
 figure comes from an activity without cell delays, so glitch power is left
 out.
 
@@ -210,18 +220,22 @@ out.
 -------------------
 
 The insertion delays below are for balancing the chip's clock tree. They
-were measured by ``make views`` on the signed-off base layout of release 1.2
-(runs 16 and 17), at each corner with its own parasitics, from the clock
+were measured by ``make views`` on the signed-off base layout of release 1.3
+(runs 19 and 20), at each corner with its own parasitics, from the clock
 port with a zero input transition and without derates. Clock gates are not
 counted as sinks.
 
 ======================  =========  ===============  ===============  ===============
 Sinks                   Count      slow (ns)        typical (ns)     fast (ns)
 ======================  =========  ===============  ===============  ===============
-core_clk registers      14,980     1.594 to 1.842   1.034 to 1.185   0.711 to 0.815
-core_clk SRAM clocks    13         1.341 to 1.431   0.873 to 0.938   0.592 to 0.661
-apb_pclk registers      200        0.999 to 1.125   0.635 to 0.717   0.438 to 0.486
+core_clk registers      14,980     1.699 to 1.928   1.111 to 1.244   0.767 to 0.853
+core_clk SRAM clocks    13         1.381 to 1.598   0.916 to 1.045   0.647 to 0.726
+apb_pclk registers      200        0.994 to 1.117   0.630 to 0.709   0.433 to 0.478
 ======================  =========  ===============  ===============  ===============
+
+The core_clk registers arrive 0.09 to 0.11 ns later at the slow corner than in
+release 1.2 (1.594 to 1.842 ns), so the chip's tree must be balanced again
+for the grade.
 
 The SRAMs are clocked ahead of the registers that capture their read data,
 by design. The timing models give the same paths as minimum and maximum
@@ -232,20 +246,50 @@ the tree, and its own figures are in its clock insertion views.
 ------------------
 
 The port budgets below are those of the sign-off limits, counted from the
-mean clock arrival at the block's registers.
+mean clock arrival at the block's registers. They are the same in ns as in
+release 1.2, so at 6.45 ns the block keeps 0.69 ns less of each core_clk
+period inside.
 
-==========================  ===========  ============  ========================
-Ports                       Clock        Delay         Load or driver
-==========================  ===========  ============  ========================
-chan_*  (inputs)            core_clk     3.6 ns in     sg13g2_buf_4
-chan_ready                  core_clk     3.9 ns out    20 fF
-result_pass, _fail, _done   core_clk     2.5 ns out    10 fF
-apb_*                       apb_clk      8 ns in,      sg13g2_buf_4, 10 fF
+==========================  ===========  ============  ======================  ========================
+Ports                       Clock        Delay         Left in the block       Load or driver
+==========================  ===========  ============  ======================  ========================
+chan_*  (inputs)            core_clk     3.6 ns in     2.85 ns (3.54 at 140)   sg13g2_buf_4
+chan_ready                  core_clk     3.9 ns out    2.55 ns (3.24 at 140)   20 fF
+result_pass, _fail, _done   core_clk     2.5 ns out    3.95 ns (4.64 at 140)   10 fF
+apb_*                       apb_clk      8 ns in,      12 and 11 ns            sg13g2_buf_4, 10 fF
                                          9 ns out
-every port in shift         scan_clk     10 ns         as above
-==========================  ===========  ============  ========================
+every port in shift         scan_clk     10 ns         30 ns                   as above
+==========================  ===========  ============  ======================  ========================
 
 core_clk and apb_pclk are asynchronous.
+
+The pin timing of the slow timing model that moved by more than 0.1 ns
+against release 1.2 is listed below, at the smallest input transition and
+load of each table. Input arcs are setup times, and output arcs the delay
+from core_clk or apb_pclk.
+
+=====================  ===========  ============  ============
+Pin                    Arc          Release 1.2   Release 1.3
+=====================  ===========  ============  ============
+chan_valid             setup        0.721 ns      0.174 ns
+chan_pattern_end       setup        0.659 ns      0.031 ns
+chan_data, chan_xflag  setup        -0.678 ns     -0.808 ns
+apb_paddr              setup        4.751 ns      3.540 ns
+apb_psel               setup        3.659 ns      2.638 ns
+apb_pwrite             setup        4.104 ns      2.925 ns
+apb_penable            setup        0.960 ns      0.594 ns
+apb_pwdata             setup        0.163 ns      0.006 ns
+apb_pready             clock to Q   1.722 ns      1.861 ns
+result_pass, _fail,    clock to Q   2.868 to      2.612 to
+_done                               2.945 ns      2.644 ns
+core_clk               min period   6.613 ns      6.332 ns
+=====================  ===========  ============  ============
+
+Every input now needs less setup and every result output comes earlier,
+because synthesis for 6.45 ns built those paths faster. chan_ready's
+clock-to-output moved from 2.512 to 2.539 ns. The model's minimum period
+of core_clk, 6.332 ns, has no on-chip variation, and sign-off's slack
+at 6.45 ns is 0.096 ns with it.
 
 6 Resets
 ========
@@ -301,9 +345,9 @@ The chains of the base revision are listed below.
 =======  ========  ===========  ==========  ===================  ================
 Chain    Flops     Core flops   APB flops   Lockup latch         Last flop
 =======  ========  ===========  ==========  ===================  ================
-0        1,898     1,720        178         after flop 1,720     APB domain
-1, 2     1,898     1,887        11          after flop 1,887     APB domain
-3        1,898     1,898        0           none                 core domain
+0        1,898     1,717        181         after flop 1,717     APB domain
+1        1,898     1,879        19          after flop 1,879     APB domain
+2, 3     1,898     1,898        0           none                 core domain
 4 to 7   1,897     1,897        0           none                 core domain
 =======  ========  ===========  ==========  ===================  ================
 
@@ -317,9 +361,9 @@ are listed below, and its own chain file gives their order.
 =======  ========  ===========  ==========  ===================  ================
 Chain    Flops     Core flops   APB flops   Lockup latch         Last flop
 =======  ========  ===========  ==========  ===================  ================
-0        1,897     1,719        178         after flop 1,719     APB domain
-1, 2     1,897     1,886        11          after flop 1,886     APB domain
-3        1,897     1,897        0           none                 core domain
+0        1,897     1,716        181         after flop 1,716     APB domain
+1        1,897     1,878        19          after flop 1,878     APB domain
+2, 3     1,897     1,897        0           none                 core domain
 4 to 7   1,896     1,896        0           none                 core domain
 =======  ========  ===========  ==========  ===================  ================
 

@@ -16,7 +16,7 @@ belong to the ``core_clk`` domain, APB ports to the ``apb_pclk`` domain.
 ======================  =====  =====  =====  ===================================
 Port                    Dir    Width  Edge   Function
 ======================  =====  =====  =====  ===================================
-core_clk                in     1      west   core clock, 140 MHz, from a clock pad
+core_clk                in     1      west   core clock, 140 MHz (155 MHz grade), from a clock pad
 core_rst_n              in     1      west   core reset, active low, asynchronous
 chan_valid              in     1      south  a beat is offered
 chan_ready              out    1      south  the block takes a beat; a flop

@@ -21,7 +21,8 @@ pass, fail and done are driven to the adjacent safety manager. An interval log
 keeps the signatures every 64 patterns for diagnosis.
 
 The block is one flat level, ``hollyhock_xmisr``, in IHP SG13G2, clocked at
-140 MHz. It holds 13 single-port SRAM macros of 256 words by 32 bits: three a
+140 MHz. From release 1.3 it is signed off at 155 MHz (6.45 ns), a speed
+grade that the chip can take in place of the 140 MHz part. It holds 13 single-port SRAM macros of 256 words by 32 bits: three a
 slice for the matrix store and one for the interval log.
 
 The ports and registers, and every rule that can be seen at them, are given in
@@ -518,14 +519,15 @@ checks exactly that on every plane enable.
 
 A gate's clock arrives earlier than that of the registers behind it, so its
 enable has less time than a flop's data input. On the sign-off layout and
-parasitics of release 1.2 (run 16) at the slow corner, the worst setup
-slacks of the enables are 0.754 ns for the dependence planes, 0.845 ns for
-the basis rows, where the eliminator loop ends, and 1.554 ns for the
-snapshot buffers (0.761, 0.767 and 1.469 ns in release 1.1). The drain's
-write data, from the drain's registers through the buffer's row select and
-the drain's buffer select to the flops beside the macro pins, is the
-block's worst path at 0.538 ns (``drain_pending`` to ``macro_data``, 0.321
-ns in release 1.1).
+parasitics of release 1.3 at 6.45 ns (run 20) at the slow corner, the worst
+setup slacks of the enables are 0.353 ns for the dependence planes, 0.619 ns
+for the basis rows, where the eliminator loop ends, and 1.589 ns for the
+snapshot buffers (0.754, 0.845 and 1.554 ns at 7.14 ns in release 1.2). The
+drain's write data, from the drain's registers through the buffer's row
+select and the drain's buffer select to the flops beside the macro pins, is
+the block's worst path at 0.096 ns (``drain_buffer`` to ``macro_data``, 0.538
+ns at 7.14 ns in release 1.2). Synthesis for 6.45 ns builds that path with
+5.64 ns of logic, against 5.82 ns for 7.14 ns.
 
 5.7 Clocking of the store
 -------------------------
@@ -547,13 +549,15 @@ The clocks are defined as below.
 ==========  ============  =======  ========  ==================================
 Clock       Port          Mode     Period    Domain
 ==========  ============  =======  ========  ==================================
-core_clk    core_clk      func     7.14 ns   link, slices, store, log, run
+core_clk    core_clk      func     6.45 ns   link, slices, store, log, run
 apb_clk     apb_pclk      func     20 ns     APB register file
 scan_clk    core_clk      shift,   40 ns     every flop, through the test mux
                           capture
 ==========  ============  =======  ========  ==================================
 
-apb_clk is asynchronous to core_clk. A test clock mux, selected by
+The requirements ask for 140 MHz (7.14 ns). The constraints and the sign-off
+limits hold the 155 MHz grade, 6.45 ns, which meets both. apb_clk is
+asynchronous to core_clk. A test clock mux, selected by
 ``scan_mode``, puts the APB domain on ``core_clk`` in test.
 
 6.2 Crossings
@@ -714,7 +718,7 @@ a placement whose drop exceeds the block's share.
 ------------
 
 The SRAM read data arrives 5.1 to 5.4 ns after the macro clock at the slow
-corner, which leaves about 1.4 ns of the 7.14 ns period for the wire to the
+corner, which leaves about 1.0 ns of the 6.45 ns period for the wire to the
 capture flops and their setup. The macros are therefore clocked about 0.3 ns
 ahead of the registers, from an earlier tap of the tree, and every clock leaf
 drives at most seven sinks, one below the kit's fanout limit, so that the
@@ -728,6 +732,17 @@ its registers (run 13), and the gated subtrees then crossed that distance.
 With the gates moved, the register skew at the slow corner fell from 0.70 ns
 to 0.57 ns. A dependence plane's 32 flops still spread over up to 560 um of
 the front end, because they sit by channel beside the other planes' bits.
+
+The gate enables are the tightest loop paths after the drain's write data.
+A gate at the middle of its registers takes its clock one subtree ahead of
+them, so its enable loses that subtree's delay besides the gate's own setup.
+At 6.45 ns on the layout of run 19, at the slow corner, the worst plane
+gate (slice 3, plane 1) is clocked 0.85 ns before the flop that launches
+its enable and needs 0.50 ns of setup, and its enable logic of 4.60 ns
+leaves 0.35 ns. The worst basis row gate (slice 1, row 5) is clocked 0.65
+ns early, needs 0.21 ns and keeps 0.62 ns. Both are met by the placement
+and tree of release 1.2 unchanged, so no gate is moved off its registers
+or given a shorter subtree for the grade.
 
 9 Parity revision
 =================
@@ -813,9 +828,9 @@ No read is made outside a run, so no flag sets between runs.
 9.3 Logic
 ---------
 
-The change is placed beside the data it reads. Its cells, as the ECO of run 16
-made them on the base of release 1.2, are listed below. The ECOs on the bases
-of releases 1.0 and 1.1 made the same cells.
+The change is placed beside the data it reads. Its cells, as the ECO of run 19
+made them on the base of release 1.3, are listed below. The ECOs on the bases
+of releases 1.0 to 1.2 made the same cells without the row bit select.
 
 ==========================  =========================================  ===========
 Part                        Implementation                             Cells
@@ -828,6 +843,8 @@ write parity drive          a delay cell and a buffer a macro, for     24
 read check                  18 xor gates a slice on the eliminator's   76
                             row select, and one joining the parity
                             bit
+row bit select              a 4-input mux on the capture flops of a    1
+                            row bit that no net carries bare
 parity bit select           a 4-input mux a slice on the read track's  4
                             macro field
 parity error flags          one scan flop with reset a slice, and its  12
@@ -836,13 +853,13 @@ run control                 the OR of the flags, the run-end term and  14
                             the STATUS select of bits 11:8
 ==========================  =========================================  ===========
 
-That makes 346 cells, against the requirements' estimate of about 140 gates,
+That makes 347 cells, against the requirements' estimate of about 140 gates,
 which counts one tree a drain. The drain that writes a macro is chosen inside
 each macro's write-data mux, and no net carries a drain's row alone, so each
 macro needs its own tree. New cells take the place of runs of filler cells of
 exactly their width, so no placed cell moves and no filler is added. The 12
 write-data flops of bit K+1 that the base kept for the change are removed
-with the buffers and tie cells that only they used (48 cells in release 1.2), because their
+with the buffers and tie cells that only they used (47 cells in release 1.3), because their
 D side is too late for the tree (section 9.4). Removed cells and removed
 fillers do not count against the 400 cells that may be added or moved.
 
@@ -855,18 +872,28 @@ behind the row select of the snapshot buffers. A macro's 19 write-data flops
 lie over about 550 um, and five xor levels across that span took 1.5 to 2.7
 ns in a first trial (run record *Parity ECO*), so the tree takes the flops'
 outputs instead and drives bit K+1 of the macro directly, with at least 2.7
-ns of slack in run 14 and 2.12 ns in run 16. The macro's data pins need
+ns of slack in run 14, 2.12 ns in run 16 and 2.09 ns at 6.45 ns in run 20. The macro's data pins need
 about 0.33 ns of hold at the fast corner, and the shortest input of a tree of
 19 passes only three gates, so a delay cell is placed behind each tree.
 
 The read check takes the row select's outputs inside the eliminator's first
-stage, five xor levels deep, and leaves the SRAM read path unchanged. Its new
-load on each row bit is one xor input and a wire to it. Where the new cells
-stand far from the select, as in slice 3 of run 16 (up to 131 um from their
-targets), that load is no longer small: the worst path into the eliminator's
-row register, from the read track's macro field, has 0.239 ns of slack in
-the parity layout against 1.190 ns in the base, and is the parity revision's
-worst setup path.
+stage, five xor levels deep, and leaves the SRAM read path unchanged. For
+each row bit it takes the first gate that the bit's three capture flops all
+reach, and only if that gate's input cone holds nothing but those flops and
+the read track's macro field. Synthesis may merge the select into the
+eliminator's own gates, as it does for slice 2's bit 1 in release 1.3, and
+such a bit is selected again by a 4-input mux from its capture flops. The
+check's new load on each row bit is one xor input and a short wire, since
+the xor gates stand within about 10 um of the select gates they tap.
+
+The macro field flops (``captured[4]`` and ``captured[5]``) start the row
+select, the slowest path of the read. The parity bit's mux and any row bit
+mux therefore stand beside them, and the long wires run from the parity
+flops and to the xor tree instead. With the mux at the root of the xor tree,
+350 um from the field flops, the row select of slice 3 had 0.287 ns of
+slack at 6.45 ns. With the muxes beside the field flops, the worst path
+into the eliminator's row register has 0.426 ns against 0.624 ns in the
+base, and the flags 0.622 ns (run 20).
 
 Each flag is clocked from the nearest ungated leaf of the register tree that
 has at most seven sinks in the base, a different leaf for each flag, so that no
@@ -875,7 +902,7 @@ not changed. Each flag goes into a different one of the four shortest chains.
 The removed write-data flops leave their chains, and flops are handed from the
 longest to the shortest chain, by rewiring scan inputs alone, until the eight
 chains are within one flop again. A removed flop that ends a chain, as one
-does in release 1.2, hands the path to its ``scan_out`` to the flop before
+did in release 1.2, hands the path to its ``scan_out`` to the flop before
 it.
 
 10 Size
@@ -884,8 +911,9 @@ it.
 10.1 Cells by unit
 ------------------
 
-The synthesized netlist of the release 1.1 freeze, laid out in release 1.2 (run 16), holds
-66,581 standard cells and the 13 macros. Flops, clock gates and macros keep their register or
+The synthesized netlist of the release 1.1 freeze, synthesized for 6.45 ns and
+laid out in release 1.3 (run 19), holds 66,749 standard cells and the 13
+macros (66,581 for 7.14 ns). Flops, clock gates and macros keep their register or
 instance names (``g_slice[0].u_slice.u_misr.plane[3]$_DFF_P_``) and count in
 the unit that the name gives. The flops of the synchronizer wrappers, and the
 clock gates with the test clock mux, count in rows of their own, as do the
@@ -928,12 +956,13 @@ standard cells.
    :start-after: .. stages
    :end-before: .. end
 
-Over the whole layout the standard cells grow by 11,078. The repair steps add
-9,861 cells and the clock tree 3,019, hold repair 994, the scan enable tree
-1,359, tie cells 2,053, port buffers 344, antenna diodes 39, and the scan port
-buffers and lockup latches 19, while 6,612 buffers and inverters of synthesis
-are removed and repair remaps 478 cells of logic into 480. The scan swap adds no cell but 220,495 um2, because each of the
-15,180 flops grows by about 14.5 um2.
+Over the whole layout the standard cells grow by 10,327. The repair steps add
+9,075 cells and the clock tree 3,166, hold repair 688, the scan enable tree
+1,396, tie cells 2,047, port buffers 344, antenna diodes 50, and the scan port
+buffers and lockup latches 18, while 6,531 buffers and inverters of synthesis
+are removed and repair remaps 266 cells of logic into 340. The scan swap adds
+no cell but 220,500 um2, because each of the 15,180 flops grows by about
+14.5 um2.
 
 10.3 Departure from the estimate
 --------------------------------
@@ -962,20 +991,20 @@ The design departs from the estimate in four places.
 1. Storage. The three snapshot buffers hold almost half of the flops, because
    each one keeps every plane of a closed batch. The planes, the buffers and
    the basis together hold 11,168 flops.
-2. Logic per flop. Synthesis gives 51,401 combinational cells, 3.4 a flop. The
+2. Logic per flop. Synthesis gives 51,569 combinational cells, 3.4 a flop. The
    planes take 8.5 a flop for the injection of two unknowns a cycle at any
    channel into any plane, and the eliminator 4.5 for its reduction tree and
    column selects. The 228 row selects of the snapshot buffers count in the
    store.
-3. Buffers of synthesis. The layout removes the 5,765 buffers of synthesis
+3. Buffers of synthesis. The layout removes the 5,416 buffers of synthesis
    and rebuffers the design.
 4. Layout. The kit has no flop without reset, so the RESET_B pins of the flops
    without reset are tied high, eight pins a tie cell, as are the tied pins of
-   each macro (2,063 tie cells in all). Scan, the clock tree and
+   each macro (2,047 tie cells in all). Scan, the clock tree and
    repair add the cells of section 10.2.
 
-The corrected plan at K = 18 is 66,581 standard cells at synthesis and 77,659
-after routing, with 1,587,135 um2 of standard-cell area (run 16). It replaces the
+The corrected plan at K = 18 is 66,749 standard cells at synthesis and 77,076
+after routing, with 1,584,956 um2 of standard-cell area (run 19). It replaces the
 requirements' 31,000. Release 1.0 had 80,519 and 91,953 cells, with buffers
 that shifted their rows out (section 10.4).
 
@@ -1019,35 +1048,47 @@ flops, and most of that into registers that loaded on few of the cycles that
 clocked them. Release
 1.1 puts those registers behind the clock gates of section 5.6.
 
-The budget by unit is given below, with the figures of release 1.0 (run 11)
-and of release 1.1 (run 14). Each figure holds the unit's
-flops, its logic and the clock tree cells that clock only that unit. The clock
-root holds the tree cells that clock several units. The reserve covers the
-parity revision, which adds 0.35 mW (92.18 mW in run 14), and the spread
-between layouts. The totals are sums of the
-unrounded figures.
+The budget by unit is given below, with the figures of release 1.0 (run 11),
+release 1.1 (run 14) and release 1.2 (run 17) at 140 MHz, and of release 1.3
+at 155 MHz (run 20). Each figure holds the unit's flops, its logic and the
+clock tree cells that clock only that unit. The clock root holds the tree
+cells that clock several units. The budget is that of 140 MHz, and its
+reserve covers the parity revision, which adds about 0.4 mW, and the spread
+between layouts. The totals are sums of the unrounded figures.
 
-=====================================  ===========  ===========  ===========  ===========
-Unit                                   Release 1.0  Release 1.1  Release 1.2  Budget
-=====================================  ===========  ===========  ===========  ===========
-store, with the 12 macros (4 slices)   38.2 mW      37.1 mW      36.6 mW      38.5 mW
-MISR planes (4 slices)                 26.9 mW      20.3 mW      20.6 mW      22.0 mW
-unknown allocation (4 slices)          10.9 mW      12.0 mW      11.8 mW      12.5 mW
-eliminator (4 slices)                  15.6 mW      5.3 mW       5.3 mW       6.0 mW
-snapshot buffers (4 slices)            26.7 mW      4.0 mW       4.0 mW       4.5 mW
-link receiver                          6.3 mW       4.1 mW       4.1 mW       4.5 mW
-accumulators (4 slices)                2.4 mW       2.4 mW       2.4 mW       2.5 mW
-log, run control, APB, crossings       2.6 mW       1.5 mW       1.6 mW       2.0 mW
-clock root                             5.1 mW       5.1 mW       5.4 mW       6.0 mW
-reserve                                                                       6.5 mW
-total                                  134.6 mW     91.8 mW      91.9 mW      105.0 mW
-=====================================  ===========  ===========  ===========  ===========
+=====================================  ===========  ===========  ===========  ===========  ===========
+Unit                                   Release 1.0  Release 1.1  Release 1.2  Release 1.3  Budget
+=====================================  ===========  ===========  ===========  ===========  ===========
+store, with the 12 macros (4 slices)   38.2 mW      37.1 mW      36.6 mW      41.4 mW      38.5 mW
+MISR planes (4 slices)                 26.9 mW      20.3 mW      20.6 mW      22.3 mW      22.0 mW
+unknown allocation (4 slices)          10.9 mW      12.0 mW      11.8 mW      12.8 mW      12.5 mW
+eliminator (4 slices)                  15.6 mW      5.3 mW       5.3 mW       5.9 mW       6.0 mW
+snapshot buffers (4 slices)            26.7 mW      4.0 mW       4.0 mW       4.5 mW       4.5 mW
+link receiver                          6.3 mW       4.1 mW       4.1 mW       4.5 mW       4.5 mW
+accumulators (4 slices)                2.4 mW       2.4 mW       2.4 mW       2.6 mW       2.5 mW
+log, run control, APB, crossings       2.6 mW       1.5 mW       1.6 mW       1.7 mW       2.0 mW
+clock root                             5.1 mW       5.1 mW       5.4 mW       5.5 mW       6.0 mW
+reserve                                                                                    6.5 mW
+total                                  134.6 mW     91.8 mW      91.9 mW      101.2 mW     105.0 mW
+=====================================  ===========  ===========  ===========  ===========  ===========
 
-The release 1.2 column is the power table of run 17 (``make power-table``),
-the same logic in the outline of section 8.1, whose parity revision takes
-92.31 mW.
+The release 1.2 and 1.3 columns are the power tables (``make power-table``)
+of the same logic in the outline of section 8.1. The parity revision takes
+92.31 mW at 140 MHz and 101.59 mW at 155 MHz.
 
-The store's macros take 25.0 mW of its share. Each macro is enabled only in the
+At 155 MHz every figure that follows the clock would grow by 155/140, or
+10.7 %, and the total grows by 10.1 %. The store grows by 13.1 %, so its
+share rises from 39.8 % to 40.9 %. Its macros grow with the clock (25.0 to
+27.7 mW), and the rest of the store by 18 % (11.6 to 13.7 mW), where
+synthesis for 6.45 ns gives the store unit, which holds the drain's
+selects, 88 more cells (section 10.1). The snapshot buffers grow by 11.8 %, close to the clock ratio, and
+every other unit by less than it, the clock root by 2.6 %. The split of
+release 1.2's figures by kind of power was not kept, so the store's growth
+is not divided further. The total leaves 3.8 mW of the 105 mW goal, and
+the store, MISR and accumulator rows exceed their 140 MHz budgets by 2.9,
+0.3 and 0.1 mW.
+
+Each macro is enabled only in the
 cycles in which an agent reads or writes it, so their power follows the rows
 that the workload moves and has no part to recover. The allocation unit grows
 by the 72 plane live bits and the clock tree of its beat registers, which load

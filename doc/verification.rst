@@ -16,7 +16,9 @@ link and an APB3 master, computes every expected result with its own
 reference model of specification section 3 (``tb/xmisr_tb_model_pkg.sv``)
 from the beats that the block accepted, and checks STATUS, ACC0 to ACC3, every
 written LOG word, the result outputs and the chan_ready rules at the ports.
-The runs are listed below, with their Verilator times on one core.
+Every run takes the core period from the design description through the
+bench's ``period_ns`` plusarg, 6.45 ns from release 1.3. The runs are listed
+below, with their Verilator times on one core.
 
 =====================  ======================================================  =======
 Run                    Content                                                 Time
@@ -62,8 +64,10 @@ low, because chan_ready then rises only for the cycle of the waiting close.
 
 Coverage over all runs of the RTL of release 1.1 is 100% of lines (593) and
 of branches (236) by the locked bench alone, from the sign-off command's
-coverage check. Release 1.2 changes only the layout, so the RTL, the benches
-and the table below stand, and its sign-off runs repeat the default draw.
+coverage check. Releases 1.2 and 1.3 change only the layout and the clock
+period, so the RTL, the locked benches and the table below stand. The sign-off
+runs of release 1.3 repeat coverage and the default draw with every bench at
+6.45 ns (run 20).
 
 The mutant check was run on both configurations with the default draw and with
 seeds 1 to 4, each run with its own output folder: on the RTL of release
@@ -97,9 +101,15 @@ run as the sign-off command's extra bench in CI), which makes that draw 28 of
 early when that entry waits alone. Its run ``test=log_last`` sweeps a STATUS
 read across the run end with each slice in turn the last to log, and checks
 that result_done rises at least two core cycles after LOG_COUNT counts the
-interval (interface section 3). It passes on both revisions' RTL (1,019
-checks, 1.3 s) and fails on the mutant. The parity bench catches the same
-change.
+interval (interface section 3). The read lands at a fixed apb_pclk edge,
+so where it falls against the run end depends on the core period, and the
+beat moves one core cycle a run until every cycle from E-3 to E+1 has been
+read exactly, which takes 13 runs a slice at 6.45 ns. Until release 1.2 it
+made nine runs a slice, which covered that window at 7.14 ns only. It
+passed on both revisions' RTL at 7.14 ns (1,019 checks) and failed on the
+mutant there. At
+6.45 ns it passes on the base RTL (1,433 checks); the mutant was not run
+again at that period. The parity bench catches the same change.
 
 The draws of the two configurations differ only where the parity patch
 changes an expression, and every mutant drawn in the parity logic, in any
@@ -268,7 +278,7 @@ clock-report      insertion delay and skew at registers and SRAM clock pins,
 floorplan-check   outline, utilization, keep-out, pin sides, macro
                   orientation, chains and layers of the placed design, and
                   the 24 parity write-data and read-capture flops on bit K+1
-                  of the store macros
+                  of the store macros, through buffers or inverter pairs
 ================  ============================================================
 
 Each has a test under ``tests/`` that damages its input and sees the check
@@ -288,8 +298,9 @@ so that the row is removed. Release 1.1 listed the starting utilization
 (``floorplan-utilization``), because it kept the outline of release 1.0
 around smaller logic (48.55% against 52 +/- 1%). Release 1.2 derives the
 outline again and starts at 51.89% (run 16), so the row is gone. The
-failure test sees the utilization line fail on a row that lists it, and the
-keep-out line fail on a flop moved into the keep-out. The check also notes
+failure test sees the utilization line fail on a row that lists it, the
+keep-out line fail on a flop moved into the keep-out, and the parity wiring
+line fail on a single inverter put before a capture flop. The check also notes
 the density that the band, the channels and the spine reached, without a
 limit.
 
