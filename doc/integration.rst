@@ -19,7 +19,7 @@ From release 1.3 both revisions are signed off with core_clk at 6.45 ns
 (155 MHz) at the slow corner, a speed grade of the 140 MHz part that the
 requirements ask for. The outline, pins, pin order, supply grid and port
 budgets in ns are those of release 1.2, so the grade is a drop-in for it.
-At 7.14 ns the same layouts have 0.79 ns of setup slack (section 5.2).
+At 7.14 ns the same layouts have 0.79 ns of setup slack (run 20).
 
 Each revision is built by the make targets below.
 
