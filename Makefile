@@ -33,7 +33,7 @@ all: layout
 # changes, so a stage is redone for new content and never for a new date.
 FLOORPLAN_SCRIPTS = flow/keep_parity.tcl flow/plan.tcl flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
                     flow/macros.tcl flow/regions.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_SCRIPTS     = flow/stitch.tcl flow/tie_share.tcl flow/views.tcl flow/check_place.tcl flow/report_place.tcl \
+PLACE_SCRIPTS     = flow/stitch.tcl flow/spares.tcl flow/tie_share.tcl flow/views.tcl flow/check_place.tcl flow/report_place.tcl \
                     flow/ir.tcl flow/image.tcl
 CTS_SCRIPTS       = flow/pre_cts.tcl flow/clock_detach.tcl flow/gate_place.tcl flow/clock_tree.tcl flow/macro_clock.tcl
 ROUTE_SCRIPTS     = flow/route_layers.tcl
@@ -185,6 +185,7 @@ clean-flow:
 include ci.mk
 -include checks.mk
 include parity.mk
+include revb.mk
 include size.mk
 include views.mk
 include paths.mk

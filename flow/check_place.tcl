@@ -30,11 +30,24 @@ estimate_parasitics -placement
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set messages [utl::redirectStringEnd]
+
+# Spare flops have their clock tied low until a metal change hangs them on
+# a leaf, so their clock pins are the only unclocked ones allowed
+set spare_clocks 0
+set unclocked    0
 foreach line [split [string trim $messages] \n] {
-  if {[string trim $line] ne ""} {
-    lappend faults "timing setup: [string trim $line]"
+  set line [string trim $line]
+  if {[regexp {^spare_i[0-9]+_flop_[0-9]+/CLK$} $line]} {
+    incr spare_clocks
+  } elseif {[regexp {There are ([0-9]+) unclocked register/latch pins} $line -> unclocked]} {
+  } elseif {$line ne ""} {
+    lappend faults "timing setup: $line"
   }
 }
+if {$unclocked != $spare_clocks} {
+  lappend faults "timing setup: $unclocked unclocked register pins, of which $spare_clocks are spare flops"
+}
+puts "check_place: $spare_clocks spare flops with their clock tied low"
 
 # ----------------------------------------------------------------------------
 # Macros

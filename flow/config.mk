@@ -84,6 +84,15 @@ export POST_RESIZE_TCL        = $(FLOW_DIR)/tie_share.tcl
 export SCAN_PORT_BUFFER       = sg13g2_buf_4
 export SCAN_ENABLE_BUFFER     = sg13g2_buf_4
 
+# Spare islands (specification, section 8.5): a grid over the core, a finer
+# grid over the units where late changes are most likely, and a reach that
+# every register must have to an island
+export SPARE_PITCH      = 200
+export SPARE_HOT_PITCH  = 50
+export SPARE_READ_PITCH = 150
+export SPARE_REACH      = 200
+export SPARE_HALO       = $(MACRO_PLACE_HALO)
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -115,3 +124,12 @@ export ROUTE_LAYER_ADJUSTMENT = 0.0
 
 # Fill cells only, since the kit's decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+
+# The masks that a change made with spares may use (specification, 12.3).
+# The router joins a new branch to its net's nearest wire, on Metal4 or
+# Metal5 where the net runs there, so the change keeps only the top metals.
+export ECO_LAYERS = Metal1-Metal5

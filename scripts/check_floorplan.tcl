@@ -25,6 +25,9 @@ set forbidden_layer    TopMetal2
 set keepout_layers     {Metal1 Metal2 Metal3 Metal4}
 set store_orients      {MX R0 MX R0}
 set parity_bit         19
+set spare_tie_fanout   8
+set spare_bands        4
+set spare_kinds        {flop mux2 xor2 buf nand2 nor2 inv aoi21 oai21 tie}
 
 # Placement snaps macros to sites and rows, so gaps may differ by that much
 set column_margin 1.0
@@ -35,6 +38,9 @@ set row_margin    4.0
 set inserted_names {^(input|output|split|wire|rebuffer|hold|fanout|load_slew|max_cap|max_length|place|clkload|delaybuf)[0-9]+$
                     ^clkbuf_ ^cts_}
 set physical_cells {^sg13g2_(fill|decap|antenna)}
+
+# Spare cells, which the flow adds after global placement
+set spare_names {^spare_i([0-9]+)_([a-z0-9]+)_([0-9]+)$}
 
 # ============================================================================
 # Results
@@ -100,7 +106,7 @@ set config [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG)
                   : [file join $script_dir .. flow config.mk]}]
 
 set setting_names {DIE_AREA CORE_AREA START_UTILIZATION FUSE_KEEPOUT MACRO_PLACE_HALO
-                   STORE_MACRO STORE_COLUMN_GAP STORE_CHANNEL STORE_BACK_GAP
+                   STORE_MACRO STORE_COLUMN_GAP STORE_CHANNEL STORE_BACK_GAP SPARE_REACH
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER TECH_LEF SC_LEF ADDITIONAL_LEFS}
 
 # make reads the settings as the flow does, platform defaults included
@@ -564,6 +570,324 @@ foreach bterm [$block getBTerms] {
 check [expr {![llength $misplaced]}] "chan_* pins on the south edge, the others on the west edge [first_few $misplaced]"
 
 # ============================================================================
+# Spare islands
+# ============================================================================
+
+set islands   [dict create]
+set misnamed  {}
+set registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lappend registers $inst
+    }
+    continue
+  }
+  if {[regexp $spare_names $name -> number kind]} {
+    dict lappend islands $number $kind $inst
+  } else {
+    lappend misnamed $name
+  }
+}
+
+# Counts by kind in the order of an island's rows, for the end of a line
+proc kind_list {counts} {
+  set order $::spare_kinds
+  foreach kind [lsort [dict keys $counts]] {
+    if {$kind ni $order} {
+      lappend order $kind
+    }
+  }
+  set shown {}
+  foreach kind $order {
+    if {[dict exists $counts $kind]} {
+      lappend shown "$kind [dict get $counts $kind]"
+    }
+  }
+  if {![llength $shown]} {
+    return ""
+  }
+  return "([join $shown {, }])"
+}
+
+# ----------------------------------------------------------------------------
+# Count and mix
+# ----------------------------------------------------------------------------
+
+set kind_counts [dict create]
+set spare_cells 0
+set spare_area  0.0
+set mixes       [dict create]
+set tally       [dict create]
+dict for {number cells} $islands {
+  set mix [dict create]
+  foreach {kind inst} $cells {
+    set master [$inst getMaster]
+    dict incr kind_counts $kind
+    dict incr mix "$kind [$master getName]"
+    incr spare_cells
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set mix [lsort -stride 2 -index 0 $mix]
+  dict set mixes $number $mix
+  dict incr tally $mix
+}
+check [expr {[dict size $islands] > 0}] \
+  "[dict size $islands] spare islands of $spare_cells cells [kind_list $kind_counts]"
+check [expr {![llength $misnamed]}] "spare cells named spare_iNNN_<kind>_<k> [first_few $misnamed]"
+
+# An island is complete when it holds the mix that most islands hold
+set usual {}
+set most  0
+dict for {mix count} $tally {
+  if {$count > $most} {
+    set usual $mix
+    set most  $count
+  }
+}
+set usual_kinds [dict create]
+dict for {key count} $usual {
+  dict incr usual_kinds [lindex $key 0] $count
+}
+set odd {}
+dict for {number mix} $mixes {
+  if {$mix eq $usual} continue
+  set differences {}
+  foreach key [lsort -unique [concat [dict keys $usual] [dict keys $mix]]] {
+    set have [expr {[dict exists $mix $key] ? [dict get $mix $key] : 0}]
+    set want [expr {[dict exists $usual $key] ? [dict get $usual $key] : 0}]
+    if {$have != $want} {
+      lappend differences "[lindex $key 0] $have of $want"
+    }
+  }
+  lappend odd "spare_i$number [join $differences { and }]"
+}
+check [expr {![llength $odd]}] \
+  "$most of [dict size $islands] islands hold the usual mix [kind_list $usual_kinds] [first_few $odd]"
+
+# ----------------------------------------------------------------------------
+# Shape, status and obstacles
+# ----------------------------------------------------------------------------
+
+set from_db [expr {[file extension $design] eq ".odb"}]
+set halo_boxes {}
+foreach inst $macros {
+  lassign [microns [$inst getBBox]] x0 y0 x1 y1
+  lappend halo_boxes [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]]
+}
+set gap_boxes {}
+foreach blockage [$block getBlockages] {
+  set box [microns [$blockage getBBox]]
+  if {![covers $box $keepout]} {
+    lappend gap_boxes $box
+  }
+}
+
+set points     [dict create]
+set scattered  {}
+set movable    {}
+set touchable  {}
+set intrusions [dict create keepout {} halo {} blockage {}]
+dict for {number cells} $islands {
+  set boxes {}
+  foreach {kind inst} $cells {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+      lappend movable "[$inst getName] ([$inst getPlacementStatus])"
+    }
+    if {$from_db && ![$inst isDoNotTouch]} {
+      lappend touchable [$inst getName]
+    }
+  }
+
+  # Two abutted rows, the reference point in the middle as the flow puts it
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  set row_height [expr {[lindex $boxes 0 3] - [lindex $boxes 0 1]}]
+  set row_widths [dict create]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1
+    dict incr row_widths [expr {$by0 - $y0}] [expr {$bx1 - $bx0}]
+  }
+  if {$y1 - $y0 != 2 * $row_height || [lsort -integer [dict keys $row_widths]] ne [list 0 $row_height]
+      || $x1 - $x0 != [tcl::mathfunc::max {*}[dict values $row_widths]]} {
+    lappend scattered "spare_i$number"
+  }
+  dict set points $number [list [expr {$x0 + ($x1 - $x0) / 2}] [expr {$y0 + $row_height}]]
+
+  set island_box [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+                       [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+  foreach {place areas} [list keepout [list $keepout] halo $halo_boxes blockage $gap_boxes] {
+    foreach area $areas {
+      if {![overlaps $island_box $area]} continue
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1 inst
+        set cell_box [list [expr {double($bx0) / $dbu}] [expr {double($by0) / $dbu}] \
+                           [expr {double($bx1) / $dbu}] [expr {double($by1) / $dbu}]]
+        if {[overlaps $cell_box $area]} {
+          dict lappend intrusions $place [$inst getName]
+        }
+      }
+    }
+  }
+}
+check [expr {![llength $scattered]}] "every island fills two abutted rows [first_few $scattered]"
+check [expr {![llength $movable]}] "every spare cell is FIRM or FIXED [first_few $movable]"
+if {$from_db} {
+  check [expr {![llength $touchable]}] "every spare cell is dont_touch [first_few $touchable]"
+} else {
+  note "dont_touch of the spare cells is not checked on a DEF, which does not carry it"
+}
+check [expr {![llength [dict get $intrusions keepout]]}] \
+  "no spare cell in the keep-out [first_few [lsort -unique [dict get $intrusions keepout]]]"
+check [expr {![llength [dict get $intrusions halo]]}] \
+  "no spare cell in a macro or its $halo um halo [first_few [lsort -unique [dict get $intrusions halo]]]"
+check [expr {![llength [dict get $intrusions blockage]]}] \
+  "no spare cell on the [llength $gap_boxes] placement blockages between the macros [first_few [lsort -unique [dict get $intrusions blockage]]]"
+
+# ----------------------------------------------------------------------------
+# Ties and open outputs
+# ----------------------------------------------------------------------------
+
+set tie_nets   [dict create]
+set overloaded {}
+dict for {number cells} $islands {
+  foreach {kind inst} $cells {
+    if {$kind ne "tie"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      dict set tie_nets $net $number
+      set loads  0
+      set others 0
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} continue
+        incr loads
+        if {![string match "spare_i${number}_*" [[$load getInst] getName]]} {
+          incr others
+        }
+      }
+      incr others [llength [$net getBTerms]]
+      if {$loads > $spare_tie_fanout || $others} {
+        lappend overloaded "[$inst getName] ($loads loads, $others outside its island)"
+      }
+    }
+  }
+}
+
+set untied  {}
+set driving {}
+dict for {number cells} $islands {
+  foreach {kind inst} $cells {
+    if {$kind eq "tie"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL" || ![dict exists $tie_nets $net] || [dict get $tie_nets $net] ne $number} {
+          lappend untied $pin
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"
+                && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        lappend driving $pin
+      }
+    }
+  }
+}
+check [expr {![llength $overloaded]}] \
+  "every spare tie drives at most $spare_tie_fanout inputs, all in its own island [first_few $overloaded]"
+check [expr {![llength $untied]}] "every spare input is tied low by a tie of its own island [first_few $untied]"
+check [expr {![llength $driving]}] "no spare output is connected [first_few $driving]"
+
+# ----------------------------------------------------------------------------
+# Reach
+# ----------------------------------------------------------------------------
+
+# Islands go into buckets as wide as the reach, so an island within reach of
+# a register lies in the register's bucket or one of the eight around it
+set reach     [setting SPARE_REACH]
+set reach_dbu [expr {round($reach * $dbu)}]
+set buckets   [dict create]
+dict for {number point} $points {
+  lassign $point x y
+  dict lappend buckets "[expr {$x / $reach_dbu}] [expr {$y / $reach_dbu}]" [list $number $x $y]
+}
+
+# Nearest island to a point as its number and distance, or an empty list
+proc nearest_island {x y} {
+  set best {}
+  set bucket_x [expr {$x / $::reach_dbu}]
+  set bucket_y [expr {$y / $::reach_dbu}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$bucket_x + $dx}] [expr {$bucket_y + $dy}]"
+      if {![dict exists $::buckets $key]} continue
+      foreach island [dict get $::buckets $key] {
+        lassign $island number ix iy
+        set gap [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$best eq {} || $gap < [lindex $best 1]} {
+          set best [list $number $gap]
+        }
+      }
+    }
+  }
+  if {$best ne {} && [lindex $best 1] <= $::reach_dbu} {
+    return $best
+  }
+  dict for {number point} $::points {
+    lassign $point ix iy
+    set gap [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq {} || $gap < [lindex $best 1]} {
+      set best [list $number $gap]
+    }
+  }
+  return $best
+}
+
+set band_width [expr {double($reach) / $spare_bands}]
+set bands      [lrepeat [expr {$spare_bands + 1}] 0]
+set far        {}
+set worst      {}
+foreach inst $registers {
+  lassign [$inst getLocation] x y
+  set nearest [nearest_island $x $y]
+  if {$nearest eq {}} {
+    lappend far [list [$inst getName] Inf]
+    lset bands end [expr {[lindex $bands end] + 1}]
+    continue
+  }
+  lassign $nearest number gap
+  set distance [expr {double($gap) / $dbu}]
+  set band [expr {$gap > $reach_dbu ? $spare_bands : min(int($distance / $band_width), $spare_bands - 1)}]
+  lset bands $band [expr {[lindex $bands $band] + 1}]
+  if {$gap > $reach_dbu} {
+    lappend far [list [$inst getName] $distance]
+  }
+  if {$worst eq {} || $distance > [lindex $worst 1]} {
+    set worst [list [$inst getName] $distance $number]
+  }
+}
+set far_shown [lmap entry [lsort -real -decreasing -index 1 $far] {
+  lassign $entry name distance
+  expr {$distance eq "Inf" ? "$name (no island)" : [format "%s (%.1f um)" $name $distance]}
+}]
+check [expr {[llength $registers] && ![llength $far]}] \
+  "every register within $reach um of an island ([llength $far] of [llength $registers] beyond) [first_few $far_shown]"
+if {$worst ne {}} {
+  note [format "farthest register %s, %.1f um from spare_i%s" {*}$worst]
+}
+set shown {}
+for {set band 0} {$band < $spare_bands} {incr band} {
+  lappend shown [format "%d up to %.0f um" [lindex $bands $band] [expr {($band + 1) * $band_width}]]
+}
+lappend shown "[lindex $bands end] beyond"
+note "registers by distance to the nearest island: [join $shown {, }]"
+
+# ============================================================================
 # Utilization at placement start
 # ============================================================================
 
@@ -578,7 +902,8 @@ proc def_cell_area {path} {
       continue
     }
     if {[string match "END COMPONENTS*" $line]} break
-    if {![regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} continue
+    if {![regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> inst name]} continue
+    if {[string match spare_* $inst]} continue
     set master [$::db findMaster $name]
     if {$master eq "NULL"} {
       close $channel
@@ -606,6 +931,7 @@ if {[info exists ::env(CHECK_START_DESIGN)]} {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     if {[regexp $physical_cells [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set late 0
     foreach pattern $inserted_names {
       if {[regexp $pattern [$inst getName]]} {
@@ -618,7 +944,7 @@ if {[info exists ::env(CHECK_START_DESIGN)]} {
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
-  set counted "$inserted cells that the flow added left out"
+  set counted "$inserted cells that the flow added and $spare_cells spare cells left out"
 }
 
 set boxes [list $keepout]
@@ -639,6 +965,8 @@ check [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
      [expr {100 * $utilization}] $free_area $halo [expr {100 * $target_utilization}] [expr {100 * $utilization_margin}] $counted] \
   floorplan-utilization
 }
+note [format "spare cells %.0f um2 in %d islands, another %.2f %% of the free area" \
+        $spare_area [dict size $islands] [expr {100 * $spare_area / $free_area}]]
 
 # ----------------------------------------------------------------------------
 # Density by region
@@ -778,12 +1106,17 @@ proc is_first_stage {inst} {
 
 set apb_registers [clocked_by apb_pclk]
 
-set flops {}
-set plain {}
+# Spare flops are left out of the chains on purpose, with their scan inputs
+# tied low like every other spare input
+set flops       {}
+set spare_flops {}
+set plain       {}
 foreach inst [$block getInsts] {
   if {![is_flop $inst]} continue
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
     lappend plain [$inst getName]
+  } elseif {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
   } else {
     lappend flops $inst
   }
@@ -856,7 +1189,16 @@ foreach inst $flops {
     lappend missing [$inst getName]
   }
 }
-check [expr {![llength $missing]}] "every scan flop is in a chain ([dict size $member] of [llength $flops]) [first_few $missing]"
+check [expr {![llength $missing]}] \
+  "every scan flop of the design is in a chain ([expr {[llength $flops] - [llength $missing]}] of [llength $flops]) [first_few $missing]"
+set chained_spares {}
+foreach inst $spare_flops {
+  if {[dict exists $member $inst]} {
+    lappend chained_spares [$inst getName]
+  }
+}
+check [expr {![llength $chained_spares]}] \
+  "[expr {[llength $spare_flops] - [llength $chained_spares]}] spare flops are outside the chains, as planned [first_few $chained_spares]"
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
 check [expr {$longest - $shortest <= 1 && $shortest > 0}] "$chain_count chains of $shortest to $longest flops ([join $lengths {, }])"

@@ -99,6 +99,117 @@ for line in lines:
 open(target, "w").write("\n".join(out))
 PYTHON
 
+# Spare islands. The island that alone serves the most registers is taken
+# out, and a second island is moved into the south halo of the first store
+# macro in the DEF.
+reach=$(awk '$2 == "SPARE_REACH" { print $4 }' "$root/flow/config.mk")
+python3 - "$design" "$work" "$reach" <<'PYTHON'
+import re
+import sys
+
+source, work, reach = sys.argv[1], sys.argv[2], float(sys.argv[3])
+text = open(source).read()
+lines = text.split("\n")
+unit = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+
+# Cells, registers and islands
+placed = re.compile(r"^    - (\S+) (\S+) \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)")
+registers = []
+islands = {}
+macro = None
+section = ""
+for line in lines:
+    if re.match(r"^(COMPONENTS|NETS) \d+ ;", line):
+        section = line.split()[0]
+    match = placed.match(line) if section == "COMPONENTS" else None
+    if not match:
+        continue
+    name, master, x, y = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
+    island = re.match(r"spare_i(\d+)_", name)
+    if island:
+        islands.setdefault(island.group(1), []).append((x, y))
+    elif master.startswith("sg13g2_sdf"):
+        registers.append((x, y))
+    elif master.startswith("RM_IHPSG13_") and macro is None:
+        macro = (x, y)
+
+# Reference points, from the cell origins alone, so a margin is kept below
+margin = 20 * unit
+points = {}
+for number, cells in islands.items():
+    xs = [x for x, y in cells]
+    ys = sorted({y for x, y in cells})
+    points[number] = ((min(xs) + max(xs)) / 2, ys[-1] if len(ys) > 1 else ys[0])
+
+alone = {}
+for x, y in registers:
+    gaps = sorted((abs(px - x) + abs(py - y), number) for number, (px, py) in points.items())
+    if len(gaps) > 1 and gaps[1][0] > reach * unit + margin:
+        alone[gaps[0][1]] = alone.get(gaps[0][1], 0) + 1
+if not alone:
+    sys.exit("check_floorplan_bad: no island serves a register alone")
+removed = max(alone, key=alone.get)
+moved = next(number for number in sorted(islands) if number != removed)
+
+# Every statement of COMPONENTS and NETS passes through edit, which gives
+# back its lines, or None to drop it
+def rewrite(path, edit):
+    out = []
+    counts = {}
+    section = ""
+    statement = []
+    for line in lines:
+        header = re.match(r"^(COMPONENTS|NETS) \d+ ;", line)
+        if header:
+            section = header.group(1)
+            counts[section] = 0
+        elif line.startswith("END "):
+            section = ""
+        elif section and (statement or line.startswith("    - ")):
+            statement.append(line)
+            if line.rstrip().endswith(";"):
+                kept = edit(section, statement)
+                statement = []
+                if kept is not None:
+                    out += kept
+                    counts[section] += 1
+            continue
+        out.append(line)
+    for index, line in enumerate(out):
+        header = re.match(r"^(COMPONENTS|NETS) \d+ ;", line)
+        if header:
+            out[index] = f"{header.group(1)} {counts[header.group(1)]} ;"
+    open(path, "w").write("\n".join(out))
+
+def remove(section, statement):
+    return None if statement[0].startswith(f"    - spare_i{removed}_") else statement
+
+x0 = min(x for x, y in islands[moved])
+y0 = min(y for x, y in islands[moved])
+dx = macro[0] + 100 * unit - x0
+dy = macro[1] - 9 * unit - y0
+
+def move(section, statement):
+    if section == "COMPONENTS" and statement[0].startswith(f"    - spare_i{moved}_"):
+        at = lambda point: f"( {int(point.group(1)) + dx} {int(point.group(2)) + dy} )"
+        statement[0] = re.sub(r"\( (-?\d+) (-?\d+) \)", at, statement[0], count=1)
+    return statement
+
+rewrite(f"{work}/island_removed.def", remove)
+rewrite(f"{work}/island_in_halo.def", move)
+PYTHON
+
+# A spare buffer's output put on the first net of the design
+awk '
+  /^NETS / { nets = 1 }
+  nets && !done && /^    - / && !/^    - spare_/ { sub(/^    - [^ ]+ /, "&( spare_i000_buf_0 X ) "); done = 1 }
+  { print }' "$design" >"$work/spare_output_used.def"
+
+# A spare inverter left movable
+awk '
+  !done && /^    - spare_i[0-9]+_inv_0 .*\+ FIXED/ { sub(/\+ FIXED/, "+ PLACED"); done = 1 }
+  { print }' "$design" >"$work/spare_not_fixed.def"
+
 expect_failure() {
   local name=$1 pattern=$2
   if cmp -s "$design" "$work/$name.def"; then
@@ -150,6 +261,10 @@ expect_failure macro_r90 '[0-9]* macros in R0 or MX'
 expect_failure parity_missing 'parity write and read flops of bit K+1'
 expect_failure cell_in_keepout 'no cell in the keep-out'
 expect_failure parity_inverted 'parity flops wired to bit'
+expect_failure island_removed 'every register within [0-9]* um of an island'
+expect_failure island_in_halo 'no spare cell in a macro or its'
+expect_failure spare_output_used 'no spare output is connected'
+expect_failure spare_not_fixed 'every spare cell is FIRM or FIXED'
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
