@@ -10,6 +10,8 @@ CI_CORES ?= 8
 CI_STEPS = \
   "function|signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function" \
   "parity-function|$(MAKE) --no-print-directory parity-sources && signoff run signoff/$(TOP)_parity.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/parity" \
+  "revb-function|$(MAKE) --no-print-directory revb-sources && signoff run signoff/$(TOP)_b.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/revb" \
+  "parity-b-function|$(MAKE) --no-print-directory parity-b-sources && signoff run signoff/$(TOP)_parity_b.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/parity_b" \
   "model|python3 model/run_models.py --jobs 4" \
   "unit|tests/unit/run.sh" \
   "place|$(MAKE) --no-print-directory place NUM_CORES=$(CI_CORES)" \
@@ -43,34 +45,48 @@ floorplan-check: $(BUILD)/3_place.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both revisions from the sources, the base's layout first and the parity
-# ECO on it, the own checks on both layouts and the views, then the whole
-# sign-off run of each. Every step runs even after a miss in an earlier one,
-# and the summary decides the target.
+# The four configurations from the sources: the base's layout first, the
+# parity ECO on it, revision B in metal on each, the own checks on every
+# layout and the views, then the whole sign-off run of each. Every step
+# runs even after a miss in an earlier one, and the summary decides the
+# target.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?=
 PARITY_CHECKS  = BUILD=build/parity CHECKS=build/checks/parity CHECK_RTL=eco/design.json \
                  CHECK_CHAINS=build/parity/scan_chains.txt
+REVB_CHECKS    = BUILD=build/revb CHECKS=build/checks/revb CHECK_RTL=eco/design_b.json \
+                 CHECK_CHAINS=build/revb/scan_chains.txt
+PARITY_B_CHECKS = BUILD=build/parity_b CHECKS=build/checks/parity_b CHECK_RTL=eco/design_parity_b.json \
+                  CHECK_CHAINS=build/parity_b/scan_chains.txt
 
 SIGNOFF_STEPS = \
   "layout|$(MAKE) --no-print-directory layout NUM_CORES=$(SIGNOFF_CORES)" \
   "floorplan-check|$(MAKE) --no-print-directory floorplan-check NUM_CORES=$(SIGNOFF_CORES)" \
   "own-checks|$(MAKE) --no-print-directory own-checks NUM_CORES=$(SIGNOFF_CORES)" \
   "parity-layout|$(MAKE) --no-print-directory parity-layout NUM_CORES=$(SIGNOFF_CORES)" \
+  "revb-layout|$(MAKE) --no-print-directory revb-layout NUM_CORES=$(SIGNOFF_CORES)" \
+  "parity-b-layout|$(MAKE) --no-print-directory parity-b-layout NUM_CORES=$(SIGNOFF_CORES)" \
   "layout-digests|$(MAKE) --no-print-directory layout-digests NUM_CORES=$(SIGNOFF_CORES) && tests/layout_digest_bad.sh" \
   "parity-floorplan-check|CHECK_DESIGN=build/parity/6_final.def CHECK_REVISION=parity openroad -exit -no_init scripts/check_floorplan.tcl" \
   "parity-floorplan-check-fails|tests/check_floorplan_parity_bad.sh build/parity/6_final.def" \
   "parity-own-checks|$(MAKE) --no-print-directory own-checks NUM_CORES=$(SIGNOFF_CORES) $(PARITY_CHECKS)" \
   "parity-equiv|$(MAKE) --no-print-directory parity-equiv NUM_CORES=$(SIGNOFF_CORES)" \
+  "revb-own-checks|$(MAKE) --no-print-directory own-checks NUM_CORES=$(SIGNOFF_CORES) $(REVB_CHECKS)" \
+  "revb-equiv|$(MAKE) --no-print-directory revb-equiv NUM_CORES=$(SIGNOFF_CORES)" \
+  "parity-b-own-checks|$(MAKE) --no-print-directory own-checks NUM_CORES=$(SIGNOFF_CORES) $(PARITY_B_CHECKS)" \
+  "parity-b-equiv|$(MAKE) --no-print-directory parity-b-equiv NUM_CORES=$(SIGNOFF_CORES)" \
   "views|$(MAKE) --no-print-directory views NUM_CORES=$(SIGNOFF_CORES)" \
   "signoff|signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP) $(SIGNOFF_ARGS)" \
   "power-table|$(MAKE) --no-print-directory power-table NUM_CORES=$(SIGNOFF_CORES) && tests/power_by_unit_bad.sh" \
-  "signoff-parity|signoff run signoff/$(TOP)_parity.toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)_parity $(SIGNOFF_ARGS)"
+  "signoff-parity|signoff run signoff/$(TOP)_parity.toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)_parity $(SIGNOFF_ARGS)" \
+  "signoff-b|signoff run signoff/$(TOP)_b.toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)_b $(SIGNOFF_ARGS)" \
+  "signoff-parity-b|signoff run signoff/$(TOP)_parity_b.toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)_parity_b $(SIGNOFF_ARGS)"
 
-# Both final layouts against the digests of the signed-off build
+# The four final layouts against the digests of the signed-off build
 .PHONY: layout-digests
 layout-digests:
-	python3 scripts/layout_digest.py base=$(BUILD) parity=build/parity --expect runs/layout_digests.txt
+	python3 scripts/layout_digest.py base=$(BUILD) parity=build/parity base_b=build/revb parity_b=build/parity_b \
+	  --expect runs/layout_digests.txt
 
 .PHONY: signoff
 signoff:

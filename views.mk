@@ -1,14 +1,16 @@
 # ============================================================================
-# views.mk            hand-off views of the base and parity revisions
+# views.mk            hand-off views of the four configurations
 # ============================================================================
 
 VIEWS_DIR           ?= build/views
 VIEWS_SOURCE_base   ?= build/flow
 VIEWS_SOURCE_parity ?= build/parity
+VIEWS_SOURCE_base_b   ?= build/revb
+VIEWS_SOURCE_parity_b ?= build/parity_b
 VIEWS_THREADS       ?= 4
 
 # Every revision whose final layout exists, unless the revisions are named
-VIEWS_REVISIONS ?= $(strip $(foreach revision,base parity,$(if $(wildcard $(VIEWS_SOURCE_$(revision))/6_final.odb),$(revision))))
+VIEWS_REVISIONS ?= $(strip $(foreach revision,base parity base_b parity_b,$(if $(wildcard $(VIEWS_SOURCE_$(revision))/6_final.odb),$(revision))))
 
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES   = func shift capture

@@ -254,6 +254,39 @@ def check_log(check):
                  "patterns after the last interval reach the accumulators")
 
 
+def check_log_read(check):
+    full = {word: word ^ 0x5A5A0000 for word in range(model.WORDS)}
+    expected = {0: "EEEEEE", 1: "OOEEEE", 5: "OOOOEE", 64: "OOOOOO"}
+    for count, outcomes in expected.items():
+        got = ""
+        for word in (0, 3, 4, 19, 20, 255):
+            pslverr, data = model.log_read(word, count, full, revision_b=True)
+            if pslverr:
+                got += "E" if data == 0 else "?"
+            else:
+                got += "O" if data == full[word] else "?"
+        check.expect(got == outcomes, f"revision B LOG reads at LOG_COUNT {count}: {got}")
+
+    # Slice 3's entry of interval 2 is missing, so only interval 1 counts
+    partial = {word: full[word] for word in range(7)}
+    check.expect(model.log_read(3, 1, partial, revision_b=True) == (False, full[3]),
+                 "revision B, last word of the counted interval")
+    check.expect(model.log_read(4, 1, partial, revision_b=True) == (True, 0),
+                 "revision B, written word of an uncounted interval")
+    check.expect(model.log_read(4, 1, partial) == (False, None),
+                 "base, written word of an uncounted interval")
+
+    rng = random.Random(37)
+    counts, ends = random_counts(rng, 130 * 3, 3, model.K, 0.0)
+    beats = beats_from_counts(rng, counts, ends)
+    result = model.run(130, [0] * 4, beats, model.K)
+    outcomes = [model.log_read(word, result.log_count, result, revision_b)
+                for revision_b in (False, True) for word in (7, 8)]
+    check.expect(outcomes == [(False, result.log[7]), (False, None),
+                              (False, result.log[7]), (True, 0)],
+                 f"LOG reads after a run of two intervals: {outcomes}")
+
+
 # ----------------------------------------------------------------------------
 # Eliminator checks
 # ----------------------------------------------------------------------------
@@ -445,6 +478,7 @@ def self_test(fault):
     check_result(check)
     check_cancellation(check)
     check_log(check)
+    check_log_read(check)
     rows, back_to_back = check_eliminator(check, fault)
     check_run_pipeline(check, fault)
     check_cycle_batches(check)

@@ -326,3 +326,28 @@ def run(patterns, goldens, beats, k=K, eliminator="plain", keep_batches=False):
         beats_used=used,
         batches=closed if keep_batches else [],
     )
+
+
+# ----------------------------------------------------------------------------
+# LOG reads
+# ----------------------------------------------------------------------------
+
+def log_read(word, log_count, log, revision_b=False):
+    """Outcome (pslverr, data) of a LOG read of word 0 to 255. log_count is
+    LOG_COUNT in the cycle in which the core answers, and log a RunResult or
+    its log. In the base revision data is None for every word of an interval
+    that does not count, because its entry may or may not be written yet."""
+    if not 0 <= word < WORDS:
+        raise ValueError("LOG word must be 0 to 255")
+    if not 0 <= log_count <= LOG_ENTRIES:
+        raise ValueError("LOG_COUNT must be 0 to 64")
+    if isinstance(log, RunResult):
+        log = log.log
+
+    if word // SLICES < log_count:
+        if word not in log:
+            raise ValueError(f"LOG_COUNT {log_count} counts word {word}, which the log lacks")
+        return False, log[word]
+    if revision_b:
+        return True, 0
+    return False, None
