@@ -32,9 +32,6 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
   if {[$layer getName] eq [lindex $eco_layers end]} { set inside 0 }
 }
 
-estimate_parasitics -placement
-set base_setup [worst_slack -max]
-
 # ============================================================================
 # Registers that the change reads and writes
 # ============================================================================
@@ -587,8 +584,7 @@ puts $summary "spares used      [llength $functions]"
 puts $summary "cells added      0"
 puts $summary "nets rerouted    [dict size $::lost] (taken up), [dict size $::gained] (new branches)"
 puts $summary "masks            [join $eco_masks {, }]"
-puts $summary "base setup (placement estimate)    [format %.3f $base_setup] ns"
-puts $summary "after ECO, global route estimate   [format %.3f $global_setup] / [format %.3f $global_hold] ns"
+puts $summary "setup / hold after global route, estimate   [format %.3f $global_setup] / [format %.3f $global_hold] ns"
 puts $summary "antenna violations $antenna_count"
 close $summary
 
