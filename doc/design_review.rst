@@ -436,3 +436,102 @@ off.
      - 15,180 flops, the tie term stated net of the ties of synthesis, and
        the results of run 16.
      - None needed (wording).
+
+Release 1.4 spare cells and revision B
+======================================
+
+The spare cell plan (specification section 8.5) and revision B (section 12,
+interface section 7) were reviewed by a reviewer who had only the
+requirements, the specification, the interface specification and the plan
+for the two changes. The reviewer worked the log writer's pipeline cycle by
+cycle with a small model over 786,432 cases, and recomputed the island area,
+reach, tie loads and path delays. One serious fault was found, in the plan's
+wording of the decision rule, which the specification had already left. The
+findings below were fixed in the documents or the metal-only change before
+the release layouts were signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Deciding with LOG_COUNT in the cycle of the answer lets a read that
+       the macro samples before the write of its own word end OKAY with the
+       word's previous contents (or X after power-up) when the interval's
+       last entry is taken in the two cycles after the issue. The model
+       found 11,288 such cases, and none with the specification's rule.
+     - serious
+     - The count is taken in the cycle after the read is issued to the
+       macro and held in a flop to the answer (section 12.2). The plan's
+       wording departs from this, and the documents say why.
+     - Bench test log_unwritten sweeps the read across a lone entry from
+       E-2 to E-6. The same bench fails on a first RTL that decided at the
+       answer.
+   * - S2
+     - A spare flop's scan enable and reset taken from the nearest buffer
+       would give that buffer nine loads, since the scan enable tree has
+       one buffer for every eight flops and only four free loads.
+     - moderate
+     - The change taps the nearest copy with a free fanout and wires within
+       its masks, or moves one load of a full buffer behind an island's
+       buffer (section 8.5).
+     - Run 23: reset and scan enable tapped at copies 86 um and 98 um away;
+       sign-off fanout check on both revision B layouts.
+   * - S3
+     - The 400 um bound on a patched net does not hold between units: the
+       response error runs from the log writer to run control.
+     - moderate
+     - Section 8.5 bounds only changes local to a unit and sends a net over
+       about 1 mm through an island buffer. Section 12.3 gives the measured
+       nets of revision B.
+     - Run 23 and the sign-off slack and slew checks of revision B.
+   * - S4
+     - The plan keeps islands out of the channels that the drain and read
+       wiring needs, while the specification's channels between macro rows
+       receive the store read path's islands beside the worst path.
+     - moderate
+     - Section 8.5 states that the wiring channels are the gaps between the
+       macros of a row, held by blockages, and that the channels between
+       rows hold logic and islands.
+     - Run 22: drain write data +0.289 ns against +0.096 ns in run 20;
+       channel density 60.7% against 58.9%.
+   * - S5
+     - The chain lengths of the parity revision were given as the base's,
+       the claim that four spare flops can join before a hand-over was
+       wrong, and section 6.4 put every flop in the chains.
+     - minor
+     - Sections 6.4 and 8.5 corrected.
+     - None needed (wording); the chain lengths are in the ECO logs.
+   * - S6
+     - The documents did not say at which edge LOG_COUNT steps against the
+       macro write of the interval's last entry.
+     - minor
+     - Section 12.1 states that it steps at the take, one edge before the
+       write, and why a later read still sees the write.
+     - Bench checks of the run end and the lone-entry sweep.
+   * - S7
+     - "Held from the request" read as the APB-domain address register,
+       which would add a crossing into the new flop.
+     - minor
+     - Section 12.2 names the log writer's own read_word register, which is
+       in the core domain.
+     - Sign-off crossing check on both revision B layouts.
+   * - S8
+     - The specification did not state that revision B adds no cell, which
+       spares it uses, that the spare step works by query, that the base
+       RTL is unchanged, or that the floorplan check counts the islands.
+     - moderate
+     - Sections 8.5 and 12.3 state them.
+     - Run 23 (cells added 0) and the floorplan check of run 22.
+   * - S9
+     - A stock design area report counts the spares and reads 53.15%, out
+       of 52 +/- 1%.
+     - minor
+     - The floorplan check leaves the spares out of the utilization and
+       reports them beside it.
+     - Floorplan check of run 22: 51.99%, spares 1.26% of the free area.

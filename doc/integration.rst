@@ -10,10 +10,13 @@ Hollyhock-XMISR integration notes
 1 Revisions
 ===========
 
-Hollyhock-XMISR is delivered as one flat hard block in two revisions. The
-parity revision is made by an ECO on the routed base revision and keeps its
-ports, outline, pins, supply grid and clock tree, so the two can be swapped
-in the chip without a change of floorplan or budgets.
+Hollyhock-XMISR is delivered as one flat hard block in four configurations.
+The parity revision is made by an ECO on the routed base revision and keeps
+its ports, outline, pins, supply grid and clock tree, so the two can be
+swapped in the chip without a change of floorplan or budgets. From release
+1.4 each of the two also has a revision B, made in metal alone from spare
+cells in the base layers (section 9), so base and base B share every base
+mask, as do parity and parity B.
 
 From release 1.3 both revisions are signed off with core_clk at 6.45 ns
 (155 MHz) at the slow corner, a speed grade of the 140 MHz part that the
@@ -28,6 +31,8 @@ Revision    Layout                     Final layout in     Views in
 ==========  =========================  ==================  ======================
 base        ``make layout``            ``build/flow/``     ``build/views/base/``
 parity      ``make parity-layout``     ``build/parity/``   ``build/views/parity/``
+base B      ``make revb-layout``       ``build/revb/``     ``build/views/base_b/``
+parity B    ``make parity-b-layout``   ``build/parity_b/`` ``build/views/parity_b/``
 ==========  =========================  ==================  ======================
 
 ``make views`` then builds the views of every revision whose final layout
@@ -37,7 +42,7 @@ without a final layout stops the target. ``VIEWS_DIR`` and
 folders. A view is rebuilt only when the content of its inputs changes, and
 the views are never committed.
 
-The SHA-256 digests of both revisions' final DEF and GDS are committed in
+The SHA-256 digests of the four final DEFs and GDS files are committed in
 ``runs/layout_digests.txt``, and ``make layout-digests`` compares a rebuild
 with them. The GDS writer stamps the library and each cell with the time of
 writing, so the GDS is compared with those dates zeroed.
@@ -383,3 +388,81 @@ software and the safety manager's checks that read STATUS or the result
 outputs must follow those rules when the parity revision is placed. The
 core cycles at which a flag sets, at which a STATUS read shows it and at
 which the result follows are given in interface specification section 6.1.
+
+9 Revision B and spare cells
+============================
+
+9.1 Ports
+---------
+
+Revision B has the ports, pins, pin order, outline, supply grid, clock tree
+and timing budgets of the revision it is made on, and the same LEF. It
+differs in one outcome at the APB port, listed below. The rule is given in
+the Hollyhock-XMISR interface specification, section 7, and the block
+specification, section 12.
+
+=====================================  =========================  ===========================
+Port                                   Base and parity            Revision B
+=====================================  =========================  ===========================
+apb_pslverr, LOG read of a word whose  0                          1
+interval is not yet counted
+apb_prdata, the same read              the macro word, undefined  0
+                                       if never written
+every other port and access            unchanged                  unchanged
+=====================================  =========================  ===========================
+
+Software that reads the interval log in revision B must take PSLVERR on a
+LOG read as "interval not written" and not as a bus fault. The chip's
+integration takes, for each revision B, its own GDS, netlist, SPEF, Liberty
+and SDC from ``build/views/base_b/`` or ``build/views/parity_b/``. The LEF
+and the pin order are those of its revision, because the change holds the
+outline, pins and obstructions.
+
+9.2 Spare map
+-------------
+
+The base layers hold 142 islands of spare cells (block specification,
+section 8.5). ``flow/eco_revb.tcl`` writes the map of the spares that a
+change takes to ``reports/eco_revb_map.txt`` in the revision's build
+folder. Revision B takes 56 spares near the log writer and run control,
+listed by kind below for run 23. The other 86 islands are whole, and the
+parity ECO takes none.
+
+=========  ======  =========================================================
+Kind       Taken   Function
+=========  ======  =========================================================
+MUX2       26      ripple compare of the word's interval with each slice's
+                   count, the held flop's load select, the answer select
+XOR2       20      bit compare of the word with each count
+NOR2       6       count reached, and the two pairs of slices
+NAND2      1       any slice's count reached
+AOI21      1       or of the error into the response error
+INV        1       polarity of the response error
+flop       1       ``read_uncounted``, the decision held to the answer
+=========  ======  =========================================================
+
+9.3 The next metal-only change
+------------------------------
+
+A later change is made the same way, as a scripted stage on the routed
+database of the configuration that it changes:
+
+1. Write the RTL change as a patch in ``eco/`` and the bench change as a
+   second patch, and synthesize the patched copy as the reference.
+2. List the change as functions of the spare kinds in a copy of
+   ``eco_revb.tcl``, with the registers that it reads and writes by name.
+   The script takes the nearest unused spares, so the map of the earlier
+   change is respected, and fails when a kind runs out.
+3. Give any new flop a clock leaf with a free fanout, reset and scan enable
+   copies with a free fanout, and a splice into a shortest chain. Name the
+   flop under ``except`` of the [frozen] table, since it adds a clock sink.
+4. Route with the masks of ``ECO_LAYERS``, and let sign-off's frozen check
+   hold the others, with base_layers, pins, pin order, outline and clock
+   tree kept and no cell added.
+5. Prove the final netlist equal to the patched RTL and run the patched
+   bench on it, then the whole sign-off.
+
+A change whose cone does not fit the spares near it, or misses timing from
+them, goes back to the spare plan and a new base layout. Cells are never
+added in a metal-only change.
+

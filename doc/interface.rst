@@ -148,7 +148,7 @@ write CTRL, START = 0                      OKAY; no effect
 write PATTERNS or GOLDENn                  OKAY at any time; takes effect at the
                                            next START, never in a run in progress
 read STATUS, ACCn or LOG                   OKAY with the value at the time the core
-                                           answers
+                                           answers, except a LOG read in revision B
 any core-side access while CORE_RESET = 1  PSLVERR, PRDATA 0
 core reset while a core-side access waits  PSLVERR, PRDATA 0; a START so ended may
                                            have started a run, which the reset ended
@@ -156,6 +156,31 @@ write to APBSTAT, STATUS, ACCn or LOG      PSLVERR; no effect
 read CTRL                                  OKAY, 0
 any other offset                           PSLVERR, PRDATA 0
 =========================================  ===========================================
+
+In the base and parity revisions a LOG read ends as the table gives, and a word
+that the current run has not written returns undefined data with OKAY. In
+revision B a LOG read ends with PSLVERR and PRDATA 0 unless LOG_COUNT counts
+the word's interval when the log macro reads the word (section 7). With n the
+value of LOG_COUNT at that time, the LOG reads of revision B end as listed
+below.
+
+=============================================  ======================================
+LOG read in revision B                         Outcome
+=============================================  ======================================
+any word after a core reset, until a run has   PSLVERR, PRDATA 0
+counted an interval
+any word after an accepted START, until the    PSLVERR, PRDATA 0, whatever the
+run has counted an interval                    previous run logged
+word 4n-1, the last word of the last counted   OKAY with the word as written
+interval (n = 1 to 64)
+word 4n, the first word of the first           PSLVERR, PRDATA 0
+uncounted interval (n = 0 to 63)
+a written word of an interval that lacks       PSLVERR, PRDATA 0
+another slice's entry
+any word at LOG_FULL (n = 64)                  OKAY with the word as written
+any word after the run has ended               as at the run's end, until the next
+                                               accepted START or core reset
+=============================================  ======================================
 
 4.2 Requests that meet on one resource
 --------------------------------------
@@ -177,6 +202,26 @@ drains and eliminator on one macro              cannot happen; phases differ
 four slices logging in one cycle                entries are written one a cycle,
                                                 slice 0 first; result_done waits
                                                 for the last
+==============================================  ==================================
+
+These rows hold for the base and parity revisions. In revision B the LOG rows
+read as below, and the other rows are unchanged.
+
+==============================================  ==================================
+Case in revision B                              Outcome
+==============================================  ==================================
+LOG read while interval log writes are pending  the read waits for the writes and
+                                                the count that decides includes
+                                                them, so every word of an interval
+                                                that they complete ends OKAY with
+                                                the word as written
+LOG read of a word whose interval does not      PSLVERR, PRDATA 0
+count
+LOG read met by the entry that completes the    OKAY with the word as written if
+word's interval (section 7)                     the entry is taken before the read
+                                                goes to the macro, else PSLVERR,
+                                                PRDATA 0 (order free); never the
+                                                word as it was before
 ==============================================  ==================================
 
 5 Resets
@@ -310,3 +355,47 @@ once it is full.
 Since E is at least L+5 and L >= R for every row of the run, every flag is
 set at least three core cycles before E, and a run with a flag set ends with
 ``result_fail``.
+
+7 Revision B
+============
+
+Revision B changes the outcome of a LOG read of a word whose interval the
+current run has not yet completed. It is made on both the base and the parity
+revision, so the block exists in four configurations: base, parity, base B and
+parity B. Revision B has the same ports, addresses and timing as the revision
+it is made on. The items that change are listed below.
+
+=====================================  ==========================  ==========================
+Item                                   Base and parity revisions   Revision B
+=====================================  ==========================  ==========================
+apb_pslverr at the end of a LOG read   0                           1 if the word's interval
+that the core answers                                              does not count, 0 if it
+                                                                   does
+apb_prdata at the end of a LOG read    the word, undefined if the  0 if the word's interval
+that the core answers                  run has not written it      does not count, the word
+                                                                   if it does
+any other access, port or register     sections 1 to 6             unchanged
+=====================================  ==========================  ==========================
+
+Log word w (offset 0x400 + 4w, w = 0 to 255) holds the entry of slice w[1:0]
+for the interval with index m = w[7:2]. The block specification numbers this
+interval m + 1 (Hollyhock-XMISR block specification, section 3.8). LOG_COUNT
+counts an interval once all four of its entries are written, and it is 0
+after a core reset and after an accepted START. A LOG read ends with PSLVERR
+and PRDATA 0 if m >= LOG_COUNT in the core cycle after the read is issued to
+the log macro, and OKAY with the word otherwise. In that cycle LOG_COUNT
+holds exactly the entries that the macro has written before it reads the
+word, so the error and the data agree.
+
+A read is issued to the macro in a cycle with no log entry waiting, so a read
+that meets pending interval log writes is issued after them (section 4.2).
+The core answers two cycles after the decision, when the log macro's read
+data returns to run control. The APB side ends the transfer once the
+acknowledge has crossed back, as for every core-side access, and returns
+PRDATA 0 with every error. An entry taken after the read is issued is written
+after the read, and the read does not count it.
+
+Nothing else changes. CTRL, STATUS, ACCn and the local registers behave as
+in section 4.1, and so do refused writes and every core-side access made
+while CORE_RESET = 1 or ended by a core reset. The handshake still carries
+one core-side access at a time, in the order of the requests.

@@ -156,7 +156,8 @@ the log entry of slice s for interval m, written to word 4(m-1)+s of the
 interval log. Intervals after the 64th are not logged, and the status flag
 LOG_FULL is set when the 64th interval has been written. Patterns after the
 last multiple of 64 are not logged, and their effect is only in the final
-accumulators.
+accumulators. Revision B ends a LOG read of a word whose interval LOG_COUNT
+does not yet count with an error (section 12).
 
 The run ends when every slice has folded in its last batch of pattern
 PATTERNS-1 and the log has taken every entry of the run, writing it or,
@@ -596,8 +597,10 @@ shift       1            1          scan_clk on every flop
 capture     1            0          scan_clk on every flop (test only)
 ==========  ===========  =========  =============================================
 
-Every flop is a scan flop, in eight chains balanced within one flop, stitched by
-location. No chain ends on the first stage of a synchronizer. The clock gates
+Every flop of the design is a scan flop, in eight chains balanced within one
+flop, stitched by location. The spare flops of section 8.5 are outside the
+chains until a metal change uses one. No chain ends on the first stage of a
+synchronizer. The clock gates
 of section 5.6 each have a test enable, and ``scan_en`` forces them open in
 shift. In capture they follow their functional enables. The SRAM BIST pins
 are tied off.
@@ -743,6 +746,98 @@ leaves 0.35 ns. The worst basis row gate (slice 1, row 5) is clocked 0.65
 ns early, needs 0.21 ns and keeps 0.62 ns. Both are met by the placement
 and tree of release 1.2 unchanged, so no gate is moved off its registers
 or given a shorter subtree for the grade.
+
+8.5 Spare cells
+---------------
+
+From release 1.4 the base layers hold islands of spare cells, so that a late
+functional change can be made in metal alone, without new base masks. Each
+island is two rows high and 38.4 um wide, and holds the cells below. The mix
+rebuilds a small cone, a compare or a select, with a flop for a new state
+bit. Every input is tied low through the island's own tie cells, eight
+inputs a tie, and every output is open.
+
+=========  ==================  =====  ============================================
+Kind       Cell                Count  Reason for the drive
+=========  ==================  =====  ============================================
+NAND2      sg13g2_nand2_2      2      may drive several loads or a long net
+NOR2       sg13g2_nor2_2       2      as NAND2
+INV        sg13g2_inv_2        2      as NAND2
+MUX2       sg13g2_mux2_1       2      one load within the reach
+XOR2       sg13g2_xor2_1       2      one load within the reach
+AOI21      sg13g2_a21oi_1      1      one load within the reach
+OAI21      sg13g2_o21ai_1      1      one load within the reach
+BUF        sg13g2_buf_4        1      a net across the block, up to 1.2 pF
+flop       sg13g2_sdfrbpq_1    1      scan flop with asynchronous reset
+tie        sg13g2_tielo        4      32 inputs at eight a tie
+=========  ==================  =====  ============================================
+
+The reach is the distance from any register of the design to the nearest
+island, and it is 200 um (Manhattan). A change local to one unit then has
+nets of about 400 um at most, from a register to an island and on to
+another register, which is 69 fF of wire at the platform's 0.173 fF/um and
+a quarter of the 0.3 pF that a drive-1 cell may take. Such a net adds well
+under 0.1 ns of wire delay, so a path of a flop, four spare gates in one
+island and a flop at the reach takes about 2.5 ns at the slow corner, far
+inside the 6.45 ns period. A net between units can be longer, and one over
+about 1 mm is driven by an island's buffer, whose 1.2 pF covers the die.
+The change of section 12 is the measured case (section 12.3).
+
+The count follows from the logic area. The 1,452,122 um2 of cells at the
+start of placement fill 52% of the free area, so a grid of islands at a
+200 um pitch gives one island to about 20,800 um2 of logic, one spare
+function to roughly a hundred cells. The units where late changes are most
+likely get a grid at a 50 um pitch over the middle 80% of their cells: the
+APB register file, run control with the core side of the APB handshake, and
+the log writer's counters and read registers. The store read path of each
+slice gets a grid at a 150 um pitch along the read capture flops of its
+macro row. A register that is still farther than the reach from an island
+gets one of its own. No island stands in the keep-out, in a macro halo or on
+the blockages between the macros of a row, which keep the column gaps free
+for the drain buses and read wiring that pass between the macros. The
+channels between macro rows (section 8.2) hold logic, so they hold islands
+as well, and the store read path's islands stand there beside the capture
+flops. The result of run 22 is given below.
+
+==========================================  ========================
+Term                                        Value
+==========================================  ========================
+islands on the 200 um grid                  65
+register file, run control, log writer      9, 15, 9
+store read path                             39
+registers out of reach                      5
+islands                                     142
+spare cells with their ties                 2,556
+spare cell area                             35,297 um2
+share of the cell area at placement start   2.4%
+==========================================  ========================
+
+The starting utilization of section 8.1 counts the design's own cells only
+(51.99% in run 22), and the floorplan check reports the spares beside it
+(another 1.26% of the free area) and counts islands and spares by kind. The
+base RTL is unchanged. The islands are placed by the flow's spare step at
+the end of global placement, after the chains are stitched, and are fixed
+before detailed placement, which legalizes the logic around them. The step
+finds the rows, the macros with their halos, the blockages and the units'
+cells by query. Spare cells are dont_touch, so no repair resizes, buffers
+or removes them, and their tie nets are never split.
+
+A spare flop is clocked, reset and chained in metal. Its clock pin goes to
+the nearest ungated leaf of core_clk that has a free fanout. Every leaf was
+built with at most seven sinks, so one more sink is within the kit's limit
+of eight and adds a few femtofarads to that leaf, and no other leaf
+changes. Its reset pin goes to the nearest copy of the synchronized core
+reset that drives fewer than eight loads, and its scan enable likewise to
+the scan enable tree. That tree has one buffer for every eight flops and
+few free loads, so where no copy within the reach is free, the load of the
+nearest full buffer that lies nearest to the flop is moved behind an
+island's buffer, which then drives it and the new flop. The flop is spliced
+into one of the shortest chains, after the core-domain flop nearest to it
+whose scan wire lies on the change's masks, so the chains stay within one
+flop of each other. The chains hold 1,897 or 1,898 flops in the base and
+1,896 or 1,897 in the parity revision. Until a change uses it, every spare
+flop is outside the chains with its clock tied low, and the floorplan check
+reports it so.
 
 9 Parity revision
 =================
@@ -1119,3 +1214,115 @@ The workload puts one unknown on every even beat, so dependence plane k is
 open from the beat that brings unknown k to the close, and the planes open on
 average half of the time. A basis row is clocked about once a batch for its
 pivot and on the few inserts whose pivot column it holds.
+
+12 Revision B
+=============
+
+Revision B ends a LOG read with an error when the run has not yet written
+every entry of the word's interval, where the base and parity revisions
+return the contents of the log macro. It is made on both revisions, which
+gives four configurations: base, parity, base B and parity B. The outcome at
+the ports is given in the interface specification (Hollyhock-XMISR interface
+specification, section 7).
+
+12.1 Function
+-------------
+
+Log word w holds the entry of slice w[1:0] for interval w[7:2] + 1 (section
+3.8). LOG_COUNT counts an interval once all four of its entries are written.
+It is cleared by a core reset and by an accepted START, and it is 64 at
+LOG_FULL. It steps at the edge at which the log writer takes an interval's
+last entry, one edge before the macro writes it, and a read issued from then
+on samples the macro after that write. The count that decides a LOG read is the count in the cycle after
+the read is issued to the log macro, which holds exactly the entries that the
+macro has written before it reads the word. If w[7:2] >= that count, the
+transfer ends with PSLVERR and PRDATA 0. Otherwise it ends OKAY with the word,
+as in the base. The core answers two cycles later, when the read data
+returns to run control.
+
+The outcomes for a few words and counts are listed below.
+
+=====  ======  ===========  ===========  ===========  ============
+Word   w[7:2]  LOG_COUNT 0  LOG_COUNT 1  LOG_COUNT 5  LOG_COUNT 64
+=====  ======  ===========  ===========  ===========  ============
+0      0       PSLVERR      OKAY         OKAY         OKAY
+3      0       PSLVERR      OKAY         OKAY         OKAY
+4      1       PSLVERR      PSLVERR      OKAY         OKAY
+19     4       PSLVERR      PSLVERR      OKAY         OKAY
+20     5       PSLVERR      PSLVERR      PSLVERR      OKAY
+255    63      PSLVERR      PSLVERR      PSLVERR      OKAY
+=====  ======  ===========  ===========  ===========  ============
+
+At a count n of 1 to 63, word 4n-1 is the last word that reads OKAY and word
+4n the first that ends with PSLVERR. A word whose own entry is written while
+another slice's entry of the same interval is not also ends with PSLVERR. A
+read that meets pending log writes is issued after them, so the count that
+decides includes them. An entry taken in the cycle after the issue or later
+is written after the read, and the read does not count it, so a read never
+ends OKAY with the word's contents from before that entry.
+
+12.2 Logic
+----------
+
+The change is made in the log writer. Bits 7:2 of the word that the log
+reads, held in the writer's own read_word register from the core-side
+request on, are compared with the 7-bit interval count, and
+the result is held in a flop (``read_uncounted``) that loads in the cycle
+after the issue, when ``read_in_macro`` is high. The flop has the writer's
+reset. Its output, and-ed with the read-valid flop, goes to run control beside
+the read data, where it is and-ed with ``log_waiting`` and or-ed into the
+response error, which the handshake
+already carries back with the response (section 6.2). The APB side returns
+PRDATA 0 with every response that carries an error, as it does for a refused
+START, so it is not changed.
+
+Taking the count in the cycle of the answer, as a first version of this
+change did, would count an entry that the macro writes in the two cycles after
+the read without reading it. Such a read ended OKAY with the word's previous
+contents, which this revision exists to prevent, so the count is held from
+the read instead.
+
+12.3 Metal-only change
+----------------------
+
+Revision B is made in metal alone on the routed database of each revision,
+by a scripted stage that adds, moves and removes no cell (section 8.5 gives
+the spares). The script finds the registers that the change reads by name,
+lists the change as spare functions and gives each function the nearest
+unused spare of its kind. The spares taken in run 23 are listed below.
+They are the same in both revisions.
+
+=====================================  =====  ======================================
+Function                               Kind   Count
+=====================================  =====  ======================================
+word index against each slice's count  XOR2   20, one per bit and slice above bit 0
+                                       MUX2   24, the ripple of the four compares
+count reached, pairs of slices         NOR2   6
+any slice's count reached              NAND2  1
+``read_uncounted`` and its load        flop   1, with one MUX2 for its enable
+answer of the read that run control    MUX2   1, and-ing ``read_valid`` with
+waits for                                     ``log_waiting`` against a tie
+or into the response error             AOI21  1, and one INV for the polarity
+=====================================  =====  ======================================
+
+The compare takes w[7:2] from ``read_word`` and each slice's 7-bit count,
+ripples from bit 0 with an XOR2 and a MUX2 a bit, and reaches the count when
+the count's bit 6 is set or the ripple says it is not below. The held flop
+joins the nearest ungated clock leaf with a free fanout, 151 um from the
+leaf's buffer, and takes its reset and scan enable from copies of those
+trees with a free fanout, 86 um and 98 um away. It is spliced into a chain
+of 1,897 flops in the base (1,896 in the parity revision), which makes it
+1,898 (1,897), so the chains stay within one flop. The compare stands in
+the log writer's islands, 50 um apart, and the or into the response error
+stands at run control, about 350 um away.
+
+The change uses the masks of Metal1 to Metal5 and the vias between them,
+and holds Cont, TopVia1, TopMetal1 and the chip's TopMetal2. The router
+joins a new branch to the nearest wire of its net. Four of the nets that
+the change reads (``read_valid`` and three of the log's counter and word
+bits) run on Metal4 and Metal5 beside the spares, and every attempt to keep
+the change on Metal1 to Metal3 left new vias on them (run 23). Nets that
+lose a pin (the spares' ties, the old input of the response error flop and
+the scan wire at the splice) are taken up and routed again, 36 in all, and
+96 nets keep their wires and gain a branch.
+

@@ -107,9 +107,10 @@ beat moves one core cycle a run until every cycle from E-3 to E+1 has been
 read exactly, which takes 13 runs a slice at 6.45 ns. Until release 1.2 it
 made nine runs a slice, which covered that window at 7.14 ns only. It
 passed on both revisions' RTL at 7.14 ns (1,019 checks) and failed on the
-mutant there. At
-6.45 ns it passes on the base RTL (1,433 checks); the mutant was not run
-again at that period. The parity bench catches the same change.
+mutant there. At 6.45 ns it passes on the base RTL (1,433 checks) and fails
+on the mutant, applied by hand to a copy of the RTL (2 errors in 1,489
+checks, result_done two core cycles early behind slice 3's lone entry), in
+both simulators. The parity bench catches the same change.
 
 The draws of the two configurations differ only where the parity patch
 changes an expression, and every mutant drawn in the parity logic, in any
@@ -276,9 +277,14 @@ tm2               no TopMetal2 shape, and the TopMetal2 spacing rule TM2.bR
 clock-report      insertion delay and skew at registers and SRAM clock pins,
                   register clock-pin slew at typical within 150 ps
 floorplan-check   outline, utilization, keep-out, pin sides, macro
-                  orientation, chains and layers of the placed design, and
-                  the 24 parity write-data and read-capture flops on bit K+1
-                  of the store macros, through buffers or inverter pairs
+                  orientation, chains and layers of the placed design, the
+                  24 parity write-data and read-capture flops on bit K+1
+                  of the store macros, through buffers or inverter pairs,
+                  and the spare islands: their count and mix by kind, ties
+                  of at most eight inputs within the island, open outputs,
+                  fixed places out of the keep-out, halos and gap
+                  blockages, every register within the reach of an island,
+                  and the spare flops outside the chains
 ================  ============================================================
 
 Each has a test under ``tests/`` that damages its input and sees the check
@@ -300,7 +306,11 @@ around smaller logic (48.55% against 52 +/- 1%). Release 1.2 derives the
 outline again and starts at 51.89% (run 16), so the row is gone. The
 failure test sees the utilization line fail on a row that lists it, the
 keep-out line fail on a flop moved into the keep-out, and the parity wiring
-line fail on a single inverter put before a capture flop. The check also notes
+line fail on a single inverter put before a capture flop. Four more damaged
+copies remove the island that alone serves the most registers, move an
+island into a macro halo, connect a spare output and unfix a spare, and each
+fails the line that names it. The utilization leaves the spares out and
+reports their area beside it. The check also notes
 the density that the band, the channels and the spine reached, without a
 limit.
 
@@ -409,3 +419,43 @@ Every run passes on the patched RTL and in the sign-off run's gate-level
 simulation of the synthesized and final netlists, from each of the four
 start states (gate-level check of the current bench: 22 of 22 items). The
 mutant draws of both configurations are in section 2.
+
+6 Revision B
+============
+
+The revision B bench is a patch of the frozen bench (``eco/revb_tb.patch``),
+written from specification section 12 and interface section 7 by an engineer
+who did not write the RTL change. The same patch applies after the parity
+patch, so it runs on both revision B configurations with the run lists of
+``eco/design_b.json`` and ``eco/design_parity_b.json``. Every LOG read is
+checked against the rule. A read whose timing against the count the bench
+can state exactly is checked exactly, and a background read during a run is
+held between a lower and an upper bound on the count that decides it, taken
+from earlier answers and from the interval ends that the bench has driven.
+The checks that the change makes are listed below.
+
+=========================================  =========================================================
+Case                                       Check
+=========================================  =========================================================
+end of every run                           word 4n-1 OKAY with its data, word 4n PSLVERR and PRDATA 0,
+                                           all 256 words OKAY at LOG_FULL
+lone entry (test=log_unwritten)            slice 3 alone completes the interval; reads of word 3 and
+                                           word 0 swept from E-2 to E-6, OKAY while the write is
+                                           pending at the issue, PSLVERR after
+partial interval                           words 4, 5 and 7 written, slice 2's store full for about
+                                           650 cycles, every read PSLVERR
+after START, after core reset              the previous run's words and word 255 PSLVERR; reads set
+                                           up 1 to 7 apb_pclk cycles after core_rst_n rises PSLVERR
+mid-run boundary                           word 3 OKAY, word 4 PSLVERR, STATUS 0x00010001
+full log                                   about 80 reads during the run at LOG_FULL, all OKAY
+=========================================  =========================================================
+
+The new test runs inside test=core_reset, since the base bench takes one
+test a run and its list holds twelve runs. On the patched RTL the sign-off
+command's bench and coverage checks pass on both configurations: 16 of 16
+and 15 of 15 items, 100% of lines (598 and 608) and branches (239 and 243).
+The unchanged bench fails 5 of the 12 runs on revision B, where the change
+is meant to show. The patched bench fails every run on the unchanged RTL, on
+a copy that compares with > in place of >=, and two runs on the first RTL
+patch, which decided at the answer (run record 23).
+
