@@ -52,17 +52,26 @@ proc first_few {names} {
 # Sinks
 # ============================================================================
 
-# Flops and latches are registers. Clock gates are part of the tree
+# Flops and latches are registers. Clock gates are part of the tree. A
+# spare flop that no change has used keeps its clock on its island's tie,
+# so it is counted apart, and one whose clock pin is not on a tie is held
+# to the tree like any register.
 set register_pins {}
 set sram_pins     {}
+set spare_pins    {}
 foreach pin [all_registers -clock_pins] {
   set inst [$pin instance]
+  set net  [get_nets -quiet -of_objects $pin]
   if {[get_property $inst is_memory] || [get_property $inst is_macro]} {
     lappend sram_pins $pin
+  } elseif {[string match spare_i*_flop_* [get_full_name $inst]] && [llength $net]
+            && [string match spare_i*_low_* [get_full_name $net]]} {
+    lappend spare_pins $pin
   } else {
     lappend register_pins $pin
   }
 }
+puts "$check_name: [llength $spare_pins] spare flops with their clock on a tie are left out"
 if {![llength $register_pins] || ![llength $sram_pins]} {
   verdict 0 "$check_name: found [llength $register_pins] register and [llength $sram_pins] SRAM clock pins"
   exit 1
