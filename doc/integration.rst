@@ -424,9 +424,9 @@ outline, pins and obstructions.
 The base layers hold 142 islands of spare cells (block specification,
 section 8.5). ``flow/eco_revb.tcl`` writes the map of the spares that a
 change takes to ``reports/eco_revb_map.txt`` in the revision's build
-folder. Revision B takes 56 spares near the log writer and run control,
-listed by kind below for run 23. The other 86 islands are whole, and the
-parity ECO takes none.
+folder. Revision B takes 66 spares near the log writer and run control,
+listed by kind below for run 23. The islands away from them are whole, and
+the parity ECO takes none.
 
 =========  ======  =========================================================
 Kind       Taken   Function
@@ -439,6 +439,7 @@ NAND2      1       any slice's count reached
 AOI21      1       or of the error into the response error
 INV        1       polarity of the response error
 flop       1       ``read_uncounted``, the decision held to the answer
+BUF        10      new loads of counter and word flops past the fanout limit
 =========  ======  =========================================================
 
 9.3 The next metal-only change

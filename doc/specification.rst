@@ -1289,8 +1289,8 @@ Revision B is made in metal alone on the routed database of each revision,
 by a scripted stage that adds, moves and removes no cell (section 8.5 gives
 the spares). The script finds the registers that the change reads by name,
 lists the change as spare functions and gives each function the nearest
-unused spare of its kind. The spares taken in run 23 are listed below.
-They are the same in both revisions.
+unused spare of its kind. The spares taken in run 23 are listed below,
+66 in all. They are the same in both revisions.
 
 =====================================  =====  ======================================
 Function                               Kind   Count
@@ -1303,6 +1303,8 @@ any slice's count reached              NAND2  1
 answer of the read that run control    MUX2   1, and-ing ``read_valid`` with
 waits for                                     ``log_waiting`` against a tie
 or into the response error             AOI21  1, and one INV for the polarity
+loads past the fanout limit            BUF    10, one for each counter or word
+                                              flop that would drive over eight
 =====================================  =====  ======================================
 
 The compare takes w[7:2] from ``read_word`` and each slice's 7-bit count,
@@ -1322,7 +1324,8 @@ joins a new branch to the nearest wire of its net. Four of the nets that
 the change reads (``read_valid`` and three of the log's counter and word
 bits) run on Metal4 and Metal5 beside the spares, and every attempt to keep
 the change on Metal1 to Metal3 left new vias on them (run 23). Nets that
-lose a pin (the spares' ties, the old input of the response error flop and
-the scan wire at the splice) are taken up and routed again, 36 in all, and
-96 nets keep their wires and gain a branch.
+lose a pin (the spares' ties, the old input of the response error flop, the
+scan wire at the splice and a full source whose load moved behind a buffer)
+are taken up and routed again, 38 in all, and 106 nets keep their wires and
+gain a branch.
 

@@ -87,16 +87,16 @@ shortest chain had its scan wire within the masks (every shortest chain is
 now searched). The generated frozen lists differed from the committed ones
 after each change of the masks, and were copied in.
 
-5 Result
+6 Result
 ========
 
 ==========================================  ===============  ===============
 Figure                                      Base B           Parity B
 ==========================================  ===============  ===============
-spares taken                                56               56
+spares taken (functions, buffers)           66 (56, 10)      66 (56, 10)
 cells added, moved, removed                 0                0
-nets taken up and routed again              36               36
-nets with new branches                      96               96
+nets taken up and routed again              38               38
+nets with new branches                      106              106
 held flop's chain, length after             4, 1,898         5, 1,897
 router violations, antenna violations       0, 0             0, 0
 equivalence to the patched RTL              6 of 6           6 of 6
