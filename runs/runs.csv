@@ -20,3 +20,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 19,87359e2,signoff checks,0.096/0.096,0,0.022/0.022,0,not run,3708431,155 MHz grade: release 1.2 RTL synthesized and laid out at 6.45 ns; every path group closes in the layout (drain write data +0.096; plane and row gate enables +0.353 and +0.619); parity mux moved beside the macro field flops (read row +0.287 -> +0.426); bare row bit check after an equivalence miss (slice 2 bit 1 by a new mux; 347 added); 101.22 mW
 20,87359e2,signoff,0.096/0.096,0,0.022/0.022,0,0,3708431,whole sign-off runs at 6.45 ns: base SIGNOFF PASS 29 passed at 101.22 mW; parity SIGNOFF PASS 30 passed at 101.59 mW (drc with extra rules); +0.786 ns at 7.14 ns; mutants 27/30 20/20 both; recorded
 21,9a329df,release,0.096/0.096,0,0.022/0.022,0,0,3708431,release 1.3 (155 MHz grade): make signoff --release in a fresh clone 13 passed in 56 min; both revisions SIGNOFF PASS (base 29 passed; parity 30 passed; lock checked in a second clone); layouts equal run 20; CI 9 passed in 19 min 7 s
+22,049a934,signoff checks,0.289,0,0.012,0,not run,3708431,base laid out again at 6.45 ns with 142 spare islands (2556 cells; 35297 um2; 1.26 % of the free area beside the 51.99 % start); judged at placement and global route against run 19 (no overflow; tightest tile 117 %); timing only: setup +0.289 (plane gate enable) hold +0.012 (shift; +0.022 in run 20); parity ECO unchanged: 347 added; 0 moved; no spare taken
+23,0f874cf,eco,0.288,0,0.012,0,0,3708431,revision B in metal on base and parity: 66 spares (56 functions and 10 buffers); 0 cells added; decision held from the cycle after the read issue; equivalence miss fixed by and-ing with log_waiting; fanout miss fixed by island buffers; three attempts to hold Metal4 and Metal5 failed so Metal1-5 and Via1-4 change and the top metals are held
