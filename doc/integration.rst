@@ -372,6 +372,11 @@ Chain    Flops     Core flops   APB flops   Lockup latch         Last flop
 4 to 7   1,896     1,896        0           none                 core domain
 =======  ========  ===========  ==========  ===================  ================
 
+Revision B splices the one spare flop that it uses into chain 4 of the base
+(then 1,898 flops) and chain 5 of the parity revision (then 1,897), after a
+core-domain flop, and writes its own chain file. The other 141 spare flops
+of each configuration are outside the chains, with their clocks tied low.
+
 The BIST ports of the 13 SRAM macros are tied off inside the block
 (A_BIST_EN = 0), and A_DLY is tied to 1. The memories are tested only through
 the function.

@@ -67,7 +67,13 @@ of branches (236) by the locked bench alone, from the sign-off command's
 coverage check. Releases 1.2 and 1.3 change only the layout and the clock
 period, so the RTL, the locked benches and the table below stand. The sign-off
 runs of release 1.3 repeat coverage and the default draw with every bench at
-6.45 ns (run 20).
+6.45 ns (run 20). Release 1.4 adds spare cells in the layout only, and its
+sign-off runs (run 24) give on the default draw 27 of 30 and 20 of 20 on the
+base and the parity revision, 29 of 30 and 20 of 20 on base B and 28 of 30
+and 20 of 20 on parity B. The revision B runs leave only survivors of the
+table below (the macro's A_REN tied high, and the batch end on every row),
+since their benches check every LOG answer and so catch the handshake's busy
+flag stuck at 0.
 
 The mutant check was run on both configurations with the default draw and with
 seeds 1 to 4, each run with its own output folder: on the RTL of release
