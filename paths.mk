@@ -25,3 +25,13 @@ SLACK_PERIOD_NS ?= 7.14
 slack-at-period:
 	SLACK_RUN=$(SLACK_RUN) SLACK_PERIOD_NS=$(SLACK_PERIOD_NS) \
 	  openroad -exit -no_init -threads 4 scripts/slack_at_period.tcl
+
+# Picture of the spare islands of a layout, with the islands whose spares
+# a metal-only change took marked from its spare map
+SPARE_MAP_DEF  ?= build/revb/6_final.def
+SPARE_MAP_USED ?= build/revb/reports/eco_revb_map.txt
+SPARE_MAP_OUT  ?= runs/spare_islands.svg
+
+.PHONY: spare-map
+spare-map:
+	python3 scripts/spare_map.py $(SPARE_MAP_DEF) $(SPARE_MAP_OUT) $(if $(SPARE_MAP_USED),--used $(SPARE_MAP_USED))
