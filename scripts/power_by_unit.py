@@ -17,6 +17,8 @@ SLICE_UNITS = [unit for unit, _ in size_by_unit.SLICE_UNITS]
 TOP_UNITS = [unit for unit, _ in size_by_unit.TOP_UNITS]
 CLOCK_ROOT = "clock root"
 OTHER = "other"
+SPARE_FLOP = re.compile(r"^spare_i\d+_flop_\d+$")
+SPARE_TIE = re.compile(r"^spare_i\d+_low_\d+$")
 ROWS = SLICE_UNITS + TOP_UNITS + ["synchronizers", CLOCK_ROOT, OTHER]
 KINDS = ["clock tree", "flop clock pins", "flop data", "combinational", "macros"]
 
@@ -279,11 +281,15 @@ def main():
         links = Connections(netlist, cells)
         tree, sinks, behind = clock_tree(arguments.clocks, netlist, cells, links)
         clocked = {name for names in sinks.values() for name in names}
-        rows, walkers = dict(tree), set()
-        for name, (master, _) in netlist.instances.items():
+        rows, walkers, spares = dict(tree), set(), set()
+        for name, (master, pins) in netlist.instances.items():
             cell = cells[master]
             if cell.sequential and not cell.macro and name not in clocked:
-                raise Failure(f"no clock port of {' '.join(arguments.clocks)} reaches {name}")
+                # A spare flop that no change has used has its clock on its island's tie
+                clock = [netlist.net(bit) for bit in pins.get(cell.clock_pins[0], [])]
+                if not (SPARE_FLOP.match(name) and clock and SPARE_TIE.match(clock[0])):
+                    raise Failure(f"no clock port of {' '.join(arguments.clocks)} reaches {name}")
+                spares.add(name)
             if name not in tree and ("." in name or cell.sequential or cell.macro or cell.clock_gate):
                 rows[name] = row_of_name(name)
             elif name not in tree:
@@ -321,7 +327,8 @@ def main():
                 clock = min(internal, energy[master] * rate(f"{name}.{cell.clock_pins[0]}"))
                 table[row][1] += clock
                 table[row][2] += internal - clock + switching + leakage
-                fractions[row].append(rate(f"{name}.{cell.clock_pins[0]}") / rate(arguments.clocks[0]))
+                if name not in spares:
+                    fractions[row].append(rate(f"{name}.{cell.clock_pins[0]}") / rate(arguments.clocks[0]))
             if row == OTHER:
                 other = [other[0] + 1, other[1] + total, other[2] + (name not in rows)]
         expected, summed = sum(entry[4] for entry in power.values()), sum(map(sum, table.values()))
