@@ -18,11 +18,12 @@ swapped in the chip without a change of floorplan or budgets. From release
 cells in the base layers (section 9), so base and base B share every base
 mask, as do parity and parity B.
 
-From release 1.3 both revisions are signed off with core_clk at 6.45 ns
+From release 1.3 the block is signed off with core_clk at 6.45 ns
 (155 MHz) at the slow corner, a speed grade of the 140 MHz part that the
-requirements ask for. The outline, pins, pin order, supply grid and port
-budgets in ns are those of release 1.2, so the grade is a drop-in for it.
-At 7.14 ns the same layouts have 0.79 ns of setup slack (run 20).
+requirements ask for, and from release 1.4 all four configurations are. The
+outline, pins, pin order, supply grid and port budgets in ns are those of
+release 1.2, so the grade is a drop-in for it. At 7.14 ns the base of
+release 1.4 has 0.98 ns of setup slack (run 24).
 
 Each revision is built by the make targets below.
 
@@ -53,7 +54,7 @@ writing, so the GDS is compared with those dates zeroed.
 2.1 Files
 ---------
 
-Every revision has the views below, named after the top cell
+Every configuration has the views below, named after the top cell
 ``hollyhock_xmisr``.
 
 =====================  ======================================  ==============================
@@ -401,8 +402,8 @@ which the result follows are given in interface specification section 6.1.
 ---------
 
 Revision B has the ports, pins, pin order, outline, supply grid, clock tree
-and timing budgets of the revision it is made on, and the same LEF. It
-differs in one outcome at the APB port, listed below. The rule is given in
+and timing budgets of the revision it is made on. It differs in one outcome
+at the APB port, listed below. The rule is given in
 the Hollyhock-XMISR interface specification, section 7, and the block
 specification, section 12.
 
@@ -418,10 +419,15 @@ every other port and access            unchanged                  unchanged
 
 Software that reads the interval log in revision B must take PSLVERR on a
 LOG read as "interval not written" and not as a bus fault. The chip's
-integration takes, for each revision B, its own GDS, netlist, SPEF, Liberty
-and SDC from ``build/views/base_b/`` or ``build/views/parity_b/``. The LEF
-and the pin order are those of its revision, because the change holds the
-outline, pins and obstructions.
+integration takes every view of a configuration from its own folder:
+``build/views/base/``, ``parity/``, ``base_b/`` or ``parity_b/``. Against
+its revision, a revision B's LEF keeps the size, the 367 pins with their
+shapes and antenna figures, and the Metal1 to Metal4 obstructions. Its
+Metal5 obstructions differ by a few shapes where the change's new wires run
+(3,421 against 3,418 rectangles in base B, 3,381 against 3,380 in parity B,
+run 25), so each configuration's LEF goes with its GDS. Against release 1.3,
+the base's LEF keeps its size, pins and pin shapes, while the pins' antenna
+figures and the Metal5 obstructions follow the new routing.
 
 9.2 Spare map
 -------------

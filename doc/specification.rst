@@ -1144,32 +1144,36 @@ clocked them. Release
 1.1 puts those registers behind the clock gates of section 5.6.
 
 The budget by unit is given below, with the figures of release 1.0 (run 11),
-release 1.1 (run 14) and release 1.2 (run 17) at 140 MHz, and of release 1.3
-at 155 MHz (run 20). Each figure holds the unit's flops, its logic and the
+release 1.1 (run 14) and release 1.2 (run 17) at 140 MHz, and of releases 1.3
+and 1.4 at 155 MHz (runs 20 and 24). Each figure holds the unit's flops, its logic and the
 clock tree cells that clock only that unit. The clock root holds the tree
 cells that clock several units. The budget is that of 140 MHz, and its
 reserve covers the parity revision, which adds about 0.4 mW, and the spread
 between layouts. The totals are sums of the unrounded figures.
 
-=====================================  ===========  ===========  ===========  ===========  ===========
-Unit                                   Release 1.0  Release 1.1  Release 1.2  Release 1.3  Budget
-=====================================  ===========  ===========  ===========  ===========  ===========
-store, with the 12 macros (4 slices)   38.2 mW      37.1 mW      36.6 mW      41.4 mW      38.5 mW
-MISR planes (4 slices)                 26.9 mW      20.3 mW      20.6 mW      22.3 mW      22.0 mW
-unknown allocation (4 slices)          10.9 mW      12.0 mW      11.8 mW      12.8 mW      12.5 mW
-eliminator (4 slices)                  15.6 mW      5.3 mW       5.3 mW       5.9 mW       6.0 mW
-snapshot buffers (4 slices)            26.7 mW      4.0 mW       4.0 mW       4.5 mW       4.5 mW
-link receiver                          6.3 mW       4.1 mW       4.1 mW       4.5 mW       4.5 mW
-accumulators (4 slices)                2.4 mW       2.4 mW       2.4 mW       2.6 mW       2.5 mW
-log, run control, APB, crossings       2.6 mW       1.5 mW       1.6 mW       1.7 mW       2.0 mW
-clock root                             5.1 mW       5.1 mW       5.4 mW       5.5 mW       6.0 mW
-reserve                                                                                    6.5 mW
-total                                  134.6 mW     91.8 mW      91.9 mW      101.2 mW     105.0 mW
-=====================================  ===========  ===========  ===========  ===========  ===========
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+Unit                                   Release 1.0  Release 1.1  Release 1.2  Release 1.3  Release 1.4  Budget
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+store, with the 12 macros (4 slices)   38.2 mW      37.1 mW      36.6 mW      41.4 mW      41.2 mW      38.5 mW
+MISR planes (4 slices)                 26.9 mW      20.3 mW      20.6 mW      22.3 mW      22.2 mW      22.0 mW
+unknown allocation (4 slices)          10.9 mW      12.0 mW      11.8 mW      12.8 mW      12.8 mW      12.5 mW
+eliminator (4 slices)                  15.6 mW      5.3 mW       5.3 mW       5.9 mW       6.0 mW       6.0 mW
+snapshot buffers (4 slices)            26.7 mW      4.0 mW       4.0 mW       4.5 mW       4.5 mW       4.5 mW
+link receiver                          6.3 mW       4.1 mW       4.1 mW       4.5 mW       4.6 mW       4.5 mW
+accumulators (4 slices)                2.4 mW       2.4 mW       2.4 mW       2.6 mW       2.7 mW       2.5 mW
+log, run control, APB, crossings       2.6 mW       1.5 mW       1.6 mW       1.7 mW       1.7 mW       2.0 mW
+clock root                             5.1 mW       5.1 mW       5.4 mW       5.5 mW       5.1 mW       6.0 mW
+reserve                                                                                                 6.5 mW
+total                                  134.6 mW     91.8 mW      91.9 mW      101.2 mW     100.8 mW     105.0 mW
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
 
-The release 1.2 and 1.3 columns are the power tables (``make power-table``)
-of the same logic in the outline of section 8.1. The parity revision takes
-92.31 mW at 140 MHz and 101.59 mW at 155 MHz.
+The release 1.2, 1.3 and 1.4 columns are the power tables (``make
+power-table``) of the same logic in the outline of section 8.1. The parity
+revision takes 92.31 mW at 140 MHz, 101.59 mW at 155 MHz in release 1.3 and
+101.12 mW in release 1.4, and revision B 100.67 mW (base B) and 101.04 mW
+(parity B). The spare cells of release 1.4 draw leakage only, and their
+0.02 mW fall in the row of other cells with the log, run control, APB and
+crossings.
 
 At 155 MHz every figure that follows the clock would grow by 155/140, or
 10.7 %, and the total grows by 10.1 %. The store grows by 13.1 %, so its
