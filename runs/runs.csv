@@ -23,3 +23,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 22,049a934,signoff checks,0.289,0,0.012,0,not run,3708431,base laid out again at 6.45 ns with 142 spare islands (2556 cells; 35297 um2; 1.26 % of the free area beside the 51.99 % start); judged at placement and global route against run 19 (no overflow; tightest tile 117 %); timing only: setup +0.289 (plane gate enable) hold +0.012 (shift; +0.022 in run 20); parity ECO unchanged: 347 added; 0 moved; no spare taken
 23,0f874cf,eco,0.288,0,0.012,0,0,3708431,revision B in metal on base and parity: 66 spares (56 functions and 10 buffers); 0 cells added; decision held from the cycle after the read issue; equivalence miss fixed by and-ing with log_waiting; fanout miss fixed by island buffers; three attempts to hold Metal4 and Metal5 failed so Metal1-5 and Via1-4 change and the top metals are held
 24,0f874cf,signoff,0.289/0.285/0.288/0.285,0,0.012/0.012/0.012/0.012,0,0,3708431,sign-off of base; parity; base B; parity B with --record: base SIGNOFF PASS 29 and base B SIGNOFF PASS 30 (drc with extra rules); parity and parity B main processes killed by memory with four runs at once; rerun as every check but drc (29 passed each) and drc with extra rules alone (pass); 100.75/101.12/100.67/101.04 mW; mutants 27/30 27/30 29/30 28/30 and 20/20 all; +0.980 ns at 7.14 ns (base)
+25,b89b374,release,0.289/0.285/0.288/0.285,0,0.012/0.012/0.012/0.012,0,0,3708431,release 1.4: make signoff --release in a fresh clone 20 passed 1 failed in 1 h 42 min; all four SIGNOFF PASS (29/30/30/30 passed); layouts equal run 24; power table stopped at the unclocked spare flops and passed in the same clone at 2e749ed; lock checked in a second clone; CI 11 passed in a fresh clone of 5a29caf
