@@ -334,8 +334,8 @@ def run(patterns, goldens, beats, k=K, eliminator="plain", keep_batches=False):
 
 def log_read(word, log_count, log, revision_b=False):
     """Outcome (pslverr, data) of a LOG read of word 0 to 255. log_count is
-    LOG_COUNT in the cycle in which the core answers, and log a RunResult or
-    its log. In the base revision data is None for every word of an interval
+    LOG_COUNT in the cycle after the read is issued to the log macro, which
+    decides in revision B, and log a RunResult or its log. In the base revision data is None for every word of an interval
     that does not count, because its entry may or may not be written yet."""
     if not 0 <= word < WORDS:
         raise ValueError("LOG word must be 0 to 255")
