@@ -281,7 +281,8 @@ xprop             four-state run of RTL and final netlist: no control output
                   after reset
 tm2               no TopMetal2 shape, and the TopMetal2 spacing rule TM2.bR
 clock-report      insertion delay and skew at registers and SRAM clock pins,
-                  register clock-pin slew at typical within 150 ps
+                  register clock-pin slew at typical within 150 ps; spare
+                  flops with their clocks on a tie are counted apart
 floorplan-check   outline, utilization, keep-out, pin sides, macro
                   orientation, chains and layers of the placed design, the
                   24 parity write-data and read-capture flops on bit K+1
@@ -324,7 +325,8 @@ limit.
 by unit and kind, and gives the flops of each unit and the open fraction of
 every clock gate (run records 11 and 14). It fails on a table cut short, a
 missing or spoiled line, or an activity without the core clock or a flop's
-clock pin, which ``tests/power_by_unit_bad.sh`` shows.
+clock pin, which ``tests/power_by_unit_bad.sh`` shows, and on a flop that no
+clock reaches unless it is a spare flop with its clock on its island's tie.
 
 5 Parity revision
 =================
