@@ -399,3 +399,37 @@ Nothing else changes. CTRL, STATUS, ACCn and the local registers behave as
 in section 4.1, and so do refused writes and every core-side access made
 while CORE_RESET = 1 or ended by a core reset. The handshake still carries
 one core-side access at a time, in the order of the requests.
+
+8 Deep-store derivative
+=======================
+
+The deep-store derivative, ``hollyhock_xmisr_deep``, stores 32 closed batches
+a slice in four store macros, where the base stores 24 in three, and contains
+the checked LOG reads of revision B (Hollyhock-XMISR block specification,
+section 13). The differences that can be seen at its ports and registers are
+listed below.
+
+=====================================  ==============================  ==============================
+Item                                   Base revision                   Derivative
+=====================================  ==============================  ==============================
+top-level module                       ``hollyhock_xmisr``             ``hollyhock_xmisr_deep``
+closed batches that a slice holds      24                              32
+before ``chan_ready`` falls
+``chan_ready`` after the close that    low from the next cycle until   low from the next cycle until
+takes the last free slot               the slice frees a slot (24th    the slice frees a slot (32nd
+                                       slot)                           slot)
+cycles in which a slice's input        follow the base's store         follow the derivative's store,
+buffer is full                                                         so a stream can stall the base
+                                                                       and not the derivative (block
+                                                                       specification, section 13.5)
+apb_pslverr and apb_prdata at the end  as section 4.1                  as revision B (section 7)
+of a LOG read
+=====================================  ==============================  ==============================
+
+Everything else is as in the base revision. The ports, their edges and their
+timing are those of section 1, the link protocol and the other rules of
+``chan_ready`` those of section 2, and the result outputs those of section 3.
+The register map and every other access outcome are those of section 4, with
+STATUS PERR at 0, and the resets and their minimum lengths are those of
+section 5. The drains and the eliminator never meet on a store macro, as in
+section 4.2.

@@ -1333,3 +1333,304 @@ scan wire at the splice and a full source whose load moved behind a buffer)
 are taken up and routed again, 38 in all, and 106 nets keep their wires and
 gain a branch.
 
+13 Deep-store derivative
+========================
+
+The deep-store derivative is the block with a deeper matrix store. Each slice
+stores 32 closed batches in four macros, where the base stores 24 in three,
+so that a slice can fall further behind the link before ``chan_ready`` falls.
+The derivative also contains the checked LOG reads of revision B (section 12)
+in its own RTL. The ports, the link protocol, the register map, K = 18, the
+three snapshot buffers and two drains of a slice, the eliminator, the clocks,
+the modes and every other rule are those of the base revision. What is seen at
+the ports and registers is given in the interface specification
+(Hollyhock-XMISR interface specification, section 8).
+
+13.1 Parameters and naming
+--------------------------
+
+The top level is ``hollyhock_xmisr_deep``. The values that differ from
+section 2 are listed below.
+
+=====================  ========  ==========  =============================================
+Name                   Base      Derivative  Meaning
+=====================  ========  ==========  =============================================
+``SLOTS``              24        32          batch slots per slice
+``MACROS``             3         4           store macros per slice
+store macros           12        16          RM_IHPSG13_1P_256x32_c2_bm_bist, four slices
+macros in all          13        17          store macros and the interval log macro
+slot counts            0 to 24   0 to 32     free and closed slots of a slice
+=====================  ========  ==========  =============================================
+
+Revision B is part of the derivative's RTL. Its logic is that of section 12.2,
+synthesized with the rest of the design rather than made in metal from spare
+cells (section 12.3).
+
+The 32 slots of a slice take 1,024 words, which two of the kit's 512x32 macros
+would also hold. The 256x32 macro is kept for two reasons. The 512x32 macro
+takes 6.3 to 6.7 ns from its clock to its read data at the slow corner (its
+Liberty tables), against 5.1 to 5.4 ns for the 256x32 macro (section 5.7). Its
+read alone is longer than the 6.45 ns period, and at 7.14 ns it would leave
+less than 0.5 ns for the wire to the capture flops and their setup, where the
+256x32 macro leaves about 1.0 ns (section 8.4). Two macros would also give the
+three store agents of a slice only two phases (section 13.2), so one of them
+could wait for a whole batch.
+
+13.2 Store
+----------
+
+Row i of slot s has the linear index l = 32s + i and is word floor(l/4) of
+macro l mod 4. Because 32 is a multiple of 4, row i of every slot is in macro
+i mod 4 at word 8s + floor(i/4). The macro is bits 1:0 of the row, and every
+slot takes eight words of each macro. Slot 31 ends on word 255 of macro 3, and
+slot 0 follows in rotation at word 0 of macro 0.
+
+The agents follow the rule of section 5.4 with four macros. An agent that
+starts slot s with row 0 at cycle t0 uses macro (t - t0) mod 4 at cycle t.
+Every slot starts on macro 0, so the phase of the agent is (-t0) mod 4 whatever
+the slot. An agent starts only at a cycle that gives it a phase that no other
+active agent has. The two other agents hold at most two of the four phases,
+and three consecutive cycles give three different phases, so an agent waits at
+most two cycles to start.
+
+A drain and the eliminator never use one macro in the same cycle. Each agent
+moves on one macro a cycle, so two agents that start on different phases stay
+on different macros for all 32 rows, and the start rule never gives an agent
+a phase that an active agent holds. The eliminator starts a batch only after
+its drain has written row 0 and then reads one row a cycle, as the drain
+writes them, so it never reads a row before it is written. The cycle model
+checks these rules in every cycle of its self-test at 32 slots, together with
+the wait of at most two cycles.
+
+The eliminator that goes on to the next slot 32 cycles after its start keeps
+its phase, as in the base. A drain that takes a new buffer 32 cycles after its
+last start also keeps its phase, which it does not in the base, where 32 is
+2 mod 3 and the phase depends on the slot. In the derivative the two drains
+can therefore each write one batch every 32 cycles without a wait, and a slice
+can close one batch every 16 cycles until its slots are full. The base cannot
+sustain that rate (section 13.5).
+
+13.3 chan_ready
+---------------
+
+The rule of section 5.1 holds with 32 slots. The next state of ``chan_ready``
+is high only if a run is active and accepting beats, every input buffer holds
+at most one beat after this cycle's transfers, and every slice still has a
+free slot after this cycle's closes and frees. ``chan_ready`` is therefore low
+from the cycle after a close takes the 32nd slot of any slice until a slot of
+that slice is freed. A close that waits for a slot takes it in the cycle after
+the slot is freed, which is then the only cycle in which ``chan_ready`` can be
+high. The free and closed slot counts of a slice each run from 0 to 32 and
+take six bits, where the base uses five.
+
+13.4 Registers
+--------------
+
+The register map, every field and every access outcome are those of the base
+(Hollyhock-XMISR interface specification, section 4). STATUS PERR reads 0, as
+in the base revision. LOG reads follow revision B (section 12.1). A LOG read
+ends with PSLVERR and PRDATA 0 if LOG_COUNT, in the cycle after the read is
+issued to the log macro, does not count the word's interval, and ends OKAY
+with the word otherwise.
+
+13.5 Throughput
+---------------
+
+The cases of section 4.3 at K = 18 and the burst bound of section 4.4 were run
+with 24 and 32 slots a slice by ``python3 model/run_models.py --slots 24 32``,
+with every burst placement swept at both depths. The rates and bounds are
+given below.
+
+====================================================  ========  ========
+Case or figure at K = 18                              24 slots  32 slots
+====================================================  ========  ========
+512 beats, one unknown on even beats                  100       100
+520 beats, two unknowns on every fourth beat          100       100
+520 beats, one unknown on even beats                  100       100
+512 beats, a pair after every 15 single unknowns      100       100
+512 beats, staggered bursts of excess 24 at beat 480  100       100
+512 beats, one pair 33 beats before the end           100       100
+512 beats, a pair on the last beat                    100       100
+512 beats, four closes within 33 beats                100       100
+512 beats, four closes within 32 beats                99.81     99.81
+staggered bursts of excess 25 at beat 480             99.81     99.81
+burst bound (unknowns)                                24        24
+worst placement, first beat                           480       480
+burst bound of bursts that start a pattern            37        37
+====================================================  ========  ========
+
+The added slots change none of these figures. No case holds more than four
+batches in a slice's store, and the burst bound is set by the snapshot
+buffers, as section 4.4 explains. The pattern-end close of the worst burst
+finds all three buffers busy however many slots are free.
+
+The added slots are used only when a slice closes batches faster than its
+eliminator frees them, which needs short patterns. Three streams of short
+patterns are given below. Every pattern closes one batch at its end. In every slice, each
+even beat of a pattern (counted from 0 at the pattern's first beat) carries
+one unknown, and the odd beats carry none. No batch then reaches K, and every
+beat holds the update stage for one cycle, so the timing does not depend on
+the channels of the unknowns. PATTERNS is the number of patterns of the
+stream. Cycles are counted from the cycle in which the first beat is
+transferred, with ``chan_valid`` high throughout, so beat n is transferred in
+cycle n until the first cycle with ``chan_ready`` low. For each depth the
+table gives that cycle, the number of cycles in which ``chan_ready`` is low
+while beats remain, and the peak number of slots in use in a slice.
+
+======  ========  =====  ===========================  ==============  ==============  ======  ======
+Stream  Patterns  Beats  Pattern lengths (beats)      First low,      First low,      Peak,   Peak,
+                                                      24 slots        32 slots        24      32
+======  ========  =====  ===========================  ==============  ==============  ======  ======
+A       48        771    1, 1, 17 (45 times), 4       770 (3 cycles)  none            24      24
+B       62        950    1, 1, 16 (59 times), 4       69 (272 in      949 (16         24      32
+                                                      27 runs)        cycles)
+C       6         66     11 (6 times)                 58 (2 cycles)   none            4       5
+======  ========  =====  ===========================  ==============  ==============  ======  ======
+
+Two drains write at most one batch each every 32 cycles, and the eliminator
+frees one slot every 32 cycles, so over a long stream a slice gains at most
+one slot every 32 cycles. Stream A fills the 24 slots of the base. The close
+at the end of its 47th pattern takes the 24th slot in cycle 769, and
+``chan_ready`` is low in cycles 770 to 772, until the eliminator frees a slot.
+The derivative takes the same stream without a stall, with at most 24 slots
+in use, and transfers its last beat in cycle 770.
+
+Stream B fills the 32 slots of the derivative. The close that takes the 32nd
+slot is made in cycle 948, and ``chan_ready`` is low in cycles 949 to 964. The
+base cannot keep up with 16-beat patterns, because its drains restart on
+another phase (section 13.2). It loses one cycle every 65 cycles from cycle 69
+on, its 24 slots are full from cycle 703, and it takes the stream at 77.74
+beats per 100 clocks, against 98.34 for the derivative.
+
+Stream C stalls the base far below the slot limit. A close every 11 cycles
+keeps both drains busy, and in the base a drain waits for its phase, so a
+close waits for a free buffer and ``chan_ready`` is low in cycles 58 and 59
+with four slots in use. The derivative takes it without a stall. The cycles in
+which the link buffers of the derivative fill can thus differ from those of
+the base for the same stream, and a testbench takes the expected cycles from
+the cycle model with 32 slots.
+
+13.6 Resets
+-----------
+
+The resets, their effects and their minimum lengths are those of the base
+(Hollyhock-XMISR interface specification, section 5). A core reset returns
+the store to its empty state, as does an accepted START. All 32 slots of every
+slice are free, no batch is closed, the drains, the eliminator and the
+snapshot buffers are idle, and the next close takes slot 0. The store's
+counts and agents have the core's synchronized reset, so the minimum lengths
+do not change. The macros keep their contents, which are never read before a
+drain of the run has written them.
+
+13.7 Outline
+------------
+
+The derivative's outline is derived as the base's (section 8.1), by the
+flow's outline step on the derivative's synthesized netlist, with the 17
+macros of its own plan. The derivation for the netlist of run 26 is given
+below.
+
+=============================================  ======================
+Term                                           Value
+=============================================  ======================
+cell area as synthesized                       1,252,125 um2
+scan flops over plain flops (15,453)           +224,303 um2
+buffers of synthesis (5,660)                   -48,397 um2
+tie cells at eight pins, 2,105 for 10          +15,205 um2
+scan enable tree (2,209 buffers)               +32,064 um2
+cell area at placement start (A_cells)         1,475,300 um2
+free area, A_cells / 0.52                      2,837,114 um2
+17 macros with 10 um halos, and keep-out       1,072,456 um2
+core area                                      3,911,240 um2
+core margins (x, y)                            10.08 um, 11.34 um
+die, 4:3                                       2308.84 x 1731.63 um
+die area                                       3.998 mm2
+=============================================  ======================
+
+The die is 3.998 mm2 against the chip's budget of 4.15 mm2 for the
+derivative, and 7.8% larger than the base's 3.708 mm2. The four added
+macros with their halos take 242,000 um2 of it and the added logic 23,000
+um2 at placement start. The placed derivative starts at 52.63% of the row
+area with its own cells (run 26), and the floorplan check reports the
+spares beside that figure.
+
+13.8 Regions and channels
+-------------------------
+
+The sixteen store macros form four rows of four at the northwest, 40 um
+apart within a row, with the base's orientations and order: slice 0's row
+MX with its pins up, slice 1's row R0 across the first channel, slice 2's
+row MX back to back with slice 1's, and slice 3's row R0 across the second
+channel. The store block is 1786.6 x 863.4 um, and each channel is
+183.6 um between the macro edges, as in the base.
+
+A row of four ends 1796.6 um from the west edge of the die, and a log
+macro flush east under the keep-out, as in the base, would leave a spine
+of only 65 um between its halo and the store block's. The drains of slices
+2 and 3 cross the spine to reach the second channel, so the log macro
+stands instead at the top of the south band, flush east, MX with its pins
+up towards the log writer in the spine. The spine is then 492 um wide from
+the store block's halo to the core edge, and the south band is 833 um high
+under the halo of slice 0's row. The log macro takes 437 x 139 um of the
+band's east end with its halo. The APB register file and the result flops
+keep the southwest corner.
+
+Each channel holds the store interfaces and eliminators of the two slices
+whose macros face it. Its wiring runs along it: each macro's read capture
+to its slice's row select and eliminator, the drain write data and
+addresses to the pin flops of every macro, and the clock and enables. At
+the channel's height Metal3 and Metal5 give 437 horizontal tracks each,
+874 in all. On the routed layout of run 26 the busiest vertical cut of a
+channel is crossed by 277 nets whose pins all lie in the channel and its
+two macro rows (32% of the tracks), and the base's height is kept. The
+nets are counted by their pin spans, so wires that detour are not
+counted, and Metal1 and the vertical layers are left out of the track
+figure.
+
+13.9 Power and clocking
+-----------------------
+
+The grid is the base's (section 8.3): TopMetal1 straps of 4 um at a pitch
+of 151.2 um a net, which are the supply pins, and Metal5 stripes over the
+Metal4 supply pins of all 17 macros. The chip's TopMetal2 feed is again
+assumed every 200 um, which gives 162 feed points a net on the
+derivative's straps. The block's share of the static drop is 1.5% a rail,
+and the placed derivative drops 0.81% (VDD) and 0.94% (VSS) at the fast
+corner (run 26).
+
+The SRAM read path has 7.14 ns at the required clock, so the read capture
+flops beside each macro's pins keep about 1.4 ns over an access of 5.4 ns
+before any lead. The macros are still clocked ahead of the registers by
+the base's tap (MACRO_CLOCK_LEAD of 0.3 ns), because the lead also serves
+the macros' input hold of up to 1.0 ns at the slow corner, and the input
+flops stand beside the pins in the derivative as in the base. The built
+leads are 0.20 to 0.39 ns at the slow corner, and the least hold slack at
+a macro input is 0.056 ns at the fast corner (run 26). Clock gates are
+moved to the middle of their registers before the tree, as in the base:
+180 gates, 296 um on average.
+
+13.10 Spare cells
+-----------------
+
+The derivative holds islands of the base's kind (section 8.5) on the same
+grids. Islands are placed until every register is within 180 um of one,
+which leaves 20 um of the 200 um reach at the corners of the grid, where
+the base's farthest register stood at 198.7 um. The result of run 26 is
+given below.
+
+==========================================  ========================
+Term                                        Value
+==========================================  ========================
+islands on the 200 um grid                  68
+register file, run control, log writer      9, 12, 6
+store read path                             29
+registers beyond 180 um                     52
+islands                                     176
+spare cells with their ties                 3,168
+spare cell area                             43,748 um2
+share of the cell area at placement start   3.0%
+farthest register from an island            182.8 um
+==========================================  ========================
+
+Detailed placement moved one register 2.8 um beyond the placing reach, and
+the floorplan check holds every register to the 200 um of section 8.5.

@@ -8,7 +8,7 @@ from dataclasses import dataclass, field
 SLICES         = 4
 ROWS           = 32
 SLOTS          = 24
-MACROS         = 3
+MACRO_WORDS    = 256
 SNAPSHOTS      = 3
 DRAINS         = 2
 DEFERRED       = True
@@ -27,8 +27,14 @@ class Batch:
         self.beats = beats
 
 
-def phase(slot, start):
-    return (32 * slot - start) % MACROS
+def store_macros(slots):
+    if slots <= 0 or slots * ROWS % MACRO_WORDS:
+        raise ValueError(f"{slots} slots do not fill whole macros")
+    return slots * ROWS // MACRO_WORDS
+
+
+def phase(slot, start, macros):
+    return (ROWS * slot - start) % macros
 
 
 # ----------------------------------------------------------------------------
@@ -37,7 +43,7 @@ def phase(slot, start):
 
 class Slice:
     def __init__(self, k, checks=False, snapshots=SNAPSHOTS, drains=DRAINS,
-                 deferred=DEFERRED):
+                 deferred=DEFERRED, slots=SLOTS):
         if not 1 <= drains <= snapshots:
             raise ValueError(f"{drains} drains for {snapshots} snapshot buffers")
         self.k = k
@@ -45,6 +51,8 @@ class Slice:
         self.snapshots = snapshots
         self.drains = drains
         self.deferred = deferred
+        self.slots = slots
+        self.macros = store_macros(slots)
 
         # Link buffer and update stage
         self.buffer = deque()
@@ -73,6 +81,8 @@ class Slice:
         self.last_read = -1
         self.last_close = None
         self.close_cycles = []
+        self.eligible = {}
+        self.start_wait_peak = 0
 
     def idle(self):
         return (not self.buffer and self.beat is None and not self.pending
@@ -88,7 +98,7 @@ class Slice:
             if batch is None:
                 return None
             start = None if batch.drain_start is None else batch.drain_start - t
-            return (batch.slot - self.slot_next) % SLOTS, start
+            return (batch.slot - self.slot_next) % self.slots, start
 
         reading = None
         if self.reading is not None:
@@ -102,7 +112,7 @@ class Slice:
                 tuple(batch_state(batch) for batch in self.queue), reading)
 
     def can_close(self):
-        return self.slots_used < SLOTS and None in self.snapshot
+        return self.slots_used < self.slots and None in self.snapshot
 
     def close(self, t):
         if self.checks and self.last_close == t:
@@ -115,7 +125,7 @@ class Slice:
         self.loaded_at[index] = t
         self.queue.append(batch)
         self.history.append((self.unknowns, self.beats))
-        self.slot_next = (self.slot_next + 1) % SLOTS
+        self.slot_next = (self.slot_next + 1) % self.slots
         self.slots_used += 1
         self.slots_peak = max(self.slots_peak, self.slots_used)
         self.unknowns = 0
@@ -152,11 +162,17 @@ class Slice:
                     raise AssertionError(f"cycle {t}: slot {batch.slot} drained out of load order")
         for batch in draining:
             agents.append((batch.slot, batch.drain_start))
-        macros = [(32 * slot + t - start) % MACROS for slot, start in agents]
+        macros = [(ROWS * slot + t - start) % self.macros for slot, start in agents]
         if len(set(macros)) != len(macros):
             raise AssertionError(f"cycle {t}: agents meet on a macro {macros}")
-        if self.slots_used > SLOTS or len(self.buffer) > BUFFER_DEPTH:
+        if self.start_wait_peak > 2:
+            raise AssertionError(f"cycle {t}: an agent waited {self.start_wait_peak} "
+                                 f"cycles for its phase")
+        if self.slots_used > self.slots or len(self.buffer) > BUFFER_DEPTH:
             raise AssertionError(f"cycle {t}: slot or buffer overrun")
+
+    def started(self, agent, t):
+        self.start_wait_peak = max(self.start_wait_peak, t - self.eligible.pop(agent))
 
     def step(self, t):
         snapshot = self.snapshot
@@ -176,20 +192,26 @@ class Slice:
 
         # Agent starts, eliminator first, then drains oldest first
         if reader_waits or waiting:
-            phases = [phase(batch.slot, batch.drain_start) for batch in draining]
+            macros = self.macros
+            phases = [phase(batch.slot, batch.drain_start, macros) for batch in draining]
             if self.reading is not None:
-                phases.append(phase(self.reading.slot, self.read_start))
+                phases.append(phase(self.reading.slot, self.read_start, macros))
             if reader_waits:
-                wanted = phase(head.slot, t)
+                wanted = phase(head.slot, t, macros)
+                self.eligible.setdefault(("read", head.slot), t)
                 if wanted not in phases:
                     self.reading = self.queue.popleft()
                     self.read_start = t
                     phases.append(wanted)
+                    self.started(("read", head.slot), t)
             for index in waiting:
-                wanted = phase(snapshot[index].slot, t)
+                batch = snapshot[index]
+                wanted = phase(batch.slot, t, macros)
+                self.eligible.setdefault(("drain", batch.slot), t)
                 if wanted not in phases:
-                    snapshot[index].drain_start = t
+                    batch.drain_start = t
                     phases.append(wanted)
+                    self.started(("drain", batch.slot), t)
 
         if self.checks:
             self.check_agents(t)
@@ -274,10 +296,14 @@ class LinkResult:
     histories: list = field(default_factory=list)
     close_cycles: list = field(default_factory=list)
     repeat: int = None
+    first_stall: int = None
+    start_wait_peak: int = 0
+    ready_low: list = field(default_factory=list)
 
 
 def simulate(counts, ends, k, checks=False, stop_on_stall=False,
-             snapshots=SNAPSHOTS, drains=DRAINS, period=None, deferred=DEFERRED):
+             snapshots=SNAPSHOTS, drains=DRAINS, period=None, deferred=DEFERRED,
+             slots=SLOTS):
     """counts[s][n] is the number of unknowns of beat n in slice s, and
     ends[n] marks the last beat of a pattern. One slice is built for every
     entry of counts. The run ends with the last beat, and the sender always
@@ -286,14 +312,17 @@ def simulate(counts, ends, k, checks=False, stop_on_stall=False,
 
     For a stream that repeats every period beats, the state of the block is
     compared at the start of every period. Once it repeats, the link can
-    never stall, so the run ends there with repeat set to the period count."""
+    never stall, so the run ends there with repeat set to the period count.
+    ready_low lists the cycles, counted from that of the first beat, in
+    which chan_ready is low while beats remain."""
     if period and not stop_on_stall:
         raise ValueError("a repeated state proves the full rate only up to the first stall")
-    slices = [Slice(k, checks, snapshots, drains, deferred) for _ in counts]
+    slices = [Slice(k, checks, snapshots, drains, deferred, slots) for _ in counts]
     total = len(ends)
     ready = False
     accepted = 0
     first = last = None
+    ready_low = []
     seen = {}
     t = 0
     while accepted < total or not all(slice_.idle() for slice_ in slices):
@@ -309,11 +338,15 @@ def simulate(counts, ends, k, checks=False, stop_on_stall=False,
             accepted += 1
 
         ready = accepted < total and all(
-            len(slice_.buffer) < BUFFER_DEPTH and slice_.slots_used < SLOTS
+            len(slice_.buffer) < BUFFER_DEPTH and slice_.slots_used < slots
             for slice_ in slices)
         t += 1
-        if stop_on_stall and first is not None and accepted < total and not ready:
-            return LinkResult(k, accepted, first, t - 1, t, float("nan"), 1, 0, 0)
+        if first is not None and accepted < total and not ready:
+            ready_low.append(t - first)
+            if stop_on_stall:
+                return LinkResult(k, accepted, first, t - 1, t, float("nan"), 1,
+                                  max(slice_.slots_peak for slice_ in slices), 0,
+                                  first_stall=t - first, ready_low=ready_low)
         if period and ready and accepted % period == 0:
             state = tuple(slice_.state(t) for slice_ in slices)
             if state in seen:
@@ -336,6 +369,9 @@ def simulate(counts, ends, k, checks=False, stop_on_stall=False,
         close_waits=sum(slice_.close_waits for slice_ in slices),
         histories=[slice_.history for slice_ in slices],
         close_cycles=[[cycle - first for cycle in slice_.close_cycles] for slice_ in slices],
+        first_stall=ready_low[0] if ready_low else None,
+        start_wait_peak=max(slice_.start_wait_peak for slice_ in slices),
+        ready_low=ready_low,
     )
 
 
@@ -500,10 +536,42 @@ def case_stream(name, patterns=64, excess=0, offset=0):
     raise ValueError(f"unknown case {name}")
 
 
+# ----------------------------------------------------------------------------
+# Store streams
+# ----------------------------------------------------------------------------
+
+# Pattern lengths in beats. Every pattern closes one batch, and the fill
+# streams close them faster than the eliminator frees slots until the store
+# of the named depth is full.
+STORE_STREAMS = {
+    "fill24": [1, 1] + [17] * 45 + [4],
+    "fill32": [1, 1] + [16] * 59 + [4],
+    "phase":  [11] * 6,
+}
+
+STORE_CASES = {
+    "fill24": "771 beats, patterns of 1, 1, 17 (45 times) and 4 beats",
+    "fill32": "950 beats, patterns of 1, 1, 16 (59 times) and 4 beats",
+    "phase":  "66 beats, six patterns of 11 beats",
+}
+
+
+def store_stream(name):
+    """One unknown on every even beat of a pattern in every slice, so that no
+    batch reaches K and every beat holds the update stage for one cycle."""
+    counts = []
+    ends = []
+    for length in STORE_STREAMS[name]:
+        counts += [1 - beat % 2 for beat in range(length)]
+        ends += [beat == length - 1 for beat in range(length)]
+    return [counts] * SLICES, ends
+
+
 def run_case(name, k, patterns=64, excess=0, offset=0, checks=False, stop_on_stall=False,
-             snapshots=SNAPSHOTS, drains=DRAINS, period=None, deferred=DEFERRED):
+             snapshots=SNAPSHOTS, drains=DRAINS, period=None, deferred=DEFERRED,
+             slots=SLOTS):
     counts, ends = case_stream(name, patterns, excess, offset)
     result = simulate(counts, ends, k, checks, stop_on_stall, snapshots, drains, period,
-                      deferred)
+                      deferred, slots)
     result.histories = []
     return result

@@ -19,13 +19,17 @@ import xmisr_model as model
 K_VALUES        = (16, 17, 18, 19, 20)
 K_FLOOR         = 18
 
-# Snapshot buffers and drain engines of a slice, and the close after a beat
-Configuration   = namedtuple("Configuration", "snapshots drains deferred")
+# Snapshot buffers and drain engines of a slice, the close after a beat and
+# the batch slots of a slice
+Configuration   = namedtuple("Configuration", "snapshots drains deferred slots",
+                             defaults=(cycle_model.SLOTS,))
 DESIGN          = Configuration(3, 2, True)
 SECOND          = Configuration(3, 2, False)
 FIRST           = Configuration(2, 2, False)
+DEEP            = DESIGN._replace(slots=32)
 CONFIGURATIONS  = (DESIGN, SECOND, FIRST)
-ROLES           = {DESIGN: "design", SECOND: "second revision", FIRST: "first revision"}
+ROLES           = {DESIGN: "design", SECOND: "second revision", FIRST: "first revision",
+                   DEEP: "deep-store derivative"}
 FIXED_CASES     = ("workload", "paired", "single520", "short")
 EXTRA_CASES     = ("latepair", "endpair", "cluster", "late")
 TABLE_PATTERNS  = 64
@@ -105,6 +109,24 @@ def check_words(check):
                      for macro, word in addresses), "slot address out of range")
     check.expect(model.store_address(0, 31) == (1, 10), "row 31 of slot 0")
     check.expect(model.store_address(23, 31) == (2, 255), "row 31 of slot 23")
+
+    # Deep store: row i of every slot in macro i mod 4
+    deep = {(slot, row): model.store_address(slot, row, slots=32, macros=4)
+            for slot in range(32) for row in range(model.ROWS)}
+    check.expect(len(set(deep.values())) == 32 * model.ROWS, "deep slot addresses not distinct")
+    check.expect(all(deep[slot, row] == (row % 4, 8 * slot + row // 4)
+                     for slot, row in deep), "deep store row mapping")
+    check.expect(deep[31, 31] == (3, 255), "row 31 of slot 31 in the deep store")
+
+    # Slot rotation of a run, 40 single-beat patterns
+    beats = [(0, 0, True)] * 40
+    for slots, macros in ((24, 3), (32, 4)):
+        batches = model.run(40, [0] * 4, beats, keep_batches=True,
+                            slots=slots, macros=macros).batches[0]
+        check.expect([batch.slot for batch in batches] == [n % slots for n in range(40)]
+                     and batches[33].addresses == [model.store_address(33 % slots, row, slots, macros)
+                                                   for row in range(model.ROWS)],
+                     f"slot rotation of a run with {slots} slots")
 
 
 def check_close_rules(check):
@@ -418,7 +440,7 @@ def check_cycle_batches(check):
         counts, ends = random_counts(rng, 1500, 100, k, 0.01)
         beats = beats_from_counts(rng, counts, ends)
         reference = model.run(15, [0] * 4, beats, k, keep_batches=True)
-        for configuration in CONFIGURATIONS:
+        for configuration in CONFIGURATIONS + (DEEP,):
             cycle = cycle_model.simulate(counts, ends, k, checks=True,
                                          **configuration._asdict())
             for slice_index in range(model.SLICES):
@@ -448,7 +470,7 @@ def check_cycle_batches(check):
                      f"excess and load of {name}")
 
     for name in ("workload", "paired", "short") + EXTRA_CASES:
-        for configuration in CONFIGURATIONS:
+        for configuration in CONFIGURATIONS + (DEEP,):
             result = cycle_model.run_case(name, model.K, patterns=8, checks=True,
                                           **configuration._asdict())
             check.expect(result.beats == len(cycle_model.case_stream(name, 8)[1]),
@@ -467,6 +489,17 @@ def check_cycle_batches(check):
         check.expect((short.stalls > 0 or short.repeat is not None)
                      and (short.stalls > 0) == (full.rate < 100.0),
                      f"repeated state of {name} at K={k}, {ROLES[configuration]}")
+
+    # Store streams, first stall and slot peak at both depths
+    expected = {("fill24", 24): (770, 24), ("fill24", 32): (None, 24),
+                ("fill32", 24): (69, 24), ("fill32", 32): (949, 32),
+                ("phase", 24): (58, 4), ("phase", 32): (None, 5)}
+    for (name, slots), figures in expected.items():
+        counts, ends = cycle_model.store_stream(name)
+        result = cycle_model.simulate(counts, ends, model.K, checks=True, slots=slots)
+        check.expect((result.first_stall, result.slots_peak) == figures,
+                     f"{name} at {slots} slots: first stall {result.first_stall}, "
+                     f"{result.slots_peak} slots")
 
 
 def self_test(fault):
@@ -489,6 +522,10 @@ def self_test(fault):
 # Throughput
 # ----------------------------------------------------------------------------
 
+def role(configuration):
+    return ROLES.get(configuration, f"design with {configuration.slots} slots")
+
+
 def link_rate(job):
     name, k, configuration, excess, offset = job
     return cycle_model.run_case(name, k, TABLE_PATTERNS, excess, offset,
@@ -501,7 +538,7 @@ def stalls(name, k, configuration, excess, offset):
                                   stop_on_stall=True, period=cycle_model.PATTERN_BEATS,
                                   **configuration._asdict())
     if not result.stalls and result.repeat is None:
-        raise RuntimeError(f"{name} at K={k}, {ROLES[configuration]}, excess {excess}, "
+        raise RuntimeError(f"{name} at K={k}, {role(configuration)}, excess {excess}, "
                            f"offset {offset}: no stall and no repeated state "
                            f"in {SWEEP_PATTERNS} patterns")
     return result.stalls > 0
@@ -682,6 +719,100 @@ def print_summary(chosen, smallest, bounds, found, starts, start_bound, full_swe
 
 
 # ----------------------------------------------------------------------------
+# Slot counts
+# ----------------------------------------------------------------------------
+
+def store_run(job):
+    name, configuration = job
+    counts, ends = cycle_model.store_stream(name)
+    return cycle_model.simulate(counts, ends, model.K, checks=True, **configuration._asdict())
+
+
+def slot_table(pool, slot_counts):
+    """The cases and the burst bound at K = 18 for the block with each slot
+    count, every burst placement swept, and the store streams."""
+    k = model.K
+    configurations = [DESIGN._replace(slots=slots) for slots in slot_counts]
+
+    jobs = [(name, k, configuration, 0, 0) for configuration in configurations
+            for name in FIXED_CASES + EXTRA_CASES]
+    rates = {(configuration, name): rate for (name, _, configuration, _, _), rate
+             in zip(jobs, pool.map(link_rate, jobs))}
+
+    # Burst bound over all placements
+    found = {(configuration, k): None for configuration in configurations}
+    burst_sweep(pool, {pair: list(range(SWEEP_OFFSETS)) for pair in found}, found)
+    bounds = {configuration: found[configuration, k][0] - 1 if found[configuration, k]
+              else EXCESS_LIMIT for configuration in configurations}
+    stalled = [configuration for configuration in configurations if found[configuration, k]]
+    jobs = [(configuration, k, found[configuration, k][1], found[configuration, k][0])
+            for configuration in stalled]
+    starts = dict(zip(stalled, pool.map(stalling_start, jobs)))
+
+    # Bursts at the bound and one above, and bursts that start a pattern
+    jobs = [("bursts", k, configuration, bounds[configuration] + step,
+             found[configuration, k][1]) for configuration in stalled for step in (0, 1)]
+    burst_rates = dict(zip([(job[2], job[3]) for job in jobs], pool.map(link_rate, jobs)))
+    pattern_start = {}
+    for configuration, _, best in pool.map(first_stall, [(configuration, k, [0], EXCESS_LIMIT)
+                                                         for configuration in configurations]):
+        pattern_start[configuration] = best[0] - 1 if best else EXCESS_LIMIT
+
+    jobs = [(name, configuration) for name in cycle_model.STORE_STREAMS
+            for configuration in configurations]
+    streams = dict(zip(jobs, pool.map(store_run, jobs)))
+
+    # Tables
+    width = 12
+    print()
+    print(f"Link rate at K={k}, beats per 100 clocks, {TABLE_PATTERNS} patterns, "
+          f"{configuration_name(DESIGN)}")
+    header = f"{'case':<56}" + "".join(f"{str(slots) + ' slots':>{width}}" for slots in slot_counts)
+    print(header)
+    print("-" * len(header))
+    for name in FIXED_CASES + EXTRA_CASES:
+        print(f"{cycle_model.CASES[name]:<56}"
+              + "".join(f"{format_rate(rates[configuration, name]):>{width}}"
+                        for configuration in configurations))
+    rows = (
+        ("burst bound, unknowns (worst placement)",
+         lambda c: bounds[c]),
+        ("worst placement, first burst beat in the pattern",
+         lambda c: starts.get(c, "-")),
+        ("bursts at the bound, rate",
+         lambda c: format_rate(burst_rates[c, bounds[c]]) if c in stalled else "-"),
+        ("bursts one above the bound, rate",
+         lambda c: format_rate(burst_rates[c, bounds[c] + 1]) if c in stalled else "-"),
+        ("burst bound for bursts that start a pattern",
+         lambda c: pattern_start[c]),
+    )
+    print()
+    for label, value in rows:
+        print(f"{label:<56}" + "".join(f"{value(c)!s:>{width}}" for c in configurations))
+
+    print()
+    print(f"Store streams at K={k}: first cycle with chan_ready low, counted from the first "
+          f"beat, cycles low and peak slots")
+    header = f"{'stream':<56}" + "".join(f"{str(slots) + ' slots':>{width + 4}}"
+                                         for slots in slot_counts)
+    print(header)
+    print("-" * len(header))
+    for name in cycle_model.STORE_STREAMS:
+        line = f"{cycle_model.STORE_CASES[name]:<56}"
+        for configuration in configurations:
+            result = streams[name, configuration]
+            first = "none" if result.first_stall is None else result.first_stall
+            line += f"{f'{first}, {len(result.ready_low)}, {result.slots_peak}':>{width + 4}}"
+        print(line)
+    print()
+    print(f"burst placements: all {SWEEP_OFFSETS} offsets of slice 0")
+
+    confirmed = all(burst_rates[c, bounds[c]] == 100.0 and burst_rates[c, bounds[c] + 1] < 100.0
+                    for c in stalled)
+    return confirmed
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -693,7 +824,12 @@ def main():
     parser.add_argument("--self-test-only", action="store_true")
     parser.add_argument("--full-sweep", action="store_true",
                         help="try all burst placements at every K and in every configuration")
+    parser.add_argument("--slots", type=int, nargs="+", metavar="N",
+                        help="only the cases and burst bound at K = 18 with N slots a slice")
     args = parser.parse_args()
+    for slots in args.slots or ():
+        if slots <= 0 or slots * model.ROWS % model.WORDS:
+            parser.error(f"{slots} slots do not fill whole macros of {model.WORDS} words")
 
     started = time.time()
     check, rows, back_to_back = self_test(args.fault)
@@ -705,6 +841,19 @@ def main():
     if check.failures:
         return 1
     if args.self_test_only:
+        return 0
+
+    if args.slots:
+        with ProcessPoolExecutor(max_workers=args.jobs) as pool:
+            try:
+                confirmed = slot_table(pool, args.slots)
+            except RuntimeError as error:
+                print(f"FAIL {error}")
+                return 1
+        print(f"\ntotal {time.time() - started:.1f} s")
+        if not confirmed:
+            print(f"FAIL burst bound not confirmed on {TABLE_PATTERNS} patterns")
+            return 1
         return 0
 
     try:

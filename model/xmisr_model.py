@@ -42,9 +42,15 @@ def flagged_channels(xflag):
     return channels
 
 
-def store_address(slot, row):
-    index = 32 * slot + row
-    return index % MACROS, index // MACROS
+def store_address(slot, row, slots=SLOTS, macros=MACROS):
+    """Macro and word of a row. Row i of slot s has the linear index
+    32s + i, which the macros take in rotation."""
+    if slots * ROWS != macros * WORDS:
+        raise ValueError(f"{slots} slots do not fill {macros} macros")
+    if not (0 <= slot < slots and 0 <= row < ROWS):
+        raise ValueError(f"no row {row} of slot {slot}")
+    index = ROWS * slot + row
+    return index % macros, index // macros
 
 
 def slice_part(word128, slice_index):
@@ -64,6 +70,8 @@ class Batch:
     pattern: int
     pattern_last: bool
     overflow: bool
+    slot: int = None
+    addresses: list = None
 
 
 class SliceFrontEnd:
@@ -266,9 +274,12 @@ class RunResult:
     batches: list = field(default_factory=list)
 
 
-def run(patterns, goldens, beats, k=K, eliminator="plain", keep_batches=False):
+def run(patterns, goldens, beats, k=K, eliminator="plain", keep_batches=False,
+        slots=SLOTS, macros=MACROS):
     """beats is a sequence of (data128, xflag128, pattern_end). Beats after
-    the end of pattern patterns-1 are not accepted and are ignored."""
+    the end of pattern patterns-1 are not accepted and are ignored. Each
+    kept batch holds the slot that its close takes and the (macro, word) of
+    each of its rows in a store of the given slots and macros."""
     if patterns < 1:
         raise ValueError("PATTERNS must be at least 1")
 
@@ -288,6 +299,14 @@ def run(patterns, goldens, beats, k=K, eliminator="plain", keep_batches=False):
         if pattern_end:
             pattern += 1
     done = pattern >= patterns
+
+    # Slots in rotation from slot 0 at the start of the run
+    if keep_batches:
+        for batches in closed:
+            for number, batch in enumerate(batches):
+                batch.slot = number % slots
+                batch.addresses = [store_address(batch.slot, row, slots, macros)
+                                   for row in range(ROWS)]
 
     # Elimination, accumulator and log capture
     accumulators = [0] * SLICES
