@@ -2,10 +2,18 @@
 # Makefile            synthesis and layout of hollyhock_xmisr
 # ============================================================================
 
-TOP        = hollyhock_xmisr
-NUM_CORES ?= 4
-SCAN      ?= 1
-FLOW_SDC  ?= constraints/flow.sdc
+TOP         = hollyhock_xmisr
+NUM_CORES  ?= 4
+SCAN       ?= 1
+FLOW_SDC   ?= constraints/flow.sdc
+FLOW_CONFIG ?= flow/config.mk
+
+# A core period other than the constraints' own 6.45 ns (the derivative's)
+CORE_PERIOD ?=
+PERIOD_ARG   = $(if $(CORE_PERIOD), CORE_PERIOD=$(CORE_PERIOD))
+ifneq ($(CORE_PERIOD),)
+export CORE_PERIOD
+endif
 RTL_FILES ?= rtl/xmisr_pkg.sv $(filter-out rtl/xmisr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 BUILD    ?= build/flow
@@ -44,14 +52,14 @@ PLACE_SCRIPTS     += flow/scan_stitch.tcl flow/scan_ports.tcl
 endif
 
 STAMP_synth     = $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
-STAMP_floorplan = $(STAMPS)/synth flow/config.mk $(FLOORPLAN_SCRIPTS)
+STAMP_floorplan = $(STAMPS)/synth $(sort flow/config.mk $(FLOW_CONFIG)) $(FLOORPLAN_SCRIPTS)
 STAMP_place     = $(STAMPS)/floorplan $(PLACE_SCRIPTS)
 STAMP_cts       = $(STAMPS)/place $(CTS_SCRIPTS)
 STAMP_route     = $(STAMPS)/cts $(ROUTE_SCRIPTS)
 STAMP_final     = $(STAMPS)/route $(FINAL_SCRIPTS)
 
 # The command lines count as settings, thread counts included
-SETTINGS_synth     = $(SYNTH_RUN)
+SETTINGS_synth     = $(SYNTH_RUN)$(PERIOD_ARG)
 SETTINGS_floorplan = $(ORFS_ARGS)
 SETTINGS_place     = $(ORFS_ARGS)
 SETTINGS_cts       = $(ORFS_ARGS)
@@ -91,10 +99,10 @@ $(NETLIST): $(STAMPS)/synth
 ORFS_HOME    = $(abspath $(BUILD)/orfs)
 ORFS_RESULTS = $(ORFS_HOME)/results/ihp-sg13g2/$(TOP)/base
 ORFS_ARGS = -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_HOME) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_HOME) \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) SCAN=$(SCAN) \
-  FLOW_BUILD=$(abspath $(BUILD)) FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) $(PNR_FLOW_ARGS)
+  FLOW_BUILD=$(abspath $(BUILD)) FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) $(PNR_FLOW_ARGS)$(PERIOD_ARG)
 ORFS = $(MAKE) --no-print-directory $(ORFS_ARGS)
 
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
@@ -186,6 +194,7 @@ include ci.mk
 -include checks.mk
 include parity.mk
 include revb.mk
+include deep.mk
 include size.mk
 include views.mk
 include paths.mk

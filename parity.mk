@@ -18,9 +18,9 @@ parity-sources: $(PARITY)/stamps/sources
 
 $(PARITY)/stamps/sources: FORCE
 	@mkdir -p $(@D)
-	@sha256sum rtl/* tb/* $(PARITY_PATCH) | sha256sum > $@.new
+	@sha256sum rtl/*.sv tb/* $(PARITY_PATCH) | sha256sum > $@.new
 	@if cmp -s $@.new $@ && test -d $(PARITY_SRC); then rm $@.new; else \
-	  rm -rf $(PARITY_SRC) && mkdir -p $(PARITY_SRC) && cp -r rtl tb $(PARITY_SRC)/ && \
+	  rm -rf $(PARITY_SRC) && mkdir -p $(PARITY_SRC)/rtl && cp rtl/*.sv $(PARITY_SRC)/rtl/ && cp -r tb $(PARITY_SRC)/ && \
 	  for patch in $(PARITY_PATCH); do patch -s -p1 -d $(PARITY_SRC) < $$patch || exit 1; done && \
 	  mv $@.new $@ && echo "parity sources patched in $(PARITY_SRC)"; fi
 
@@ -46,8 +46,8 @@ parity-synth: parity-sources
 ECO_BASE     ?= $(abspath build/flow)
 ECO_CHAINS   ?= $(ECO_BASE)/orfs/results/ihp-sg13g2/$(TOP)/base/scan_chains.txt
 ECO_SCRIPTS   = flow/eco_parity.tcl flow/report_final.tcl flow/image.tcl
-ECO_FROZEN    = $(abspath signoff/hollyhock_xmisr_parity.frozen.toml)
-STAMP_eco     = $(ECO_BASE)/6_final.odb $(ECO_CHAINS) $(ECO_SCRIPTS) flow/config.mk
+ECO_FROZEN   ?= $(abspath signoff/hollyhock_xmisr_parity.frozen.toml)
+STAMP_eco     = $(ECO_BASE)/6_final.odb $(ECO_CHAINS) $(ECO_SCRIPTS) $(sort flow/config.mk $(FLOW_CONFIG))
 SETTINGS_eco  = $(ORFS_ARGS)
 
 .PHONY: parity-layout eco-layout

@@ -23,9 +23,9 @@ parity-b-sources: $(PARITY_B)/stamps/sources
 define patched_sources
 build/$(1)/stamps/sources: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum rtl/* tb/* $$(PATCHES_$(1)) | sha256sum > $$@.new
+	@sha256sum rtl/*.sv tb/* $$(PATCHES_$(1)) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@ && test -d build/$(1)/src; then rm $$@.new; else \
-	  rm -rf build/$(1)/src && mkdir -p build/$(1)/src && cp -r rtl tb build/$(1)/src/ && \
+	  rm -rf build/$(1)/src && mkdir -p build/$(1)/src/rtl && cp rtl/*.sv build/$(1)/src/rtl/ && cp -r tb build/$(1)/src/ && \
 	  for patch in $$(PATCHES_$(1)); do patch -s -p1 -d build/$(1)/src < $$$$patch || exit 1; done && \
 	  mv $$@.new $$@ && echo "revision sources patched in build/$(1)/src"; fi
 endef

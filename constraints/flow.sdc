@@ -6,7 +6,8 @@
 
 source /opt/signoff/sdc.tcl
 
-set core_period 6.45
+# The deep-store derivative is timed at 7.14 ns and sets CORE_PERIOD
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 6.45}]
 set apb_period  20.0
 
 # ============================================================================

@@ -14,6 +14,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "keep_parity: $parity_flops parity capture flops held"
-if {$parity_flops != 12} {
-  error "keep_parity: expected 12 parity capture flops, found $parity_flops"
+
+# One a store macro
+set master [[ord::get_db] findMaster $::env(STORE_MACRO)]
+set store_macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getMaster] eq $master && [string match *u_store* [$inst getName]]} {
+    incr store_macros
+  }
+}
+if {$parity_flops != $store_macros} {
+  error "keep_parity: expected $store_macros parity capture flops, found $parity_flops"
 }

@@ -27,7 +27,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach slice {0 1 2 3 log} count {3 3 3 3 1} {
+set columns [store_columns]
+foreach slice {0 1 2 3 log} count [list $columns $columns $columns $columns 1] {
   set names [expr {[dict exists $found $slice] ? [dict get $found $slice] : {}}]
   if {[llength $names] != $count} {
     utl::error FLW 901 "expected $count macros of slice $slice, found [llength $names]"

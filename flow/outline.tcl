@@ -182,7 +182,8 @@ lassign $::env(CORE_MARGINS) margin_x margin_y
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set utilization $::env(START_UTILIZATION)
 set free_needed [expr {$cell_area / $utilization}]
-set blocked     [expr {13 * ($macro_w + 2 * $halo_x) * ($macro_h + 2 * $halo_y)}]
+set macros      [expr {4 * [store_columns] + 1}]
+set blocked     [expr {$macros * ($macro_w + 2 * $halo_x) * ($macro_h + 2 * $halo_y)}]
 set b [expr {8 * $margin_y + 6 * $margin_x}]
 for {set pass 0} {$pass < 6} {incr pass} {
   set c [expr {4 * $margin_x * $margin_y - $free_needed - $blocked}]
@@ -208,19 +209,28 @@ foreach entry $plan {
   lassign $entry slice column x y orient
   if {$slice eq "log"} {
     set log_west $x
+    set log_north [expr {$y + $macro_h}]
     continue
   }
   set store_east  [expr {max($store_east, $x + $macro_w)}]
   set store_south [expr {min($store_south, $y)}]
 }
 set keepout [keepout_box $die]
-set spine_width [expr {$log_west - $store_east - 2 * $halo_x}]
 set band_height [expr {$store_south - $halo_y - $margin_y}]
 set faults {}
 if {$store_east + $halo_x > [lindex $keepout 0]} {
   lappend faults "the store block reaches into the keep-out"
 }
-if {$spine_width < 0} {
+
+# A log in the band leaves the spine its whole width, up to the core edge
+if {$log_north <= $store_south} {
+  set spine_width [expr {$width - $margin_x - $store_east - $halo_x}]
+  set overlap [expr {$log_north + $halo_y > $store_south - $halo_y}]
+} else {
+  set spine_width [expr {$log_west - $store_east - 2 * $halo_x}]
+  set overlap [expr {$spine_width < 0}]
+}
+if {$overlap} {
   lappend faults "the log macro overlaps the store block"
 }
 

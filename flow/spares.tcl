@@ -23,6 +23,12 @@ set ::pitch      [um $::env(SPARE_PITCH)]
 set ::hot_pitch  [um $::env(SPARE_HOT_PITCH)]
 set ::read_pitch [um $::env(SPARE_READ_PITCH)]
 set ::reach      [um $::env(SPARE_REACH)]
+
+# Islands may be placed to a shorter reach than the one checked, which
+# leaves margin at the grid corners
+if {[info exists ::env(SPARE_PLACE_REACH)]} {
+  set ::reach [um $::env(SPARE_PLACE_REACH)]
+}
 set ::margin     [um 2.0]
 
 # ----------------------------------------------------------------------------
