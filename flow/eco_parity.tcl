@@ -16,9 +16,6 @@ set dbu     [$block getDbUnitsPerMicron]
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
 
-set slices       4
-set macros       3
-set row_bits     19
 set fanout_limit 8
 
 set ::eco_cells   {}
@@ -154,6 +151,24 @@ proc eco_xor_tree {inputs prefix {invert 0}} {
   return [lindex $inputs 0]
 }
 
+# A tree in which every input passes the same number of gates, give or
+# take one: the inputs beyond the largest power of two are paired first
+proc eco_xor_tree_balanced {inputs prefix} {
+  set full 1
+  while {2 * $full <= [llength $inputs]} {
+    set full [expr {2 * $full}]
+  }
+  set next {}
+  set pairs [expr {[llength $inputs] - $full}]
+  for {set k 0} {$k < $pairs} {incr k} {
+    lassign [lrange $inputs [expr {2 * $k}] [expr {2 * $k + 1}]] a b
+    set point [eco_midpoint [lindex $a 1] [lindex $b 1]]
+    set net   [eco_gate sg13g2_xor2_1 [eco_name $prefix] [list A [lindex $a 0] B [lindex $b 0]] $point]
+    lappend next [list $net $point]
+  }
+  eco_xor_tree [concat $next [lrange $inputs [expr {2 * $pairs}] end]] $prefix
+}
+
 # Nets that carry the same signal as net through buffers and inverter
 # pairs: the whole repeater tree that net belongs to, in the same sense
 proc eco_is_inverter {inst} {
@@ -276,6 +291,44 @@ proc eco_target {inst} {
 }
 
 # ============================================================================
+# Store shape
+# ============================================================================
+
+set slices 0
+while {[$block findInst "g_slice\[$slices\].u_slice.u_store.captured\[6\]\$_DFF_PP0_"] ne "NULL"} {
+  incr slices
+}
+
+set counts {}
+for {set s 0} {$s < $slices} {incr s} {
+  set count 0
+  while {[$block findInst "g_slice\[$s\].u_slice.u_store.g_macro\[$count\].u_macro.u_macro"] ne "NULL"} {
+    incr count
+  }
+  lappend counts $count
+}
+if {[llength [lsort -unique $counts]] != 1} {
+  error "eco: slices hold different numbers of store macros ([join $counts {, }])"
+}
+set macros [lindex $counts 0]
+
+set captures 0
+while {[$block findInst "g_slice\[0\].u_slice.u_store.read_capture\[$captures\]\$_DFF_P_"] ne "NULL"} {
+  incr captures
+}
+if {$macros == 0 || $captures == 0 || $captures % $macros} {
+  error "eco: $captures read capture flops do not divide among $macros macros"
+}
+set row_bits [expr {$captures / $macros}]
+
+# The read track's macro field has two bits, and STATUS bits 11:8 hold one
+# flag a slice
+if {$slices != 4 || $macros < 2 || $macros > 4} {
+  error "eco: a store of $slices slices with $macros macros each is outside this change"
+}
+puts "eco: $slices slices, $macros store macros a slice, $row_bits row bits"
+
+# ============================================================================
 # Base figures
 # ============================================================================
 
@@ -316,6 +369,11 @@ proc eco_remove_dead {net} {
   }
 }
 
+set write_tree [expr {[info exists ::env(ECO_PARITY_WRITE_TREE)] ? $::env(ECO_PARITY_WRITE_TREE) : "delayed"}]
+if {$write_tree ni {delayed balanced}} {
+  error "eco: ECO_PARITY_WRITE_TREE is $write_tree, not delayed or balanced"
+}
+
 for {set s 0} {$s < $slices} {incr s} {
   set store "g_slice\[$s\].u_slice.u_store"
   for {set m 0} {$m < $macros} {incr m} {
@@ -324,18 +382,25 @@ for {set s 0} {$s < $slices} {incr s} {
       set data [eco_inst "$store.macro_data\[[expr {$m * $row_bits + $i}]\]\$_DFF_P_"]
       lappend inputs [list [eco_output $data] [eco_center $data]]
     }
-    lassign [eco_xor_tree [lsort -integer -index {1 0} $inputs] "wpar_s${s}_m${m}"] root root_point
+    set inputs [lsort -integer -index {1 0} $inputs]
 
     # The SRAM's data pins need about 0.33 ns of hold at the fast corner, and
-    # the shortest input of the tree passes only three gates: a delay cell
-    # holds the parity as the base's hold cells held the spare flop's, and a
-    # buffer drives the wire to the pin
-    set delayed [eco_gate sg13g2_dlygate4sd3_1 [eco_name wpar_s${s}_m${m}] [list A $root] $root_point]
-    set parity  [eco_gate sg13g2_buf_4 [eco_name wpar_s${s}_m${m}] [list A $delayed] $root_point]
+    # the shortest input of the plain tree passes only three gates: a delay
+    # cell holds the parity as the base's hold cells held the spare flop's,
+    # and a buffer drives the wire to the pin. A balanced tree passes every
+    # input through four gates or five, which holds the pin by itself, and
+    # its root drives the pin.
+    if {$write_tree eq "balanced"} {
+      set parity [lindex [eco_xor_tree_balanced $inputs "wpar_s${s}_m${m}"] 0]
+    } else {
+      lassign [eco_xor_tree $inputs "wpar_s${s}_m${m}"] root root_point
+      set delayed [eco_gate sg13g2_dlygate4sd3_1 [eco_name wpar_s${s}_m${m}] [list A $root] $root_point]
+      set parity  [eco_gate sg13g2_buf_4 [eco_name wpar_s${s}_m${m}] [list A $delayed] $root_point]
+    }
 
     # The macro pin leaves the spare flop's net for the parity
     set macro [eco_inst "$store.g_macro\[$m\].u_macro.u_macro"]
-    set pin   [$macro findITerm "A_DIN\[19\]"]
+    set pin   [$macro findITerm "A_DIN\[$row_bits\]"]
     set old   [$pin getNet]
     $pin disconnect
     $pin connect $parity
@@ -404,7 +469,7 @@ for {set s 0} {$s < $slices} {incr s} {
 # ============================================================================
 
 # The row select into the eliminator already exists for bits 0 to K: for
-# each bit, the first gate that the capture flops of all three macros reach
+# each bit, the first gate that the capture flops of every macro reach
 # carries the row bit, straight or inverted. Its sense follows from the
 # unate gates on the way, and the selects of bit 0 also choose the parity
 # bit.
@@ -480,10 +545,10 @@ proc eco_cone_starts {net depth} {
 }
 
 # Returns the gate whose output is row bit i, and its sense: 1 for the bit,
-# -1 for its inverse. Of the gates that all three capture flops reach, the
-# nearest is taken whose cone holds only those flops and the macro field,
-# since synthesis can merge the select into the eliminator's own gates.
-# Returns nothing where no net carries the bare row bit.
+# -1 for its inverse. Of the gates that the capture flops of every macro
+# reach, the nearest is taken whose cone holds only those flops and the
+# macro field, since synthesis can merge the select into the eliminator's
+# own gates. Returns nothing where no net carries the bare row bit.
 proc eco_row_gate {store i} {
   set cones {}
   set allowed [lmap bit {4 5} { [eco_inst "$store.captured\[$bit\]\$_DFF_PP0_"] getName }]
@@ -494,10 +559,17 @@ proc eco_row_gate {store i} {
   }
   set candidates {}
   dict for {inst entry} [lindex $cones 0] {
-    if {![dict exists [lindex $cones 1] $inst] || ![dict exists [lindex $cones 2] $inst]} continue
-    set deepest [tcl::mathfunc::max [lindex $entry 0] \
-                   [lindex [dict get [lindex $cones 1] $inst] 0] [lindex [dict get [lindex $cones 2] $inst] 0]]
-    lappend candidates [list $inst $deepest]
+    set deepest [lindex $entry 0]
+    foreach cone [lrange $cones 1 end] {
+      if {![dict exists $cone $inst]} {
+        set deepest -1
+        break
+      }
+      set deepest [expr {max($deepest, [lindex [dict get $cone $inst] 0])}]
+    }
+    if {$deepest >= 0} {
+      lappend candidates [list $inst $deepest]
+    }
   }
   foreach candidate [lsort -integer -index 1 $candidates] {
     set gate [lindex $candidate 0]
@@ -517,14 +589,25 @@ proc eco_row_gate {store i} {
   return {}
 }
 
+# Data pins of a mux on the macro field, one net a macro. A field value
+# past the last macro reads macro 0, as the store's default branch does:
+# with three macros, 3 selects macro 0.
+proc eco_field_inputs {nets} {
+  set pins {}
+  for {set k 0} {$k < 4} {incr k} {
+    lappend pins A$k [lindex $nets [expr {$k < [llength $nets] ? $k : 0}]]
+  }
+  return $pins
+}
+
 set flags {}
 for {set s 0} {$s < $slices} {incr s} {
   set store "g_slice\[$s\].u_slice.u_store"
 
-  # The read track's macro field, in which 3 selects macro 0. Its flops
-  # start the row select into the eliminator, the slowest path of the
-  # read, so the muxes that the check adds stand beside them and the long
-  # wires go to their data inputs and outputs instead.
+  # The read track's macro field. Its flops start the row select into the
+  # eliminator, the slowest path of the read, so the muxes that the check
+  # adds stand beside them and the long wires go to their data inputs and
+  # outputs instead.
   set field_low   [eco_inst "$store.captured\[4\]\$_DFF_PP0_"]
   set field_high  [eco_inst "$store.captured\[5\]\$_DFF_PP0_"]
   set field_point [eco_midpoint [eco_center $field_low] [eco_center $field_high]]
@@ -547,10 +630,10 @@ for {set s 0} {$s < $slices} {incr s} {
       lappend bits [eco_output [eco_inst "$store.read_capture\[[expr {$m * $row_bits + $i}]\]\$_DFF_P_"]]
     }
     set row_bit [eco_gate sg13g2_mux4_1 [eco_name rsel_s$s] \
-                   [list A0 [lindex $bits 0] A1 [lindex $bits 1] A2 [lindex $bits 2] A3 [lindex $bits 0] \
-                         S0 [eco_tap [eco_output $field_low] $field_point] \
-                         S1 [eco_tap [eco_output $field_high] $field_point]] $field_point]
-    puts "eco: row bit $i of [eco_plain $field_low] has no bare net; a mux selects it from the capture flops"
+                   [concat [eco_field_inputs $bits] \
+                      [list S0 [eco_tap [eco_output $field_low] $field_point] \
+                            S1 [eco_tap [eco_output $field_high] $field_point]]] $field_point]
+    puts "eco: row bit $i of $store has no bare net; a mux selects it from the capture flops"
     lappend inputs [list $row_bit $field_point]
   }
   lassign [eco_xor_tree [lsort -integer -index {1 0} $inputs] "rchk_s$s"] row_xor point
@@ -563,8 +646,7 @@ for {set s 0} {$s < $slices} {incr s} {
   set macro_low  [eco_tap [eco_output $field_low] $field_point]
   set macro_high [eco_tap [eco_output $field_high] $field_point]
   set row_parity [eco_gate sg13g2_mux4_1 [eco_name rpar_s$s] \
-                    [list A0 [lindex $parity 0] A1 [lindex $parity 1] A2 [lindex $parity 2] \
-                          A3 [lindex $parity 0] S0 $macro_low S1 $macro_high] $field_point]
+                    [concat [eco_field_inputs $parity] [list S0 $macro_low S1 $macro_high]] $field_point]
 
   # With an odd number of inverted bits the last gate is an xnor
   set master [expr {$inverted % 2 ? "sg13g2_xnor2_1" : "sg13g2_xor2_1"}]
