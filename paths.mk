@@ -12,7 +12,7 @@ WORST_PATHS_JOBS ?= 3
 # The setup and hold paths of the run's layout and parasitics, timed again
 # with the committed constraints and held to the run's own reports
 worst-paths:
-	WORST_PATHS_RUN=$(WORST_PATHS_RUN) WORST_PATHS_OUT=$(WORST_PATHS_OUT) \
+	WORST_PATHS_RUN=$(WORST_PATHS_RUN) WORST_PATHS_OUT=$(WORST_PATHS_OUT) WORST_PATHS_TOP=$(TOP) \
 	  WORST_PATHS_WORK=$(WORST_PATHS_WORK) WORST_PATHS_JOBS=$(WORST_PATHS_JOBS) \
 	  openroad -exit -no_init -threads 1 scripts/worst_paths.tcl
 

@@ -7,7 +7,8 @@
 # the start of placement, and CHECK_PENDING another pending list than
 # signoff/pending. The flow settings are read from the environment
 # where the make file exports them, else from flow/config.mk and the
-# platform's settings behind it (CHECK_CONFIG overrides the path).
+# platform's settings behind it (CHECK_CONFIG overrides the path, and must
+# be the derivative's flow/deep/config.mk for hollyhock_xmisr_deep).
 
 # ============================================================================
 # Targets
@@ -105,8 +106,9 @@ set script_dir [file dirname [file normalize [info script]]]
 set config [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG)
                   : [file join $script_dir .. flow config.mk]}]
 
-set setting_names {DIE_AREA CORE_AREA START_UTILIZATION FUSE_KEEPOUT MACRO_PLACE_HALO
-                   STORE_MACRO STORE_COLUMN_GAP STORE_CHANNEL STORE_BACK_GAP SPARE_REACH
+set setting_names {DESIGN_NAME DIE_AREA CORE_AREA START_UTILIZATION FUSE_KEEPOUT MACRO_PLACE_HALO
+                   STORE_MACRO STORE_COLUMN_GAP STORE_CHANNEL STORE_BACK_GAP LOG_MACRO_SITE
+                   SPARE_REACH SPARE_PLACE_REACH
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER TECH_LEF SC_LEF ADDITIONAL_LEFS}
 
 # make reads the settings as the flow does, platform defaults included
@@ -150,6 +152,11 @@ proc setting {name} {
   return $value
 }
 
+# Settings that only a derivative gives
+proc optional_setting {name} {
+  dict get $::settings $name
+}
+
 # ============================================================================
 # Design
 # ============================================================================
@@ -191,6 +198,9 @@ proc note {text} {
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
+if {[$block getName] ne [setting DESIGN_NAME]} {
+  error "check_floorplan: $design holds [$block getName], but $config is for [setting DESIGN_NAME] (set CHECK_CONFIG)"
+}
 puts "check_floorplan: $design against $config"
 
 proc microns {box} {
@@ -330,14 +340,23 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
   }
 }
 
-# Store block, a row of three a slice with slice 0 at the south, every row
-# facing its channel, at the northwest of the core
+# Store block, one row a slice with slice 0 at the south, every row facing
+# its channel, at the northwest of the core. The base has three macros a
+# slice and the deep-store derivative four, so the count is taken from the
+# fullest row.
+set column_count [tcl::mathfunc::max 0 {*}[lmap insts [dict values $rows] {llength $insts}]]
+set column_word  [lindex {none one two three four five six seven eight nine} $column_count]
+if {$column_word eq ""} {
+  set column_word $column_count
+}
+
 set block_ok 1
 set row_boxes {}
-set columns {}
+set column_xs {}
 foreach slice {0 1 2 3} orient $store_orients {
-  if {![dict exists $rows $slice] || [llength [dict get $rows $slice]] != 3} {
-    fail "slice $slice has [expr {[dict exists $rows $slice] ? [llength [dict get $rows $slice]] : 0}] store macros, not 3"
+  set count [expr {[dict exists $rows $slice] ? [llength [dict get $rows $slice]] : 0}]
+  if {!$count || $count != $column_count} {
+    fail "slice $slice has $count store macros, not $column_count"
     set block_ok 0
     continue
   }
@@ -348,16 +367,19 @@ foreach slice {0 1 2 3} orient $store_orients {
   check [expr {$facing eq $orient}] "slice $slice's store macros are $facing ($orient faces its channel)"
   set gaps {}
   set even 1
-  for {set column 1} {$column < 3} {incr column} {
+  for {set column 1} {$column < $column_count} {incr column} {
     set gap [expr {[lindex $boxes $column 0] - [lindex $boxes $column-1 2]}]
     lappend gaps [format %.2f $gap]
     if {abs($gap - [setting STORE_COLUMN_GAP]) > $column_margin} {
       set even 0
     }
   }
-  check $even "slice $slice's store macros [join $gaps { and }] um apart ([setting STORE_COLUMN_GAP] um)"
-  lappend row_boxes [list [lindex $boxes 0 0] [lindex $boxes 0 1] [lindex $boxes 2 2] [lindex $boxes 0 3]]
-  lappend columns [lmap box $boxes {lindex $box 0}]
+  if {[llength $gaps] > 1} {
+    set gaps "[join [lrange $gaps 0 end-1] {, }] and [lindex $gaps end]"
+  }
+  check $even "slice $slice's store macros $gaps um apart ([setting STORE_COLUMN_GAP] um)"
+  lappend row_boxes [list [lindex $boxes 0 0] [lindex $boxes 0 1] [lindex $boxes end 2] [lindex $boxes 0 3]]
+  lappend column_xs [lmap box $boxes {lindex $box 0}]
 }
 
 if {$block_ok} {
@@ -367,14 +389,14 @@ if {$block_ok} {
       [format "store rows %d and %d are %.2f um apart (%s um)" $lower [expr {$lower + 1}] $gap $wanted]
   }
   set aligned 1
-  foreach row $columns {
-    foreach x $row x0 [lindex $columns 0] {
+  foreach row $column_xs {
+    foreach x $row x0 [lindex $column_xs 0] {
       if {abs($x - $x0) > $column_margin} {
         set aligned 0
       }
     }
   }
-  check $aligned "store macros stand in three columns"
+  check $aligned "store macros stand in $column_word columns"
   lassign $core core_x0 core_y0 core_x1 core_y1
   set west  [expr {[lindex $row_boxes 0 0] - $core_x0}]
   set north [expr {$core_y1 - [lindex $row_boxes 3 3]}]
@@ -389,9 +411,27 @@ if {$block_ok} {
 check [expr {abs([setting FUSE_KEEPOUT] - $keepout_size) < 1e-6}] "FUSE_KEEPOUT is [setting FUSE_KEEPOUT] um ($keepout_size um)"
 set keepout [list [expr {$die_x1 - $keepout_size}] [expr {$die_y1 - $keepout_size}] $die_x1 $die_y1]
 
+set log_site [optional_setting LOG_MACRO_SITE]
+if {$log_site ni {"" band}} {
+  error "check_floorplan: LOG_MACRO_SITE is band or unset, not $log_site"
+}
+
+# The log stands under the keep-out, or with LOG_MACRO_SITE = band at the top
+# of the south band, flush east and pins up, its halo on that of slice 0's row
 check [expr {[llength $log_macros] == 1}] "one log macro beside the store block ([llength $log_macros] found)"
 foreach inst $log_macros {
   set box [microns [$inst getBBox]]
+  if {$log_site eq "band"} {
+    set slice_south [expr {[dict exists $rows 0]
+                           ? [tcl::mathfunc::min {*}[lmap macro [dict get $rows 0] {lindex [microns [$macro getBBox]] 1}]] : 0}]
+    set below [expr {$slice_south - [lindex $box 3]}]
+    set east  [expr {[lindex $core 2] - [lindex $box 2]}]
+    set side  [expr {$below >= 0 ? "below" : "above"}]
+    check [expr {[$inst getOrient] eq "MX" && abs($below - 2 * $halo_y) <= $row_margin && $east >= 0 && $east <= $column_margin}] \
+      [format "log macro %s at the top of the south band, flush east, pins up (%s, %.2f um %s slice 0's row, %.2f um from the east edge)" \
+         [$inst getName] [$inst getOrient] [expr {abs($below)}] $side $east]
+    continue
+  }
   set store_east [expr {[llength $row_boxes] ? [tcl::mathfunc::max {*}[lmap row $row_boxes {lindex $row 2}]] : 0}]
   check [expr {[lindex $box 0] >= $store_east && [lindex $box 3] <= [lindex $keepout 1]}] \
     "log macro [$inst getName] lies east of the store block and south of the keep-out"
@@ -852,6 +892,11 @@ set band_width [expr {double($reach) / $spare_bands}]
 set bands      [lrepeat [expr {$spare_bands + 1}] 0]
 set far        {}
 set worst      {}
+
+# A derivative may place its islands to a shorter reach than the one held
+# here. Detailed placement can still move a register a little past it.
+set place_reach [optional_setting SPARE_PLACE_REACH]
+set past_place  0
 foreach inst $registers {
   lassign [$inst getLocation] x y
   set nearest [nearest_island $x $y]
@@ -867,6 +912,9 @@ foreach inst $registers {
   if {$gap > $reach_dbu} {
     lappend far [list [$inst getName] $distance]
   }
+  if {$place_reach ne "" && $distance > $place_reach} {
+    incr past_place
+  }
   if {$worst eq {} || $distance > [lindex $worst 1]} {
     set worst [list [$inst getName] $distance $number]
   }
@@ -879,6 +927,11 @@ check [expr {[llength $registers] && ![llength $far]}] \
   "every register within $reach um of an island ([llength $far] of [llength $registers] beyond) [first_few $far_shown]"
 if {$worst ne {}} {
   note [format "farthest register %s, %.1f um from spare_i%s" {*}$worst]
+}
+if {$place_reach ne "" && $worst ne {}} {
+  set noun [expr {$past_place == 1 ? "register" : "registers"}]
+  note [format "islands placed to %s um (SPARE_PLACE_REACH), %d %s now beyond it, the farthest %.1f um inside the %s um reach" \
+          $place_reach $past_place $noun [expr {$reach - [lindex $worst 1]}] $reach]
 }
 set shown {}
 for {set band 0} {$band < $spare_bands} {incr band} {
@@ -1210,9 +1263,9 @@ check [expr {![llength $chain_faults]}] "chains run from scan_in to scan_out, wi
 
 # The parity revision takes over bit K+1 of every store macro. Its write-data
 # flops are constant and its read-capture flops are unread in this design, so
-# synthesis and the floorplan step can drop them. Each of the 24 must be kept
-# and wired to its macro pin through buffers, or through inverters in pairs,
-# which timing repair puts in as well.
+# synthesis and the floorplan step can drop them. Both flops of every store
+# macro must be kept and wired to its macro pin through buffers, or through
+# inverters in pairs, which timing repair puts in as well.
 set repeater_cells {^sg13g2_(buf|dlygate)}
 set inverter_cells {^sg13g2_inv_}
 
@@ -1252,11 +1305,11 @@ set parity_flops [dict create]
 foreach inst [$block getInsts] {
   set name [unescaped [$inst getName]]
   if {[[$inst getMaster] isBlock]} {
-    if {[regexp {^g_slice\[([0-3])\]\.u_slice\.u_store\.g_macro\[([0-2])\]\.} $name -> slice macro]} {
+    if {[regexp {^g_slice\[([0-3])\]\.u_slice\.u_store\.g_macro\[([0-9]+)\]\.} $name -> slice macro]} {
       dict set store_macros "$slice $macro" $inst
     }
   } elseif {[is_flop $inst]
-            && [regexp {^g_slice\[([0-3])\]\.u_slice\.u_store\.(write|read)_parity\[([0-2])\]($|[^\[])} $name -> slice kind macro]} {
+            && [regexp {^g_slice\[([0-3])\]\.u_slice\.u_store\.(write|read)_parity\[([0-9]+)\]($|[^\[])} $name -> slice kind macro]} {
     dict lappend parity_flops "$kind $slice $macro" $inst
   }
 }
@@ -1268,7 +1321,7 @@ set absent  {}
 set unwired {}
 foreach kind $kinds {
   foreach slice {0 1 2 3} {
-    foreach macro {0 1 2} {
+    for {set macro 0} {$macro < $column_count} {incr macro} {
       set register "g_slice\[$slice\].u_slice.u_store.${kind}_parity\[$macro\]"
       if {![dict exists $parity_flops "$kind $slice $macro"]} {
         lappend absent $register
@@ -1292,9 +1345,9 @@ foreach kind $kinds {
     }
   }
 }
-set expected [expr {12 * [llength $kinds]}]
+set expected [expr {4 * $column_count * [llength $kinds]}]
 check [expr {![llength $absent]}] \
-  "parity [join $kinds { and }] flops of bit K+1 of the 12 store macros kept ([expr {$expected - [llength $absent]}] of $expected) [first_few $absent]"
+  "parity [join $kinds { and }] flops of bit K+1 of the [expr {4 * $column_count}] store macros kept ([expr {$expected - [llength $absent]}] of $expected) [first_few $absent]"
 check [expr {![llength $unwired]}] \
   "parity flops wired to bit $parity_bit of their macros, write data to A_DIN and capture from A_DOUT [first_few $unwired]"
 
