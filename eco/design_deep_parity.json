@@ -68,7 +68,8 @@
    "+test=parity_single,parity_overlap",
    "+test=parity_double,parity_clear,parity_twice",
    "+test=parity_sweep,parity_slices,parity_run_end,parity_last",
-   "+test=parity_random +seed=3"
+   "+test=parity_random +seed=3",
+   "+test=store_deep"
   ]
  },
  "spec": "doc/specification.rst",
