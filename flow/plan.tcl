@@ -56,11 +56,12 @@ proc macro_plan {core die macro_w macro_h} {
 
   # Log macro flush east under the keep-out, pins down to its writer.  Where
   # a wider store block leaves too narrow a spine beside it, the log stands
-  # at the top of the band instead, pins up to its writer in the spine.
+  # in the band instead, LOG_BAND_GAP below slice 0's row so that the band
+  # stays open into the spine, pins up to its writer.
   set x [snap_down [expr {$cx1 - $macro_w}] $cx0 $site]
   if {[info exists ::env(LOG_MACRO_SITE)] && $::env(LOG_MACRO_SITE) eq "band"} {
     set halo_y [lindex $::env(MACRO_PLACE_HALO) 1]
-    set y [snap_down [expr {$y0 - 2 * $halo_y - $macro_h}] $cy0 $row]
+    set y [snap_down [expr {$y0 - 2 * $halo_y - $::env(LOG_BAND_GAP) - $macro_h}] $cy0 $row]
     lappend plan [list log 0 $x $y MX]
   } else {
     set y [snap_down [expr {[lindex [keepout_box $die] 1] - $macro_h}] $cy0 $row]

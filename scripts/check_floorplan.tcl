@@ -107,7 +107,7 @@ set config [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG)
                   : [file join $script_dir .. flow config.mk]}]
 
 set setting_names {DESIGN_NAME DIE_AREA CORE_AREA START_UTILIZATION FUSE_KEEPOUT MACRO_PLACE_HALO
-                   STORE_MACRO STORE_COLUMN_GAP STORE_CHANNEL STORE_BACK_GAP LOG_MACRO_SITE
+                   STORE_MACRO STORE_COLUMN_GAP STORE_CHANNEL STORE_BACK_GAP LOG_MACRO_SITE LOG_BAND_GAP
                    SPARE_REACH SPARE_PLACE_REACH
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER TECH_LEF SC_LEF ADDITIONAL_LEFS}
 
@@ -416,8 +416,9 @@ if {$log_site ni {"" band}} {
   error "check_floorplan: LOG_MACRO_SITE is band or unset, not $log_site"
 }
 
-# The log stands under the keep-out, or with LOG_MACRO_SITE = band at the top
-# of the south band, flush east and pins up, its halo on that of slice 0's row
+# The log stands under the keep-out, or with LOG_MACRO_SITE = band in the
+# south band, flush east and pins up, LOG_BAND_GAP between its halo and that
+# of slice 0's row
 check [expr {[llength $log_macros] == 1}] "one log macro beside the store block ([llength $log_macros] found)"
 foreach inst $log_macros {
   set box [microns [$inst getBBox]]
@@ -427,9 +428,13 @@ foreach inst $log_macros {
     set below [expr {$slice_south - [lindex $box 3]}]
     set east  [expr {[lindex $core 2] - [lindex $box 2]}]
     set side  [expr {$below >= 0 ? "below" : "above"}]
-    check [expr {[$inst getOrient] eq "MX" && abs($below - 2 * $halo_y) <= $row_margin && $east >= 0 && $east <= $column_margin}] \
-      [format "log macro %s at the top of the south band, flush east, pins up (%s, %.2f um %s slice 0's row, %.2f um from the east edge)" \
-         [$inst getName] [$inst getOrient] [expr {abs($below)}] $side $east]
+    set gap [optional_setting LOG_BAND_GAP]
+    if {$gap eq ""} {
+      set gap 0
+    }
+    check [expr {[$inst getOrient] eq "MX" && abs($below - 2 * $halo_y - $gap) <= $row_margin && $east >= 0 && $east <= $column_margin}] \
+      [format "log macro %s in the south band, flush east, pins up (%s, %.2f um %s slice 0's row for %.0f um, %.2f um from the east edge)" \
+         [$inst getName] [$inst getOrient] [expr {abs($below)}] $side [expr {2 * $halo_y + $gap}] $east]
     continue
   }
   set store_east [expr {[llength $row_boxes] ? [tcl::mathfunc::max {*}[lmap row $row_boxes {lindex $row 2}]] : 0}]

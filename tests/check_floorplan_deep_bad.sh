@@ -103,7 +103,7 @@ expect_failure() {
 
 expect_failure column4_r90 '17 macros in R0 or MX'
 expect_failure column4_off_row "slice 1's store macros share one row"
-expect_failure log_under_keepout 'log macro .* at the top of the south band'
+expect_failure log_under_keepout 'log macro .* in the south band, flush east'
 expect_failure column4_parity_missing 'parity write and read flops of bit K+1 of the 16 store macros'
 
 # The base's settings must be refused for the derivative's top

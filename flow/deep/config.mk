@@ -21,8 +21,11 @@ export CORE_AREA = 10.08 11.34 2298.76 1720.29
 # Macro placement
 # ----------------------------------------------------------------------------
 
-# Rows of four macros leave no spine beside a log under the keep-out
+# Rows of four macros leave no spine beside a log under the keep-out. The
+# log stands in the band, 200 um below the store block, so that the drains
+# and the log's own wiring reach the spine across the band's whole east end.
 export LOG_MACRO_SITE = band
+export LOG_BAND_GAP   = 200
 
 # ----------------------------------------------------------------------------
 # Placement
