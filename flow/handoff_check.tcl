@@ -47,6 +47,9 @@ proc model_arcs {text} {
 read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
 set top   [$block getName]
+if {$top ne $::env(VIEW_TOP)} {
+  error "handoff_check: the layout's top cell is $top, the views are named $::env(VIEW_TOP)"
+}
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set ports [dict create]
@@ -266,8 +269,9 @@ proc check_sdc {} {
   read_spef $::env(VIEW_SPEF_$corner)
   read_sdc $dir/${top}_$mode.sdc
   set clocks [lsort [lmap clock [all_clocks] {list [get_name $clock] [format %.2f [get_property $clock period]]}]]
-  if {[concat {*}$clocks] ne $::env(VIEW_CLOCKS)} {
-    fail "clocks $clocks, expected $::env(VIEW_CLOCKS)"
+  set expected [lsort [lmap {name period} $::env(VIEW_CLOCKS) {list $name [format %.2f $period]}]]
+  if {$clocks ne $expected} {
+    fail "clocks $clocks, expected $expected"
   }
   foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} {
@@ -298,7 +302,8 @@ proc check_liberty {} {
   if {![llength $cell]} {
     error "$path has no cell $top"
   }
-  set periods [dict create core_clk 6.45 apb_pclk 20.0]
+  set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 6.45}]
+  set periods [dict create core_clk $core_period apb_pclk 20.0]
   dict for {name kind} $ports {
     if {[lindex $kind 1] in {POWER GROUND}} continue
     if {![dict exists $arcs $name]} {
