@@ -35,3 +35,11 @@ SPARE_MAP_OUT  ?= runs/spare_islands.svg
 .PHONY: spare-map
 spare-map:
 	python3 scripts/spare_map.py $(SPARE_MAP_DEF) $(SPARE_MAP_OUT) $(if $(SPARE_MAP_USED),--used $(SPARE_MAP_USED))
+
+# Nets across each channel between macro rows, at cuts along it
+CHANNEL_ODB  ?= $(abspath $(DEEP))/6_final.odb
+CHANNEL_CUTS ?= 450 900 1350 1790
+
+.PHONY: channel-load
+channel-load:
+	CHANNEL_ODB=$(CHANNEL_ODB) CHANNEL_CUTS='$(CHANNEL_CUTS)' $(PNR_EXE) -exit -no_init -threads 1 scripts/channel_load.tcl
