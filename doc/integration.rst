@@ -27,14 +27,14 @@ release 1.4 has 0.98 ns of setup slack (run 24).
 
 Each revision is built by the make targets below.
 
-==========  =========================  ==================  ======================
-Revision    Layout                     Final layout in     Views in
-==========  =========================  ==================  ======================
-base        ``make layout``            ``build/flow/``     ``build/views/base/``
-parity      ``make parity-layout``     ``build/parity/``   ``build/views/parity/``
-base B      ``make revb-layout``       ``build/revb/``     ``build/views/base_b/``
-parity B    ``make parity-b-layout``   ``build/parity_b/`` ``build/views/parity_b/``
-==========  =========================  ==================  ======================
+==========  =========================  ===================  ==========================
+Revision    Layout                     Final layout in      Views in
+==========  =========================  ===================  ==========================
+base        ``make layout``            ``build/flow/``      ``build/views/base/``
+parity      ``make parity-layout``     ``build/parity/``    ``build/views/parity/``
+base B      ``make revb-layout``       ``build/revb/``      ``build/views/base_b/``
+parity B    ``make parity-b-layout``   ``build/parity_b/``  ``build/views/parity_b/``
+==========  =========================  ===================  ==========================
 
 ``make views`` then builds the views of every revision whose final layout
 exists. ``VIEWS_REVISIONS`` names the revisions instead, and a named revision
@@ -478,3 +478,118 @@ A change whose cone does not fit the spares near it, or misses timing from
 them, goes back to the spare plan and a new base layout. Cells are never
 added in a metal-only change.
 
+
+10 Deep-store derivative
+========================
+
+The deep-store derivative, ``hollyhock_xmisr_deep``, is a block of its own
+with four store macros a slice and 32 batch slots (block specification,
+section 13). Its RTL contains revision B's checked LOG reads, and its
+parity revision is made by the base's kind of ECO on its routed layout. It
+is signed off at the required 7.14 ns, not at the 6.45 ns grade of the
+released block. Its top cell and every view carry its own name, so it can
+stand in one library beside ``hollyhock_xmisr``.
+
+10.1 Configurations and views
+-----------------------------
+
+The two configurations are built by the make targets below.
+
+===============  ===============================  =======================  ===============================
+Configuration    Layout                           Final layout in          Views in
+===============  ===============================  =======================  ===============================
+derivative       ``make deep-layout``             ``build/deep/``          ``build/views/deep/``
+with parity      ``make deep-parity-layout``      ``build/deep_parity/``   ``build/views/deep_parity/``
+===============  ===============================  =======================  ===============================
+
+``make views`` builds their views with those of the released
+configurations, in the files of section 2.1 named after
+``hollyhock_xmisr_deep``, with the constraints at 7.14 ns. The two LEF
+files are identical but for the Metal5 obstructions, so each LEF goes with
+its own GDS.
+
+10.2 Boundary, pins and power
+-----------------------------
+
+The die is 2308.84 x 1731.63 um (3.998 mm2), derived at 52% starting
+utilization for the derivative's netlist (block specification, section
+13.7), and the fuse bank keep-out is the same 260 x 260 um square at the
+northeast corner. The pin sides, layers, pitches and pin order are the
+base's (section 3). The west pins stand exactly where the base's do, from
+``result_done`` at y = 31.08 um to ``scan_out[7]`` at 295.68 um. The south
+pins follow the wider quarters of the edge, as listed below.
+
+=====================================================  ==================  ==================
+South pins                                             Derivative x (um)   Base x (um)
+=====================================================  ==================  ==================
+slice 0 link (``chan_data``, ``chan_xflag`` 31:0)      234.72 to 355.68    223.68 to 344.64
+slice 1 link                                           806.88 to 927.84    774.72 to 895.68
+``chan_valid``, ``chan_pattern_end``, ``chan_ready``   1152.48 to 1156.32  1109.76 to 1113.60
+slice 2 link                                           1379.04 to 1500.00  1325.28 to 1446.24
+slice 3 link                                           1951.20 to 2072.16  1876.32 to 1997.28
+=====================================================  ==================  ==================
+
+The supply pins are the base's TopMetal1 straps, 4 um wide at 151.2 um a
+net, and the block's share of the static drop is again 1.5% a rail with
+the chip's TopMetal2 feed every 200 um, 144 feed points a net over this
+die. The spare map of the derivative is ``runs/spare_islands_deep.svg``
+(178 islands, no spare taken).
+
+10.3 Clocks and timing models
+-----------------------------
+
+The insertion delays below were measured by ``make views`` on the routed
+derivative of run 27, as in section 5.1. The derivative's tree is 0.1 to
+0.3 ns later than the base's, so the chip's tree is balanced for it on its
+own.
+
+======================  =========  ===============  ===============  ===============
+Sinks                   Count      slow (ns)        typical (ns)     fast (ns)
+======================  =========  ===============  ===============  ===============
+core_clk registers      15,253     1.835 to 2.104   1.176 to 1.359   0.801 to 0.932
+core_clk SRAM clocks    17         1.503 to 1.751   0.987 to 1.151   0.682 to 0.805
+apb_pclk registers      200        0.938 to 1.049   0.592 to 0.664   0.402 to 0.444
+======================  =========  ===============  ===============  ===============
+
+The parity revision's registers arrive within 0.01 ns of these. The port
+budgets are those of section 5.2 at 7.14 ns, with the link inputs keeping
+3.54 ns in the block, ``chan_ready`` 3.24 ns and the results 4.64 ns. The
+slow timing model of the derivative gives the pin timing below, at the
+smallest input transition and load of each table.
+
+=====================  ===========  =======================
+Pin                    Arc          Derivative, slow
+=====================  ===========  =======================
+chan_valid             setup        0.266 ns
+chan_pattern_end       setup        0.239 ns
+chan_data, chan_xflag  setup        -1.285 to -0.838 ns
+chan_ready             clock to Q   2.786 ns
+result_pass, _fail,    clock to Q   2.782 to 2.827 ns
+_done
+apb_paddr              setup        3.257 to 3.671 ns
+apb_psel               setup        2.719 ns
+apb_pwrite             setup        2.937 ns
+apb_penable            setup        1.045 ns
+apb_pwdata             setup        -0.269 to 0.180 ns
+apb_pready             clock to Q   1.663 ns
+apb_prdata             clock to Q   1.474 to 1.703 ns
+core_clk               min period   6.734 ns (6.763 ns with parity)
+=====================  ===========  =======================
+
+10.4 Differences from the base
+------------------------------
+
+The derivative differs from the released block in the points below, and
+in no port, register or pin order.
+
+- Four store macros a slice and 17 macros in all, with 32 batch slots, so
+  ``chan_ready`` falls only when a slice's 32nd slot fills. Streams of
+  short patterns that stall the base run without a stall (block
+  specification, section 13.5).
+- Revision B's LOG read rule in its base layers.
+- A die 85 um wider and 64 um taller, the log macro in the south band at
+  the east edge instead of under the keep-out, and south pins moved with
+  the wider quarters.
+- Signed off at 7.14 ns, with its own insertion delays and timing models.
+- A parity revision of 394 added cells, whose write parity trees are
+  balanced to hold the macro pins without delay cells.
