@@ -152,21 +152,33 @@ proc eco_xor_tree {inputs prefix {invert 0}} {
 }
 
 # A tree in which every input passes the same number of gates, give or
-# take one: the inputs beyond the largest power of two are paired first
-proc eco_xor_tree_balanced {inputs prefix} {
+# take one: the inputs beyond the largest power of two are paired first.
+# Its root stands at root_point.
+proc eco_xor_tree_balanced {inputs prefix root_point} {
   set full 1
   while {2 * $full <= [llength $inputs]} {
     set full [expr {2 * $full}]
   }
-  set next {}
+  set level {}
   set pairs [expr {[llength $inputs] - $full}]
   for {set k 0} {$k < $pairs} {incr k} {
     lassign [lrange $inputs [expr {2 * $k}] [expr {2 * $k + 1}]] a b
     set point [eco_midpoint [lindex $a 1] [lindex $b 1]]
     set net   [eco_gate sg13g2_xor2_1 [eco_name $prefix] [list A [lindex $a 0] B [lindex $b 0]] $point]
-    lappend next [list $net $point]
+    lappend level [list $net $point]
   }
-  eco_xor_tree [concat $next [lrange $inputs [expr {2 * $pairs}] end]] $prefix
+  set level [concat $level [lrange $inputs [expr {2 * $pairs}] end]]
+  while {[llength $level] > 2} {
+    set next {}
+    foreach {a b} $level {
+      set point [eco_midpoint [lindex $a 1] [lindex $b 1]]
+      set net   [eco_gate sg13g2_xor2_1 [eco_name $prefix] [list A [lindex $a 0] B [lindex $b 0]] $point]
+      lappend next [list $net $point]
+    }
+    set level $next
+  }
+  lassign $level a b
+  eco_gate sg13g2_xor2_1 [eco_name $prefix] [list A [lindex $a 0] B [lindex $b 0]] $root_point
 }
 
 # Nets that carry the same signal as net through buffers and inverter
@@ -377,30 +389,37 @@ if {$write_tree ni {delayed balanced}} {
 for {set s 0} {$s < $slices} {incr s} {
   set store "g_slice\[$s\].u_slice.u_store"
   for {set m 0} {$m < $macros} {incr m} {
-    set inputs {}
-    for {set i 0} {$i < $row_bits} {incr i} {
-      set data [eco_inst "$store.macro_data\[[expr {$m * $row_bits + $i}]\]\$_DFF_P_"]
-      lappend inputs [list [eco_output $data] [eco_center $data]]
-    }
-    set inputs [lsort -integer -index {1 0} $inputs]
+    set macro [eco_inst "$store.g_macro\[$m\].u_macro.u_macro"]
+    set pin   [$macro findITerm "A_DIN\[$row_bits\]"]
 
     # The SRAM's data pins need about 0.33 ns of hold at the fast corner, and
     # the shortest input of the plain tree passes only three gates: a delay
     # cell holds the parity as the base's hold cells held the spare flop's,
-    # and a buffer drives the wire to the pin. A balanced tree passes every
-    # input through four gates or five, which holds the pin by itself, and
-    # its root drives the pin.
+    # and a buffer drives the wire to the pin. A balanced tree instead
+    # stands at the macro's pins and reads each data bit where it reaches
+    # its pin, after its hold cells, so every input passes four or five
+    # gates more and the root drives a short wire to the parity pin.
     if {$write_tree eq "balanced"} {
-      set parity [lindex [eco_xor_tree_balanced $inputs "wpar_s${s}_m${m}"] 0]
+      set inputs {}
+      for {set i 0} {$i < $row_bits} {incr i} {
+        set data_pin [$macro findITerm "A_DIN\[$i\]"]
+        lassign [$data_pin getAvgXY] found x y
+        lappend inputs [list [$data_pin getNet] [list $x $y]]
+      }
+      lassign [$pin getAvgXY] found x y
+      set parity [eco_xor_tree_balanced [lsort -integer -index {1 0} $inputs] "wpar_s${s}_m${m}" [list $x $y]]
     } else {
-      lassign [eco_xor_tree $inputs "wpar_s${s}_m${m}"] root root_point
+      set inputs {}
+      for {set i 0} {$i < $row_bits} {incr i} {
+        set data [eco_inst "$store.macro_data\[[expr {$m * $row_bits + $i}]\]\$_DFF_P_"]
+        lappend inputs [list [eco_output $data] [eco_center $data]]
+      }
+      lassign [eco_xor_tree [lsort -integer -index {1 0} $inputs] "wpar_s${s}_m${m}"] root root_point
       set delayed [eco_gate sg13g2_dlygate4sd3_1 [eco_name wpar_s${s}_m${m}] [list A $root] $root_point]
       set parity  [eco_gate sg13g2_buf_4 [eco_name wpar_s${s}_m${m}] [list A $delayed] $root_point]
     }
 
     # The macro pin leaves the spare flop's net for the parity
-    set macro [eco_inst "$store.g_macro\[$m\].u_macro.u_macro"]
-    set pin   [$macro findITerm "A_DIN\[$row_bits\]"]
     set old   [$pin getNet]
     $pin disconnect
     $pin connect $parity
