@@ -185,6 +185,9 @@ any word after the run has ended               as at the run's end, until the ne
 4.2 Requests that meet on one resource
 --------------------------------------
 
+The outcome of requests that meet on one register, macro or agent is listed
+below. Where the order is free, the table says so.
+
 ==============================================  ==================================
 Case                                            Outcome
 ==============================================  ==================================
@@ -198,7 +201,16 @@ LOG read while interval log writes are pending  the read waits for the writes; i
 LOG read of a word not written in this run      undefined data, OKAY
 ACC read during a run                           the accumulator value at some cycle
                                                 during the access (order free)
-drains and eliminator on one macro              cannot happen; phases differ
+store agents (eliminator, drain engines 0       only the first of them in that
+and 1) asking for one phase in one cycle        order starts, and the others ask
+                                                again in the next cycle (block
+                                                specification, section 5.4). The
+                                                cycles with ``chan_ready`` low
+                                                follow from this order
+snapshot buffer offered while both drain        engine 0 takes it
+engines are free
+drains and eliminator on one macro              cannot happen, because at most one
+                                                agent starts on a phase in a cycle
 four slices logging in one cycle                entries are written one a cycle,
                                                 slice 0 first; result_done waits
                                                 for the last
@@ -429,7 +441,16 @@ of a LOG read
 Everything else is as in the base revision. The ports, their edges and their
 timing are those of section 1, the link protocol and the other rules of
 ``chan_ready`` those of section 2, and the result outputs those of section 3.
-The register map and every other access outcome are those of section 4, with
-STATUS PERR at 0, and the resets and their minimum lengths are those of
-section 5. The drains and the eliminator never meet on a store macro, as in
-section 4.2.
+The register map and every other access outcome are those of section 4, and
+the resets and their minimum lengths are those of section 5.
+
+The store agents of a slice follow the start order and the choice of drain
+engine of section 4.2, as in the base. Every slot of the derivative starts on
+store macro 0, so agents that wait to start in the same cycle always ask for
+the same phase. Only the first of them in that order starts, and the order
+therefore decides the cycles in which ``chan_ready`` is low. The agents never
+meet on a store macro.
+
+STATUS PERR reads 0 in the derivative. Its parity revision is made as the
+base's, by a scripted change of the derivative's routed layout over its 16
+store macros, and in that revision PERR and the run result follow section 6.

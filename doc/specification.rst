@@ -420,13 +420,37 @@ Each slice has three macros. Row i of slot s has the linear index
 l = 32s + i, and is word floor(l/3) of macro l mod 3, so each slot is striped
 over all three macros.
 
-Three agents use a slice's store: the two drains and the eliminator. An agent
-that starts slot s with row 0 at cycle t0 uses macro (32s + t - t0) mod 3 at
-cycle t. Its phase is (32s - t0) mod 3. An agent starts only at a cycle that
-gives it a phase that no other active agent has, so the agents never meet on a
-macro. With three phases and two other agents, an agent waits at most two
-cycles to start. The eliminator starts a batch only after its drain has
-written row 0, so it reads at least one cycle behind the drain.
+Three agents use a slice's store: the eliminator and drain engines 0 and 1.
+An agent that starts slot s with row 0 at cycle t0 uses macro
+(32s + t - t0) mod 3 at cycle t. Its phase is (32s - t0) mod 3, and it is
+active from t0 to the cycle of its last row. An agent that waits to start asks
+in each cycle t for the phase (32s - t) mod 3 that a start in that cycle would
+give it.
+
+Loaded snapshot buffers are offered to the engines in load order, one a cycle.
+An offered buffer goes to engine 0 if engine 0 is free, else to engine 1, and
+waits to be offered again in the next cycle if neither is free. An engine is
+free when it holds no buffer or writes its last row in that cycle. The
+eliminator takes the batches in close order. It is ready to start the next
+one when it is not active and that batch's drain has written row 0, so it
+reads at least one cycle behind the drain.
+
+In every cycle the agents are considered in a fixed priority:
+
+1. The eliminator starts if it is ready and no active drain holds its phase.
+2. Engine 0 starts if it holds a buffer that it has not started, and neither
+   the eliminator (active or starting in this cycle) nor an active engine 1
+   holds its phase.
+3. Engine 1 starts if it holds a buffer that it has not started, and neither
+   the eliminator nor engine 0, active or starting in this cycle, holds its
+   phase.
+
+At most one agent therefore starts on a given phase in a cycle, and no two
+agents use one macro. An agent that does not start asks again in the next
+cycle, when a start gives it a different phase. With three phases and two
+other agents, an agent waits at most two cycles to start. Note that when both
+engines wait in one cycle, engine 0 is considered first even if engine 1 took
+its buffer earlier.
 
 Slots are taken in rotation at each close and freed in the same order when the
 eliminator has read their last row. A slice has 24 slots, so up to 24 closed
@@ -1385,22 +1409,26 @@ i mod 4 at word 8s + floor(i/4). The macro is bits 1:0 of the row, and every
 slot takes eight words of each macro. Slot 31 ends on word 255 of macro 3, and
 slot 0 follows in rotation at word 0 of macro 0.
 
-The agents follow the rule of section 5.4 with four macros. An agent that
-starts slot s with row 0 at cycle t0 uses macro (t - t0) mod 4 at cycle t.
-Every slot starts on macro 0, so the phase of the agent is (-t0) mod 4 whatever
-the slot. An agent starts only at a cycle that gives it a phase that no other
-active agent has. The two other agents hold at most two of the four phases,
-and three consecutive cycles give three different phases, so an agent waits at
-most two cycles to start.
+The agents follow the rules of section 5.4 with four macros, including the
+choice of drain engine and the start priority. An agent that starts slot s
+with row 0 at cycle t0 uses macro (t - t0) mod 4 at cycle t. Every slot starts
+on macro 0, so the phase of the agent is (-t0) mod 4 whatever the slot, and
+agents that wait to start in one cycle always ask for the same phase. Only the
+first of them in the priority starts (the eliminator, then engine 0, then
+engine 1), and the others ask again in the next cycle. The two other agents
+hold at most two of the four phases, and three consecutive cycles give three
+different phases, so an agent waits at most two cycles to start. The cycles of
+section 13.5 follow from this priority.
 
-A drain and the eliminator never use one macro in the same cycle. Each agent
+No two agents use one macro in the same cycle. Each agent
 moves on one macro a cycle, so two agents that start on different phases stay
 on different macros for all 32 rows, and the start rule never gives an agent
-a phase that an active agent holds. The eliminator starts a batch only after
-its drain has written row 0 and then reads one row a cycle, as the drain
-writes them, so it never reads a row before it is written. The cycle model
-checks these rules in every cycle of its self-test at 32 slots, together with
-the wait of at most two cycles.
+a phase that another agent holds or takes in the same cycle. The eliminator
+starts a batch only after its drain has written row 0 and then reads one row a
+cycle, as the drain writes them, so it never reads a row before it is written.
+The cycle model checks these rules in every cycle of its self-test at 32
+slots, together with the wait of at most two cycles and the start order of
+agents that ask for one phase.
 
 The eliminator that goes on to the next slot 32 cycles after its start keeps
 its phase, as in the base. A drain that takes a new buffer 32 cycles after its
@@ -1427,11 +1455,17 @@ take six bits, where the base uses five.
 --------------
 
 The register map, every field and every access outcome are those of the base
-(Hollyhock-XMISR interface specification, section 4). STATUS PERR reads 0, as
-in the base revision. LOG reads follow revision B (section 12.1). A LOG read
-ends with PSLVERR and PRDATA 0 if LOG_COUNT, in the cycle after the read is
-issued to the log macro, does not count the word's interval, and ends OKAY
-with the word otherwise.
+(Hollyhock-XMISR interface specification, section 4). LOG reads follow
+revision B (section 12.1). A LOG read ends with PSLVERR and PRDATA 0 if
+LOG_COUNT, in the cycle after the read is issued to the log macro, does not
+count the word's interval, and ends OKAY with the word otherwise.
+
+STATUS PERR reads 0 in the derivative, as in the base revision. The
+derivative also has a parity revision, made as the base's by a scripted
+change of its routed layout. Section 9 applies to it over its 16 store
+macros, and each macro's write parity tree is built balanced so that the
+change stays within the 400 cells that may be added or moved. PERR in that
+revision behaves as section 9 gives.
 
 13.5 Throughput
 ---------------
@@ -1495,12 +1529,12 @@ at the end of its 47th pattern takes the 24th slot in cycle 769, and
 The derivative takes the same stream without a stall, with at most 24 slots
 in use, and transfers its last beat in cycle 770.
 
-Stream B fills the 32 slots of the derivative. The close that takes the 32nd
-slot is made in cycle 948, and ``chan_ready`` is low in cycles 949 to 964. The
-base cannot keep up with 16-beat patterns, because its drains restart on
-another phase (section 13.2). It loses one cycle every 65 cycles from cycle 69
-on, its 24 slots are full from cycle 703, and it takes the stream at 77.74
-beats per 100 clocks, against 98.34 for the derivative.
+Stream B fills the 32 slots of the derivative. The first close that leaves
+all 32 slots in use is made in cycle 948, and ``chan_ready`` is low in cycles
+949 to 964. The base cannot keep up with 16-beat patterns, because its drains
+restart on another phase (section 13.2). It loses one cycle every 65 cycles
+from cycle 69 on, its 24 slots are full from cycle 703, and it takes the
+stream at 77.74 beats per 100 clocks, against 98.34 for the derivative.
 
 Stream C stalls the base far below the slot limit. A close every 11 cycles
 keeps both drains busy, and in the base a drain waits for its phase, so a

@@ -65,9 +65,10 @@ class Slice:
         self.beats = 0
         self.overflow = False
 
-        # Snapshot buffers, slots and eliminator
+        # Snapshot buffers, drain engines, slots and eliminator
         self.snapshot = [None] * snapshots
         self.loaded_at = [0] * snapshots
+        self.engine = [None] * drains
         self.slot_next = 0
         self.slots_used = 0
         self.queue = deque()
@@ -108,7 +109,7 @@ class Slice:
                           for index, batch in enumerate(self.snapshot))
         return (tuple(self.buffer), self.beat, self.plan, self.progress,
                 self.before_done, self.pending, self.unknowns, self.beats, self.overflow,
-                snapshots, self.slots_used,
+                snapshots, tuple(self.engine), self.slots_used,
                 tuple(batch_state(batch) for batch in self.queue), reading)
 
     def can_close(self):
@@ -149,19 +150,15 @@ class Slice:
             agents.append((self.reading.slot, self.read_start))
             if self.reading.drain_start is None or self.reading.drain_start >= self.read_start:
                 raise AssertionError(f"cycle {t}: slot {self.reading.slot} read ahead of its drain")
-        draining = [batch for batch in self.snapshot
-                    if batch is not None and batch.drain_start is not None]
-        if len(draining) > self.drains:
-            raise AssertionError(f"cycle {t}: {len(draining)} drains active")
-        for index, batch in enumerate(self.snapshot):
-            if batch is not None and batch.drain_start == t:
-                older = sum(1 for other in range(self.snapshots)
-                            if self.snapshot[other] is not None
-                            and self.loaded_at[other] < self.loaded_at[index])
-                if older >= self.drains:
-                    raise AssertionError(f"cycle {t}: slot {batch.slot} drained out of load order")
-        for batch in draining:
-            agents.append((batch.slot, batch.drain_start))
+        held = [index for index in self.engine if index is not None]
+        for index in range(self.snapshots):
+            if self.snapshot[index] is not None and index not in held:
+                if any(self.loaded_at[other] > self.loaded_at[index] for other in held):
+                    raise AssertionError(f"cycle {t}: slot {self.snapshot[index].slot} "
+                                         f"passed over by a drain engine")
+        for index in held:
+            if self.snapshot[index].drain_start is not None:
+                agents.append((self.snapshot[index].slot, self.snapshot[index].drain_start))
         macros = [(ROWS * slot + t - start) % self.macros for slot, start in agents]
         if len(set(macros)) != len(macros):
             raise AssertionError(f"cycle {t}: agents meet on a macro {macros}")
@@ -176,21 +173,15 @@ class Slice:
 
     def step(self, t):
         snapshot = self.snapshot
+        engine = self.engine
         head = self.queue[0] if self.reading is None and self.queue else None
         reader_waits = (head is not None and head.drain_start is not None
                         and head.drain_start < t)
-        draining = [batch for batch in snapshot
-                    if batch is not None and batch.drain_start is not None]
+        held = [snapshot[index] for index in engine if index is not None]
+        draining = [batch for batch in held if batch.drain_start is not None]
+        waiting = [batch for batch in held if batch.drain_start is None]
 
-        # Idle drain engines take the oldest loaded buffers
-        waiting = sorted((index for index in range(self.snapshots)
-                          if snapshot[index] is not None
-                          and snapshot[index].drain_start is None
-                          and self.loaded_at[index] < t),
-                         key=lambda index: self.loaded_at[index])
-        waiting = waiting[:self.drains - len(draining)]
-
-        # Agent starts, eliminator first, then drains oldest first
+        # Agent starts, eliminator first, then engine 0 and engine 1
         if reader_waits or waiting:
             macros = self.macros
             phases = [phase(batch.slot, batch.drain_start, macros) for batch in draining]
@@ -204,8 +195,7 @@ class Slice:
                     self.read_start = t
                     phases.append(wanted)
                     self.started(("read", head.slot), t)
-            for index in waiting:
-                batch = snapshot[index]
+            for batch in waiting:
                 wanted = phase(batch.slot, t, macros)
                 self.eligible.setdefault(("drain", batch.slot), t)
                 if wanted not in phases:
@@ -218,9 +208,8 @@ class Slice:
 
         # Last rows of this cycle take effect at its end
         slot_freed = self.reading is not None and t - self.read_start == ROWS - 1
-        drained = [index for index in range(self.snapshots)
-                   if snapshot[index] is not None
-                   and snapshot[index].drain_start == t - ROWS + 1]
+        drained = [index for index in engine
+                   if index is not None and snapshot[index].drain_start == t - ROWS + 1]
 
         # Deferred close of the previous beat
         waits = False
@@ -270,12 +259,24 @@ class Slice:
             self.progress = 0
             self.before_done = False
 
+        # Oldest unheld buffer to the lowest free engine. Only a load or an
+        # engine's last row can make an offer, so other cycles skip the search.
+        if drained or self.last_close == t:
+            offered = [index for index in range(self.snapshots)
+                       if snapshot[index] is not None and index not in engine]
+            free = [number for number, index in enumerate(engine)
+                    if index is None or index in drained]
+            if offered and free:
+                engine[free[0]] = min(offered, key=self.loaded_at.__getitem__)
+
         if slot_freed:
             self.slots_used -= 1
             self.reading = None
             self.last_read = t
         for index in drained:
             snapshot[index] = None
+            if index in engine:
+                engine[engine.index(index)] = None
 
 
 # ----------------------------------------------------------------------------

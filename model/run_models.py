@@ -502,6 +502,46 @@ def check_cycle_batches(check):
                      f"{result.slots_peak} slots")
 
 
+def check_agent_priority(check):
+    """Hand-set stores of the derivative, where every slot starts on macro 0
+    and so on phase (-t) mod 4."""
+    def batch(slot, drain_start):
+        entry = cycle_model.Batch(slot, 0, 1)
+        entry.drain_start = drain_start
+        return entry
+
+    # Eliminator, engine 0 and engine 1 all ready on phase 0 at cycle 100
+    slice_ = cycle_model.Slice(model.K, checks=True, slots=32)
+    read, older, newer = batch(4, 60), batch(5, None), batch(6, None)
+    slice_.snapshot = [older, newer, None]
+    slice_.loaded_at = [90, 95, 0]
+    slice_.engine = [1, 0]
+    slice_.queue.extend((read, older, newer))
+    slice_.slots_used = 3
+    slice_.slot_next = 7
+    for t in (100, 101, 102):
+        slice_.step(t)
+    check.expect((slice_.read_start, newer.drain_start, older.drain_start) == (100, 101, 102),
+                 f"start order on one phase: eliminator {slice_.read_start}, "
+                 f"engine 0 {newer.drain_start}, engine 1 {older.drain_start}")
+
+    # Engine 0 ends its last row as a close comes, with engine 1 idle
+    slice_ = cycle_model.Slice(model.K, checks=True, slots=32)
+    reading, ending = batch(4, 60), batch(5, 69)
+    slice_.snapshot = [ending, None, None]
+    slice_.loaded_at = [68, 0, 0]
+    slice_.engine = [0, None]
+    slice_.queue.append(ending)
+    slice_.reading = reading
+    slice_.read_start = 98
+    slice_.slots_used = 2
+    slice_.slot_next = 6
+    slice_.pending = True
+    slice_.step(100)
+    check.expect(slice_.engine == [1, None],
+                 f"buffer offered as engine 0 ends goes to engine 0: {slice_.engine}")
+
+
 def self_test(fault):
     check = Checker()
     check_words(check)
@@ -515,6 +555,7 @@ def self_test(fault):
     rows, back_to_back = check_eliminator(check, fault)
     check_run_pipeline(check, fault)
     check_cycle_batches(check)
+    check_agent_priority(check)
     return check, rows, back_to_back
 
 
