@@ -404,9 +404,9 @@ later if no buffer or slot is free.
 -------------------------------
 
 Each slice has three snapshot buffers of (K+1) x 32 bits, served by two drains.
-An idle drain takes the oldest loaded buffer that no drain holds, so buffers
-reach the drains in load order and every batch is written to the slot taken at
-its close. A buffer is clocked only in the cycle of the close that loads it. A
+A free drain engine takes the oldest loaded buffer that no engine holds,
+engine 0 first (section 5.4), so buffers reach the drains in load order and
+every batch is written to the slot taken at its close. A buffer is clocked only in the cycle of the close that loads it. A
 drain reads row i of its buffer, bit i of each of the K+1 planes, through one
 32:1 select a plane, with i the count of rows that the drain has written. The
 drain writes one row per cycle to the store, and the buffer is free again from
@@ -1561,8 +1561,9 @@ drain of the run has written them.
 
 The derivative's outline is derived as the base's (section 8.1), by the
 flow's outline step on the derivative's synthesized netlist, with the 17
-macros of its own plan. The derivation for the netlist of run 26 is given
-below.
+macros of its own plan. The scan enable tree is counted level by level, one
+buffer for every eight loads of the level below. The derivation for the
+derivative's netlist is given below.
 
 =============================================  ======================
 Term                                           Value
@@ -1584,9 +1585,9 @@ die area                                       3.998 mm2
 The die is 3.998 mm2 against the chip's budget of 4.15 mm2 for the
 derivative, and 7.8% larger than the base's 3.708 mm2. The four added
 macros with their halos take 242,000 um2 of it and the added logic 23,000
-um2 at placement start. The placed derivative starts at 52.63% of the row
-area with its own cells (run 26), and the floorplan check reports the
-spares beside that figure.
+um2 at placement start. The placed derivative starts at 51.82% of the free
+area with its own cells, as the floorplan check measures it (run 27), and
+the check reports the spares beside that figure.
 
 13.8 Regions and channels
 -------------------------
@@ -1598,28 +1599,46 @@ row MX back to back with slice 1's, and slice 3's row R0 across the second
 channel. The store block is 1786.6 x 863.4 um, and each channel is
 183.6 um between the macro edges, as in the base.
 
-A row of four ends 1796.6 um from the west edge of the die, and a log
-macro flush east under the keep-out, as in the base, would leave a spine
-of only 65 um between its halo and the store block's. The drains of slices
-2 and 3 cross the spine to reach the second channel, so the log macro
-stands instead at the top of the south band, flush east, MX with its pins
-up towards the log writer in the spine. The spine is then 492 um wide from
-the store block's halo to the core edge, and the south band is 833 um high
-under the halo of slice 0's row. The log macro takes 437 x 139 um of the
-band's east end with its halo. The APB register file and the result flops
-keep the southwest corner.
+A row of four ends 1796.6 um from the west edge of the die. A log macro
+flush east under the keep-out, as in the base, would leave a spine of only
+65 um between its halo and the store block's, and the drains of slices 2
+and 3 cross the spine to reach the second channel. The log macro therefore
+stands in the south band, flush east, MX with its pins up towards the log
+writer, and 200 um (``LOG_BAND_GAP``) below the halo of slice 0's row. The
+band then opens into the spine over its whole east end, 492 um wide from
+the store block's halo to the core edge, and the nets between the front
+ends, the spine and the channels pass there and through the column gaps.
+With the log at the top of the band (run 26), that passage was a neck of
+55 um between halos, and it held the tightest global route tile, 124%. With
+the gap the tightest tile is 119%, in a column gap of slice 0's row, and the
+repairs needed 1,584 fewer cells (run 27). The south band is 833 um high
+under the halo of slice 0's row, and the APB register file and the result
+flops keep the southwest corner.
 
 Each channel holds the store interfaces and eliminators of the two slices
 whose macros face it. Its wiring runs along it: each macro's read capture
 to its slice's row select and eliminator, the drain write data and
 addresses to the pin flops of every macro, and the clock and enables. At
 the channel's height Metal3 and Metal5 give 437 horizontal tracks each,
-874 in all. On the routed layout of run 26 the busiest vertical cut of a
-channel is crossed by 277 nets whose pins all lie in the channel and its
-two macro rows (32% of the tracks), and the base's height is kept. The
-nets are counted by their pin spans, so wires that detour are not
-counted, and Metal1 and the vertical layers are left out of the track
-figure.
+874 in all. The nets that cross a cut along a channel are counted by ``make
+channel-load`` from the span of their pins, with one pin at least in the
+channel or its two rows. On the layout of run 27 the counts are those
+below, with the base's channels of run 22 beside them.
+
+=============================  ==========  ==========  ==========  ==========
+Cut (x from the west edge)     450 um      900 um      1350 um     1790 um
+=============================  ==========  ==========  ==========  ==========
+derivative, first channel      260         317         222         260
+derivative, second channel     244         304         274         231
+base, first channel            273         342         172         \-
+base, second channel           283         318         204         \-
+=============================  ==========  ==========  ==========  ==========
+
+The base's third cut is at 1335 um, inside its shorter store block. The
+busiest cut carries 317 nets, 36% of the tracks, of which 39 enter from
+outside the channel. The base's busiest carries 342 (39%), so the base's
+channel height is kept. Nets that detour are not counted, and Metal1 and
+the vertical layers are left out of the track figure.
 
 13.9 Power and clocking
 -----------------------
@@ -1627,44 +1646,47 @@ figure.
 The grid is the base's (section 8.3): TopMetal1 straps of 4 um at a pitch
 of 151.2 um a net, which are the supply pins, and Metal5 stripes over the
 Metal4 supply pins of all 17 macros. The chip's TopMetal2 feed is again
-assumed every 200 um, which gives 162 feed points a net on the
-derivative's straps. The block's share of the static drop is 1.5% a rail,
-and the placed derivative drops 0.81% (VDD) and 0.94% (VSS) at the fast
-corner (run 26).
+assumed every 200 um, which crosses each net's straps at 144 feed points
+outside the keep-out on the derivative's die. The block's share of the
+static drop is 1.5% a rail.
 
-The SRAM read path has 7.14 ns at the required clock, so the read capture
+The SRAM read path has 7.14 ns at the required clock, and the read capture
 flops beside each macro's pins keep about 1.4 ns over an access of 5.4 ns
 before any lead. The macros are still clocked ahead of the registers by
-the base's tap (MACRO_CLOCK_LEAD of 0.3 ns), because the lead also serves
-the macros' input hold of up to 1.0 ns at the slow corner, and the input
-flops stand beside the pins in the derivative as in the base. The built
-leads are 0.20 to 0.39 ns at the slow corner, and the least hold slack at
-a macro input is 0.056 ns at the fast corner (run 26). Clock gates are
-moved to the middle of their registers before the tree, as in the base:
-180 gates, 296 um on average.
+the base's tap (``MACRO_CLOCK_LEAD`` of 0.3 ns), because the lead also
+serves the macros' input hold of up to 1.0 ns at the slow corner, and the
+input flops stand beside the pins in the derivative as in the base. The
+built leads are 0.23 to 0.47 ns at the slow corner (run 27). Clock gates
+are moved to the middle of their registers before the tree, as in the
+base.
 
 13.10 Spare cells
 -----------------
 
-The derivative holds islands of the base's kind (section 8.5) on the same
-grids. Islands are placed until every register is within 180 um of one,
+The derivative holds islands of the base's kind (section 8.5), placed by
+the same rules: a 200 um grid over the core, a 50 um grid over the middle
+80% of the register file, run control and log writer, a 150 um grid over
+the middle 80% of each slice's read capture flops, and an island beside
+each register that is still out of reach. The last pass places islands
+until every register is within 180 um of one (``SPARE_PLACE_REACH``),
 which leaves 20 um of the 200 um reach at the corners of the grid, where
-the base's farthest register stood at 198.7 um. The result of run 26 is
-given below.
+the base's farthest register stood at 198.7 um. The wider rows spread the
+read capture flops, so their grid holds fewer islands than the base's and
+the last pass adds more. The result of run 27 is given below.
 
 ==========================================  ========================
 Term                                        Value
 ==========================================  ========================
 islands on the 200 um grid                  68
-register file, run control, log writer      9, 12, 6
-store read path                             29
-registers beyond 180 um                     52
-islands                                     176
-spare cells with their ties                 3,168
-spare cell area                             43,748 um2
+register file, run control, log writer      9, 15, 6
+store read path                             24
+registers beyond 180 um                     56
+islands                                     178
+spare cells with their ties                 3,204
+spare cell area                             44,245 um2
 share of the cell area at placement start   3.0%
-farthest register from an island            182.8 um
+farthest register from an island            180.8 um
 ==========================================  ========================
 
-Detailed placement moved one register 2.8 um beyond the placing reach, and
-the floorplan check holds every register to the 200 um of section 8.5.
+Detailed placement may move a register a little beyond the placing reach,
+and the floorplan check holds every register to the 200 um of section 8.5.
