@@ -118,6 +118,19 @@ on the mutant, applied by hand to a copy of the RTL (2 errors in 1,489
 checks, result_done two core cycles early behind slice 3's lone entry), in
 both simulators. The parity bench catches the same change.
 
+A step of one core cycle in the beat can move the read by none or two
+cycles, because the apb_pclk edge that takes the read falls at another
+phase of core_clk from run to run. On the deep-store derivative at 7.14 ns
+that left one offset unread in every slice. From release 1.5 the sweep is
+followed by aimed passes: the bench predicts the core edge that will take
+the read, and sets the beat for each offset still unread from the run end
+that it measured in the slice's last run. ``+sweep_passes`` bounds the
+passes (3 by default), and a gap after the last pass fails the bench. The
+first pass is the earlier sweep, so the base's runs at 6.45 ns are
+unchanged (1,433 checks). The bench passes on the base and the derivative
+at 6.45 and 7.14 ns, fails with one pass on the derivative at 7.14 ns, and
+fails on the mutant above in all four cases.
+
 The draws of the two configurations differ only where the parity patch
 changes an expression, and every mutant drawn in the parity logic, in any
 draw, is caught. The survivors of the release 1.0 bench that a test now catches are

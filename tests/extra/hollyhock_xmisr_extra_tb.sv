@@ -83,6 +83,7 @@ module hollyhock_xmisr_extra_tb;
   longint  core_edge      = 0;
   realtime core_edge_time = 0.0;
   longint  apb_edge       = 0;
+  realtime apb_edge_time  = 0.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -108,7 +109,10 @@ module hollyhock_xmisr_extra_tb;
     core_edge_time = $realtime;
   end
 
-  always @(posedge apb_pclk) apb_edge++;
+  always @(posedge apb_pclk) begin
+    apb_edge++;
+    apb_edge_time = $realtime;
+  end
 
   // Edge number at which result_done rose, and how often it rose
   longint done_edge  = -1;
@@ -286,6 +290,11 @@ module hollyhock_xmisr_extra_tb;
   // LOG_COUNT has counted the interval.
   int offsets_seen[SLICES][int];
 
+  // Core cycles from the last beat's launch to result_done in the slice's
+  // latest run. The launch is counted from the edge number taken after the
+  // phase wait, because core_edge read at a core_clk edge races its increment.
+  int done_lag[SLICES];
+
   function automatic string edge_name(int offset);
     if (offset == 0) return "E";
     return $sformatf("E%s%0d", (offset > 0) ? "+" : "-", (offset > 0) ? offset : -offset);
@@ -305,15 +314,28 @@ module hollyhock_xmisr_extra_tb;
     end
   endtask
 
-  task automatic log_last_run(int last_slice, int beat_delay);
+  // Core edge that takes a read whose access edge lies ahead + 1 apb_pclk
+  // edges after the last one. Valid only where that edge is clear of core_clk.
+  function automatic longint predicted_take_edge(int ahead);
+    realtime access_time;
+    access_time = apb_edge_time + (ahead + 1) * APB_PERIOD_NS;
+    return core_edge + longint'($floor((access_time - core_edge_time) / core_period_ns)) + 3;
+  endfunction
+
+  // With aimed set, beat_delay is worked out from the predicted take edge so
+  // that the read lands at offset aim from the run end
+  task automatic log_last_run(int last_slice, int beat_delay, bit aimed = 1'b0, int aim = 0);
     logic [127:0] xflag;
     logic [31:0]  status;
+    longint       phase_edge;
     longint       beat_edge;
     longint       take_edge;
     longint       status_edge;
     bit           exact;
     int           offset;
     int           rises;
+    int           read_ahead;
+    int           aimed_ahead;
     string        taken;
 
     apb_write(PATTERNS, 32'd64);
@@ -331,19 +353,31 @@ module hollyhock_xmisr_extra_tb;
     // moves one core cycle a run against it
     xflag = '0;
     xflag[32 * last_slice +: LAST_UNKNOWNS] = '1;
-    wait_clear_phase(READ_AHEAD);
+    read_ahead = READ_AHEAD;
+
+    // An aimed read moves later where the run end lies beyond READ_AHEAD
+    if (aimed) begin
+      aimed_ahead = int'($ceil((done_lag[last_slice] + aim) * core_period_ns / APB_PERIOD_NS));
+      if (aimed_ahead > read_ahead) read_ahead = aimed_ahead;
+    end
+    wait_clear_phase(read_ahead);
+    phase_edge = core_edge;
+    if (aimed)
+      beat_delay = int'(predicted_take_edge(read_ahead) - phase_edge) - done_lag[last_slice] - aim;
+
     fork
       begin
         wait_core_cycles(beat_delay);
         send_beat({4{32'h5A5A_C3C3}}, xflag, beat_edge);
       end
       begin
-        repeat (READ_AHEAD - 2) @(posedge apb_pclk);
+        repeat (read_ahead - 2) @(posedge apb_pclk);
         apb_read(STATUS, status, status_edge, exact);
       end
     join
 
     wait_core_cycles(80);
+    done_lag[last_slice] = int'(done_edge - phase_edge) - beat_delay;
     check(done_rises == rises + 1, $sformatf("result_done rose %0d times", done_rises - rises));
     check(result_done === 1'b1 && (result_pass ^ result_fail) === 1'b1,
           $sformatf("at run end done %b pass %b fail %b", result_done, result_pass, result_fail));
@@ -351,6 +385,7 @@ module hollyhock_xmisr_extra_tb;
     offset = int'(status_edge - done_edge);
     taken  = edge_name(offset);
     if (!exact) taken = {taken, " (not exact)"};
+    if (aimed) taken = {taken, $sformatf(" aimed at %s", edge_name(aim))};
     $display("slice %0d: last beat at core edge %0d, result_done at %0d, STATUS taken at %s: LOG_COUNT %0d DONE %b",
              last_slice, beat_edge, done_edge, taken, status[22:16], status[1]);
     if (exact) begin
@@ -380,17 +415,34 @@ module hollyhock_xmisr_extra_tb;
   // The read lands at a fixed apb_pclk edge, so where it falls against the
   // run end depends on the core period. The beat moves one cycle a run
   // until every cycle around the run end has been read.
+  //
+  // The apb_pclk edge that starts a run meets core_clk at a different phase
+  // each time, so one step of the beat can move the read by none or two
+  // cycles and skip one. Later passes therefore aim the beat at each cycle
+  // still missing, up to sweep_passes passes in all.
   task automatic test_log_last();
     int first_delay;
     int last_delay;
-    first_delay = 0;
-    last_delay  = 24;
+    int sweep_passes;
+    int passes;
+    first_delay  = 0;
+    last_delay   = 24;
+    sweep_passes = 3;
     void'($value$plusargs("first_delay=%d", first_delay));
     void'($value$plusargs("last_delay=%d", last_delay));
+    void'($value$plusargs("sweep_passes=%d", sweep_passes));
 
     for (int s = 0; s < SLICES; s++) begin
       for (int delay = first_delay; delay <= last_delay && !swept(s); delay++) begin
         log_last_run(s, delay);
+      end
+
+      passes = 1;
+      while (!swept(s) && passes < sweep_passes) begin
+        passes++;
+        for (int offset = -3; offset <= 1; offset++) begin
+          if (!offsets_seen[s].exists(offset)) log_last_run(s, 0, 1'b1, offset);
+        end
       end
     end
 
@@ -398,7 +450,8 @@ module hollyhock_xmisr_extra_tb;
     for (int s = 0; s < SLICES; s++) begin
       for (int offset = -3; offset <= 1; offset++) begin
         check(offsets_seen[s].exists(offset),
-              $sformatf("slice %0d: no exact STATUS read taken at %s", s, edge_name(offset)));
+              $sformatf("slice %0d: no exact STATUS read taken at %s (pass limit %0d)",
+                        s, edge_name(offset), sweep_passes));
       end
     end
   endtask
