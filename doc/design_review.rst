@@ -535,3 +535,92 @@ the release layouts were signed off.
      - The floorplan check leaves the spares out of the utilization and
        reports them beside it.
      - Floorplan check of run 22: 51.99%, spares 1.26% of the free area.
+
+Release 1.5 deep-store derivative
+=================================
+
+The derivative's plan (specification section 13: store, floorplan,
+outline, clocking) was reviewed by a reviewer who had only the
+requirements, the block specification and the interface specification.
+The reviewer built a one-slice cycle model from the specification's rules
+and reproduced streams A, B and C of section 13.5 and the rates of section
+4.3, worked the wrap over the fourth macro, the phase rule, the 32nd slot,
+a run end with a full store and each reset in mid-drain, and recomputed
+the outline, the spine and channel widths, the feed points and the spare
+reach. The findings below were fixed before the derivative's layouts were
+signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - Stream A, cycles 3 to 5: drain 1 and the eliminator are both ready
+       in cycle 5 on phase 3, since every slot of the derivative starts on
+       macro 0. The rule checked a starting agent only against active ones,
+       so both could start and share a macro for 32 rows, and the figures
+       of section 13.5 rested on an unstated tie rule (stream B's first
+       stall at 949 or 933).
+     - serious
+     - Sections 5.4 and 13.2 and interface sections 4.2 and 8 state the
+       design's order: the eliminator, then drain engine 0, then engine 1,
+       each avoiding the phases of active agents and of those ahead of it.
+       The cycle model follows it; no figure changed.
+     - Model self-test (the three-way tie, 180 checks); every bench run of
+       the derivative checks chan_ready cycle by cycle against its store
+       timing model and runs the store's no-conflict assertion, including
+       test=store_deep with one-beat patterns back to back; run 28.
+   * - D2
+     - The log macro at the top of the band left a neck of 55 um between
+       halos for every net from the band into the spine, less than the
+       spine that the rejected site under the keep-out would have left.
+     - moderate
+     - The log stands 200 um down the band (section 13.8).
+     - Run 26 (tightest tile 124% in the neck) against run 27 (119% in a
+       column gap, 1,584 fewer cells); make channel-load.
+   * - D3
+     - The feed count of 162 a net cannot come from 151.2 um straps and
+       200 um feeds on this die (at most 144), and the drop was quoted
+       from the placed design.
+     - moderate
+     - Section 13.9 gives 144 feed points a net, and the drop of the
+       routed layout comes from the sign-off run.
+     - Run 28 (sign-off ir check on the feed points of
+       ``hollyhock_xmisr_deep.power.toml``).
+   * - D4
+     - PERR was fixed at 0, with no parity revision planned, and the
+       base's per-macro method would add 427 cells for 16 macros.
+     - moderate
+     - Section 13.4 and interface section 8 state the parity revision;
+       its write trees are balanced and stand at the macro pins (394
+       cells added, none moved).
+     - Run 27 (ECO) and run 28 (sign-off of the parity configuration).
+   * - D5
+     - The store read path's islands did not match "the same grids" (29
+       against about 48 for a 150 um pitch along four long rows).
+     - minor
+     - Section 13.10 describes the grids as placed, over the middle 80%
+       of each slice's read capture flops.
+     - Run 27 (24 islands on the read path, 56 for reach).
+   * - D6
+     - The scan enable tree was said to take one buffer for every eight
+       flops, and the start utilization was quoted over the row area.
+     - minor
+     - Section 13.7 counts the tree level by level and quotes the
+       floorplan check's 51.82% of the free area.
+     - Floorplan check of run 27.
+   * - D7
+     - No workload power of the derivative was given against 105 mW.
+     - minor
+     - Section 13.9 and the README give the sign-off figure.
+     - Run 28 (power check).
+   * - D8
+     - Hold at the macro inputs was quoted at the fast corner only.
+     - minor
+     - The sign-off run reports hold at both corners in every mode.
+     - Run 28 (slack check, slow and fast).
