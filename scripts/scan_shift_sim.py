@@ -103,6 +103,14 @@ def netlist_instances(path):
 # Pattern
 # ============================================================================
 
+def netlist_top(path):
+    """The one module of the flat netlist, which the bench instantiates."""
+    modules = re.findall(r"^\s*module\s+(\S+?)\s*\(", path.read_text(), re.MULTILINE)
+    if len(modules) != 1:
+        fail(f"{path} holds {len(modules)} modules, not the one flat top")
+    return modules[0]
+
+
 def sequence(length, start):
     state = start
     bits = []
@@ -176,7 +184,7 @@ def verilog_name(instance):
     return "\\" + instance.replace("\\", "") + " "
 
 
-def write_bench(work, chains, cycles, sent):
+def write_bench(work, top, chains, cycles, sent):
     words = ("".join(sent[chain][cycle] for chain in reversed(range(CHAIN_COUNT)))
              for cycle in range(cycles))
     (work / "scan_in.mem").write_text("".join(f"{word}\n" for word in words))
@@ -195,7 +203,7 @@ def write_bench(work, chains, cycles, sent):
         "  logic [7:0] pattern [CYCLES];",
         "  integer     record;",
         "",
-        "  hollyhock_xmisr dut (.*);",
+        f"  {top} dut (.*);",
         "",
         "  task automatic record_chains(int cycle);",
     ]
@@ -387,7 +395,7 @@ def main():
 
         print(f"scan_shift_sim: {netlist}, chain order {args.chains}, {cycles} shift cycles, seed {args.seed}")
         sources = make_models(work, args.liberty, cells, args.sram)
-        bench = write_bench(work, chains, cycles, sent)
+        bench = write_bench(work, netlist_top(netlist), chains, cycles, sent)
         simulate(work, sources, netlist, bench, args.simulator)
         outputs, contents = read_record(work, cycles, chains)
 

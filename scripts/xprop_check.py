@@ -125,13 +125,22 @@ def main():
     misses = []
     try:
         design = json.loads(existing(args.design, "design description").read_text())
-        if design.get("top") != "hollyhock_xmisr" or not design.get("files"):
-            fail(f"{args.design} names no RTL of hollyhock_xmisr")
+        top = design.get("top", "")
+        if not top.startswith("hollyhock_xmisr") or not design.get("files"):
+            fail(f"{args.design} names no RTL of a Hollyhock-XMISR top")
         # A design description names its files from the project's root
         rtl = [(root / path).resolve() for path in design["files"]]
         netlist = existing(args.netlist, "netlist").resolve()
         work = args.work.resolve()
-        print(f"xprop_check: RTL of {args.design} and {netlist}")
+        work.mkdir(parents=True, exist_ok=True)
+
+        # The bench names the base's top, and a derivative's takes its place
+        bench_text = existing(args.bench, "bench").read_text()
+        if "hollyhock_xmisr dut (.*);" not in bench_text:
+            fail(f"{args.bench} does not instantiate hollyhock_xmisr as dut")
+        args.bench = work / args.bench.name
+        args.bench.write_text(bench_text.replace("hollyhock_xmisr dut (.*);", f"{top} dut (.*);"))
+        print(f"xprop_check: RTL of {args.design} and {netlist}, top {top}")
         misses += simulate("rtl", rtl, args, work)
         misses += simulate("netlist", [netlist], args, work)
     except Failure as error:
