@@ -571,10 +571,12 @@ signed off.
        design's order: the eliminator, then drain engine 0, then engine 1,
        each avoiding the phases of active agents and of those ahead of it.
        The cycle model follows it; no figure changed.
-     - Model self-test (the three-way tie, 180 checks); every bench run of
-       the derivative checks chan_ready cycle by cycle against its store
-       timing model and runs the store's no-conflict assertion, including
-       test=store_deep with one-beat patterns back to back; run 28.
+     - Model self-test (the three-way tie, 180 checks); test=store_deep
+       runs streams A and B of section 13.5 (B's chan_ready low exactly in
+       cycles 949 to 964, which a drains-first order moves to 933), and
+       every bench run of the derivative checks chan_ready cycle by cycle
+       against the bench's store timing model, which follows the order;
+       run 28.
    * - D2
      - The log macro at the top of the band left a neck of 55 um between
        halos for every net from the band into the spine, less than the

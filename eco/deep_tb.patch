@@ -61,7 +61,7 @@
          link_beats.push_back(single[1]);
          wait_until_cycle(change - 4);
          check(last_accept == change - 5, $sformatf("slice %0d: one-beat pattern taken in core cycle %0d, expected %0d",
-@@ -1869,6 +1875,392 @@
+@@ -1869,6 +1875,536 @@
        end
      endtask
  
@@ -451,19 +451,170 @@
 +      note($sformatf("store resets: %0d of 4 STATUS reads cut by core_rst_n refused", refused));
 +    endtask
 +
++    // ========================================================================
++    // Store streams
++    // ========================================================================
++
++    // Hand-set stores in which the agents that wait in one cycle all ask
++    // for one phase, as every slot starts on macro 0
++    function void check_store_priority();
++      slice_timing store  = new();
++      store_batch  read   = new(4);
++      store_batch  older  = new(5);
++      store_batch  newer  = new(6);
++      store_batch  ending = new(5);
++
++      // eliminator, engine 0 and engine 1 ready on phase 0 in cycle 100
++      read.drain_start   = 60;
++      store.snapshot[0]  = older;
++      store.snapshot[1]  = newer;
++      store.loaded_at[0] = 90;
++      store.loaded_at[1] = 95;
++      store.engine[0]    = 1;
++      store.engine[1]    = 0;
++      store.queue.push_back(read);
++      store.queue.push_back(older);
++      store.queue.push_back(newer);
++      store.slots_used   = 3;
++      store.slot_next    = 7;
++      for (longint t = 100; t <= 102; t++) store.step(t);
++      check(store.read_start == 100 && newer.drain_start == 101 && older.drain_start == 102,
++            $sformatf("store timing model starts the eliminator in %0d, engine 0 in %0d and engine 1 in %0d, expected 100, 101 and 102",
++                      store.read_start, newer.drain_start, older.drain_start));
++
++      // engine 0 writes its last row as a close loads buffer 1, engine 1 idle
++      store              = new();
++      read               = new(4);
++      ending.drain_start = 69;
++      store.snapshot[0]  = ending;
++      store.loaded_at[0] = 68;
++      store.engine[0]    = 0;
++      store.queue.push_back(ending);
++      store.reading      = read;
++      store.read_start   = 98;
++      store.slots_used   = 2;
++      store.slot_next    = 6;
++      store.pending      = 1'b1;
++      store.step(100);
++      check(store.engine[0] == 1 && store.engine[1] == -1,
++            $sformatf("store timing model engines hold buffers %0d and %0d after engine 0 ends as buffer 1 loads, expected 1 and -1",
++                      store.engine[0], store.engine[1]));
++    endfunction
++
++    // Records the edges of a stream from its first transfer to its last.
++    // Cycles are counted from the first transfer, and low lists those in
++    // which chan_ready is low while beats remain.
++    task watch_stream(string name, int beats, output longint low[$], output longint last, output longint first);
++      longint begun = core_cycle;
++      int     taken = 0;
++      int     idle  = 0;
++      low.delete();
++      last  = -1;
++      first = -1;
++      while (taken < beats) begin
++        @(posedge core_clk);
++        if (core_cycle - begun > 2 * beats + 400) begin
++          fail($sformatf("%s: %0d of %0d beats transferred", name, taken, beats));
++          return;
++        end
++        if (first >= 0 && chan_valid !== 1'b1) idle++;
++        if (chan_valid === 1'b1 && chan_ready === 1'b1) begin
++          if (first < 0) first = core_cycle;
++          taken++;
++        end else if (first >= 0) begin
++          low.push_back(core_cycle - first);
++        end
++      end
++      last = core_cycle - first;
++      check(idle == 0, $sformatf("%s: chan_valid low in %0d cycles", name, idle));
++    endtask
++
++    // A stream of patterns of 1 and 1 beats, then length beats repeated
++    // times, then 4 beats. Every even beat of a pattern carries one unknown
++    // in each slice, and PATTERNS is the number of patterns.
++    task stream_run(string name, int repeated, int length, bit pass, output longint low[$],
++                    output longint last, output longint first);
++      tb_random    rng = new(seed + 1900 + length);
++      beat_t       beats[$];
++      word_array_t golden;
++      int          patterns = repeated + 3;
++
++      add_even_patterns(rng, beats, 2, 1);
++      add_even_patterns(rng, beats, repeated, length);
++      add_even_patterns(rng, beats, 1, 4);
++      golden = golden_for(beats, patterns, pass);
++      write_run_registers(patterns, golden);
++      link_load(beats);
++      link_gap_percent = 0;
++      link_enable      = 1'b1;
++      fork
++        start_run(patterns, golden);
++        watch_stream(name, beats.size(), low, last, first);
++      join
++      finish_run();
++      check(run_beats == beats.size(), $sformatf("%s: %0d beats accepted of %0d", name, run_beats, beats.size()));
++    endtask
++
++    // Stream A peaks at 24 slots and runs without a stall. Stream B fills
++    // all 32 with the close in cycle 948, and chan_ready is low until the
++    // eliminator frees a slot. Its first low cycle depends on the start
++    // order of the store agents, and would be 933 with the drains ahead of
++    // the eliminator.
++    task test_store_streams();
++      longint low[$];
++      longint last;
++      longint first;
++
++      check_store_priority();
++
++      // stream A
++      stream_run("stream A", 45, 17, 1'b1, low, last, first);
++      note($sformatf("stream A: %0d beats, last in cycle %0d, chan_ready low in %0d cycles, %0d batches in a store at most",
++                     run_beats, last, low.size(), timing.slots_peak()));
++      check(run_beats == 771, $sformatf("stream A: %0d beats, expected 771", run_beats));
++      check(low.size() == 0, $sformatf("stream A: chan_ready low in %0d cycles, first in cycle %0d, expected none",
++                                       low.size(), low.size() > 0 ? low[0] : -1));
++      check(last == 770, $sformatf("stream A: last beat in cycle %0d, expected 770", last));
++      check(timing.slots_peak() == BASE_SLOTS, $sformatf("stream A: store timing model peaked at %0d batches, expected %0d",
++                                                         timing.slots_peak(), BASE_SLOTS));
++
++      // stream B
++      stream_run("stream B", 59, 16, 1'b0, low, last, first);
++      note($sformatf("stream B: %0d beats, chan_ready low in %0d cycles from cycle %0d to %0d, last beat in cycle %0d, %0d batches in a store at most",
++                     run_beats, low.size(), low.size() > 0 ? low[0] : -1, low.size() > 0 ? low[$] : -1, last,
++                     timing.slots_peak()));
++      check(run_beats == 950, $sformatf("stream B: %0d beats, expected 950", run_beats));
++      check(low.size() > 0 && low[0] == 949, $sformatf("stream B: chan_ready first low in cycle %0d, expected 949",
++                                                       low.size() > 0 ? low[0] : -1));
++      check(low.size() == 16 && low[$] == 964, $sformatf("stream B: chan_ready low in %0d cycles up to cycle %0d, expected 16 up to 964",
++                                                         low.size(), low.size() > 0 ? low[$] : -1));
++      check(last == 965, $sformatf("stream B: last beat in cycle %0d, expected 965", last));
++      check(timing_full - first == 948, $sformatf("stream B: store timing model fills 32 slots in cycle %0d, expected 948",
++                                                  timing_full - first));
++      check(timing.slots_peak() == SLOTS, $sformatf("stream B: store timing model peaked at %0d batches, expected %0d",
++                                                    timing.slots_peak(), SLOTS));
++    endtask
++
      task test_random();
        tb_random rng = new(seed * 7919 + 1000);
        for (int round = 0; round < 4; round++) begin
-@@ -2286,6 +2678,13 @@
+@@ -2286,6 +2822,20 @@
          end
          // after default, in lines that the parity bench shares
          "log_unwritten": begin test_log_unwritten(); required_runs = 10; end
 +        "store_burst":   begin test_store_burst();   required_runs = 2;  end
 +        "store_wrap":    begin test_store_wrap();    required_runs = 1;  end
 +        "store_resets":  begin test_store_resets();  required_runs = 4;  end
-+        // the derivative's three store tests and the two APB-side reset tests
-+        // in one run each, within the sign-off's limit of twelve runs
-+        "store_deep":    begin test_store_burst(); test_store_wrap(); test_store_resets(); required_runs = 7; end
++        "store_streams": begin test_store_streams(); required_runs = 2;  end
++        // the derivative's store tests and the two APB-side reset tests in
++        // one run each, within the sign-off's limit of twelve runs
++        "store_deep":    begin
++          test_store_burst();
++          test_store_wrap();
++          test_store_resets();
++          test_store_streams();
++          required_runs = 9;
++        end
 +        "apb_resets":    begin test_apb_reset(); test_both_resets(); required_runs = -8; end
        endcase
  
@@ -482,7 +633,7 @@
  
    typedef struct packed {
      logic [127:0] data;
-@@ -78,6 +83,277 @@
+@@ -78,6 +83,298 @@
      endfunction
    endclass
  
@@ -516,9 +667,10 @@
 +  endclass
 +
 +  // Cycle timing of one slice after the cycle model of the block: link
-+  // buffer, front end, snapshot buffers, drains, store agents and eliminator.
-+  // It counts unknowns only. Cycle t ends at the core edge that the bench
-+  // numbers t, and a beat accepted at that edge enters the buffer in t+1.
++  // buffer, front end, snapshot buffers, drain engines, store agents and
++  // eliminator. It counts unknowns only. Cycle t ends at the core edge that
++  // the bench numbers t, and a beat accepted at that edge enters the buffer
++  // in t+1.
 +  class slice_timing;
 +    int         buffer_counts[$];
 +    bit         buffer_ends[$];
@@ -538,6 +690,7 @@
 +
 +    store_batch snapshot[SNAPSHOTS];
 +    longint     loaded_at[SNAPSHOTS];
++    int         engine[DRAINS];
 +    store_batch queue[$];
 +    store_batch reading;
 +    longint     read_start;
@@ -559,6 +712,7 @@
 +      slots_used  = 0;
 +      slots_peak  = 0;
 +      foreach (snapshot[b]) loaded_at[b] = 0;
++      foreach (engine[e]) engine[e] = -1;
 +    endfunction
 +
 +    function void take(int count, bit pattern_end);
@@ -610,33 +764,34 @@
 +      return 0;
 +    endfunction
 +
++    function bit held(int buffer);
++      foreach (engine[e]) if (engine[e] == buffer) return 1;
++      return 0;
++    endfunction
++
 +    function void step(longint t);
 +      store_batch head         = null;
 +      bit         reader_waits = 0;
-+      int         draining     = 0;
 +      int         waiting[$];
 +      int         phases[$];
 +      bit         slot_freed   = 0;
 +      bit         drained[SNAPSHOTS];
 +      bit         waits        = 0;
 +      bit         completed    = 0;
++      int         offered      = -1;
 +
 +      // Each handle is tested in a statement of its own, because a
 +      // simulator may evaluate a member access behind a failed && test
 +      if (reading == null && queue.size() > 0) head = queue[0];
 +      if (head != null) reader_waits = head.drain_start >= 0 && head.drain_start < t;
 +
-+      // idle drains take the oldest loaded buffers
-+      foreach (snapshot[b]) begin
-+        drained[b] = 0;
-+        if (snapshot[b] == null) continue;
-+        if (snapshot[b].drain_start >= 0) draining++;
-+        else if (loaded_at[b] < t) waiting.push_back(b);
-+      end
-+      waiting.sort() with (loaded_at[item]);
-+      while (waiting.size() > DRAINS - draining) void'(waiting.pop_back());
++      // engines that hold a buffer not yet started, engine 0 first
++      foreach (engine[e])
++        if (engine[e] >= 0)
++          if (snapshot[engine[e]].drain_start < 0) waiting.push_back(engine[e]);
 +
-+      // agent starts, the eliminator first, then drains oldest first
++      // agent starts, the eliminator first, then engine 0 and engine 1. Engine
++      // 0 goes before engine 1 even where engine 1 holds the older buffer.
 +      if (reader_waits || waiting.size() > 0) begin
 +        foreach (snapshot[b])
 +          if (snapshot[b] != null)
@@ -656,8 +811,10 @@
 +
 +      // last rows of this cycle take effect at its end
 +      if (reading != null) slot_freed = t - read_start == ROWS - 1;
-+      foreach (snapshot[b])
++      foreach (snapshot[b]) begin
++        drained[b] = 0;
 +        if (snapshot[b] != null) drained[b] = snapshot[b].drain_start >= 0 && snapshot[b].drain_start == t - ROWS + 1;
++      end
 +
 +      // deferred close of the previous beat
 +      if (pending) begin
@@ -702,12 +859,27 @@
 +        end
 +      end
 +
++      // oldest loaded buffer that no engine holds, to the lowest free engine.
++      // An engine that writes its last row in this cycle counts as free.
++      foreach (snapshot[b])
++        if (snapshot[b] != null && !held(b))
++          if (offered < 0 || loaded_at[b] < loaded_at[offered]) offered = b;
++      if (offered >= 0)
++        foreach (engine[e])
++          if (engine[e] < 0 || drained[engine[e]]) begin
++            engine[e] = offered;
++            break;
++          end
++
 +      if (slot_freed) begin
 +        slots_used--;
 +        reading = null;
 +      end
 +      foreach (snapshot[b])
-+        if (drained[b]) snapshot[b] = null;
++        if (drained[b]) begin
++          snapshot[b] = null;
++          foreach (engine[e]) if (engine[e] == b) engine[e] = -1;
++        end
 +    endfunction
 +
 +    // Macro and word that an agent active in cycle now uses in cycle t: the
