@@ -480,3 +480,64 @@ is meant to show. The patched bench fails every run on the unchanged RTL, on
 a copy that compares with > in place of >=, and two runs on the first RTL
 patch, which decided at the answer (run record 23).
 
+
+7 Deep-store derivative
+=======================
+
+The derivative's bench is the revision B bench with a second patch
+(``eco/deep_tb.patch``), written from specification section 13 by engineers
+who did not write the derivative's RTL. It instantiates
+``hollyhock_xmisr_deep``, sizes its model package for 32 slots and four
+macros a slice, and carries a cycle-by-cycle store timing model ported from
+the cycle model, with the agents started in the design's order (section
+13.2). In every run of every test ``chan_ready`` is compared with that model
+in every cycle. The changed and added tests are listed below.
+
+=========================  ===================================================================
+Test                       Check
+=========================  ===================================================================
+test=store_full            one-beat patterns every 20 cycles fill 32 slots: ``chan_ready``
+                           first low the cycle after the 32nd slot fills (edge 1712), not at
+                           the 24th (pattern 59); the freeing rhythm checks of the base
+test=store_deep            three store tests and two streams in one run each, below
+store_burst                70 patterns of 20 beats at rate 100 with no stall (125 stalls at
+                           24 slots); 90 patterns stall exactly 109 cycles with the store full
+store_wrap                 204 batches a slice, wrapping four times past slot 31 and word 255
+                           of macro 3 with 30 batches stored, every result checked
+store_resets               each reset at 60 ns (core, APB, both) while slice 0 holds more
+                           than 24 batches and an agent is on macro 3 at word 192 or above,
+                           the reset outcomes of the base, and the store refilled to 32 slots
+streams A and B            section 13.5: A without a stall, last beat in cycle 770; B with
+                           ``chan_ready`` low exactly in cycles 949 to 964
+test=apb_resets            the base's APB reset and both-resets tests in one run
+=========================  ===================================================================
+
+The bench takes one test a run and the sign-off command at most twelve
+runs, so the three store tests with the streams, and the two APB-side reset
+tests, run as one each (``eco/design_deep.json``). All twelve runs pass on
+the derivative's RTL, in both simulators, at 6.45 and 7.14 ns. Every new
+check was seen to fail: on the derivative's RTL with 24 slots in its
+package, on revision B's RTL under the derivative's name, and on copies of
+the bench with a wrong expectation (the fill one pattern early, a stall
+count of 1, word 254 for slot 31's last row, stream B's first low at 933,
+the drains started before the eliminator in the model).
+
+The parity revision's bench adds a third patch (``eco/deep_parity_tb.patch``)
+after the parity, revision B and derivative patches. It sizes the fault
+package from the model package (four macros, 32 slots), checks that every
+planted fault lands on the word and macro of the store mapping, expects 16
+macro models, and spreads the faults over every macro and over slots 24 to
+31: test=parity_single 48 runs, parity_overlap 12, parity_double 16, and
+parity_twice with its second fault in slot 28 at word 229 of macro 3. Its
+twelve runs (``eco/design_deep_parity.json``) pass on the parity RTL of the
+derivative, and each new check failed once on a wrong expectation (the
+three-macro mapping, a 24-slot rotation, 12 macro models).
+
+The extra bench runs on the derivative with its top renamed, and its
+aimed passes (section 2) complete the run-end sweep at 7.14 ns. The
+floorplan and scan check covers the derivative with the settings of
+``flow/deep/config.mk``, and ``tests/check_floorplan_deep_bad.sh`` holds it
+to five damaged copies (a fourth-column macro turned R90 or moved out of
+its row, the log macro under the keep-out, a missing parity flop of macro
+3, and the base's settings on the derivative's layout), each failing on
+its own line.
