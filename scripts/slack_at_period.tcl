@@ -40,7 +40,7 @@ set corner slow_1p08V_125C
 set channel [open [input_file $root/constraints/func.sdc]]
 set text [read $channel]
 close $channel
-set count [regsub -line {^set core_period \S+$} $text "set core_period $period" text]
+set count [regsub -line {^set core_period .*$} $text "set core_period $period" text]
 if {$count != 1} {
   fail "constraints/func.sdc sets core_period $count times, not once"
 }
