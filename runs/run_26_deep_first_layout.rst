@@ -49,7 +49,7 @@ store SRAM read at placement       +0.374 ns         +0.344 ns
 link input at placement            -0.134 ns         +0.491 ns
 overflow after global route        0                 0
 tightest global route tile         117 %             124 %
-global route wirelength            5.98 mm           7.95 mm
+global route wirelength            5.98 m            7.95 m
 setup after routing, flow          +0.445 ns         +0.513 ns
 hold after routing, fast, flow     +0.058 ns         +0.056 ns
 cells after routing                79,564            83,744

@@ -26,7 +26,7 @@ log macro                          under keep-out   top of band      200 um down
 start utilization, check           51.99 %          51.83 %          51.82 %
 overflow after global route        0                0                0
 tightest global route tile         117 %            124 % (neck)     119 % (gap)
-global route wirelength            5.98 mm          7.95 mm          7.96 mm
+global route wirelength            5.98 m           7.95 m           7.96 m
 setup after routing, flow          +0.445 ns        +0.513 ns        +0.756 ns
 hold after routing, fast, flow     +0.058 ns        +0.056 ns        +0.044 ns
 macro clock lead, slow             0.16-0.47 ns     0.20-0.39 ns     0.23-0.47 ns
