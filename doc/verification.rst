@@ -541,3 +541,26 @@ to five damaged copies (a fourth-column macro turned R90 or moved out of
 its row, the log macro under the keep-out, a missing parity flop of macro
 3, and the base's settings on the derivative's layout), each failing on
 its own line.
+
+Coverage of the derivative's RTL by its own bench is 99.5% of lines and
+99.6% of branches, and on the default draw its mutants are 28 of 30 and 20
+of 20 (run 28). Both survivors were applied by hand to a copy of the RTL,
+in slice 3 as drawn, and all twelve runs traced every output port at every
+``core_clk`` and ``apb_pclk`` edge from zero, all-ones and random starts.
+The traces matched those of the unchanged RTL, for the reasons below.
+
+=========================================  ======================================
+Survivor                                   Reason
+=========================================  ======================================
+``xmisr_xalloc``: spill stuck at 0 in the  Plane 5 takes channel 24 only in the
+injection of plane 5, channel 24           last cycle of a beat, and a beat that
+                                           closes the batch before it ends in
+                                           that cycle only with at most two
+                                           unknowns on a batch of 17. Channel
+                                           24 then has a rank of at most 1,
+                                           which matches neither select's
+                                           target, so both give 0. The same
+                                           change on every plane and channel
+                                           fails eight of the twelve runs.
+``xmisr_accum``: batch end on every row    As in the base (section 2).
+=========================================  ======================================

@@ -24,3 +24,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 23,0f874cf,eco,0.288,0,0.012,0,0,3708431,revision B in metal on base and parity: 66 spares (56 functions and 10 buffers); 0 cells added; decision held from the cycle after the read issue; equivalence miss fixed by and-ing with log_waiting; fanout miss fixed by island buffers; three attempts to hold Metal4 and Metal5 failed so Metal1-5 and Via1-4 change and the top metals are held
 24,0f874cf,signoff,0.289/0.285/0.288/0.285,0,0.012/0.012/0.012/0.012,0,0,3708431,sign-off of base; parity; base B; parity B with --record: base SIGNOFF PASS 29 and base B SIGNOFF PASS 30 (drc with extra rules); parity and parity B main processes killed by memory with four runs at once; rerun as every check but drc (29 passed each) and drc with extra rules alone (pass); 100.75/101.12/100.67/101.04 mW; mutants 27/30 27/30 29/30 28/30 and 20/20 all; +0.980 ns at 7.14 ns (base)
 25,b89b374,release,0.289/0.285/0.288/0.285,0,0.012/0.012/0.012/0.012,0,0,3708431,release 1.4: make signoff --release in a fresh clone 20 passed 1 failed in 1 h 42 min; all four SIGNOFF PASS (29/30/30/30 passed); layouts equal run 24; power table stopped at the unclocked spare flops and passed in the same clone at 2e749ed; lock checked in a second clone; CI 11 passed in a fresh clone of 5a29caf
+26,821d6ed,signoff checks,0.244,0,0.049,0,not run,3998060,deep-store derivative first layout at 7.14 ns (four macros a slice; 17 macros; die 2308.84 x 1731.63 um from its netlist at 52 %; log macro at the top of the band); judged at placement and global route against run 22 (no overflow; tightest tile 124 % in the neck by the log macro); 19 checks passed but drc; drc run stopped when the layout was replaced
+27,b44ccd9,eco,0.756,0,0.044,0,0,3998060,derivative laid out again with the log macro 200 um down the band (tightest tile 119 %; 1584 fewer cells; 178 spare islands; farthest register 180.8 um); parity ECO 426 cells with delay and buffer per tree then 394 with balanced trees; trees moved to the macro pins after a slew miss (66b71ba); equivalent; flow figures
+28,66b71ba,signoff,0.411/0.410,0,0.034/0.046,0,0,3998060,sign-off of the derivative and its parity revision at 7.14 ns with --record and drc extra rules: parity SIGNOFF PASS 30; derivative 27 passed with coverage and mutants stopped on the extra bench sweep then passed after its fix; 93.65/93.94 mW; mutants 28/30 and 20/20; -0.279 ns at 6.45 ns for information

@@ -28,6 +28,35 @@ hollyhock_xmisr_b,setup_slack_ns,0.288335
 hollyhock_xmisr_b,synth_cells,66464
 hollyhock_xmisr_b,timed_endpoints,93878
 hollyhock_xmisr_b,wire_length_um,5.989e+06
+hollyhock_xmisr_deep,bench_link_rate_pct,100
+hollyhock_xmisr_deep,cell_area_um2,1.65951e+06
+hollyhock_xmisr_deep,core_area_um2,3.91028e+06
+hollyhock_xmisr_deep,die_area_um2,3.99806e+06
+hollyhock_xmisr_deep,excepted_endpoints,496
+hollyhock_xmisr_deep,exceptions,17
+hollyhock_xmisr_deep,hold_slack_ns,0.033927
+hollyhock_xmisr_deep,max_delays_ns,7.14
+hollyhock_xmisr_deep,period_ns,7.14
+hollyhock_xmisr_deep,power_mw,93.6477
+hollyhock_xmisr_deep,setup_slack_ns,0.41089
+hollyhock_xmisr_deep,synth_cells,67471
+hollyhock_xmisr_deep,timed_endpoints,95886
+hollyhock_xmisr_deep,wire_length_um,6.20849e+06
+hollyhock_xmisr_deep_parity,bench_link_rate_pct,100
+hollyhock_xmisr_deep_parity,cell_area_um2,1.66386e+06
+hollyhock_xmisr_deep_parity,core_area_um2,3.91028e+06
+hollyhock_xmisr_deep_parity,die_area_um2,3.99806e+06
+hollyhock_xmisr_deep_parity,eco_cells_added_or_moved,394
+hollyhock_xmisr_deep_parity,excepted_endpoints,496
+hollyhock_xmisr_deep_parity,exceptions,17
+hollyhock_xmisr_deep_parity,hold_slack_ns,0.046113
+hollyhock_xmisr_deep_parity,max_delays_ns,7.14
+hollyhock_xmisr_deep_parity,period_ns,7.14
+hollyhock_xmisr_deep_parity,power_mw,93.9355
+hollyhock_xmisr_deep_parity,setup_slack_ns,0.409901
+hollyhock_xmisr_deep_parity,synth_cells,67767
+hollyhock_xmisr_deep_parity,timed_endpoints,95866
+hollyhock_xmisr_deep_parity,wire_length_um,6.25818e+06
 hollyhock_xmisr_parity,bench_link_rate_pct,100
 hollyhock_xmisr_parity,cell_area_um2,1.62315e+06
 hollyhock_xmisr_parity,core_area_um2,3.62272e+06
