@@ -533,7 +533,8 @@ The supply pins are the base's TopMetal1 straps, 4 um wide at 151.2 um a
 net, and the block's share of the static drop is again 1.5% a rail with
 the chip's TopMetal2 feed every 200 um, 144 feed points a net over this
 die. The spare map of the derivative is ``runs/spare_islands_deep.svg``
-(178 islands, no spare taken).
+(178 islands, no spare taken), and its layout picture
+``runs/layout_deep.png``.
 
 10.3 Clocks and timing models
 -----------------------------

@@ -23,7 +23,9 @@ keeps the signatures every 64 patterns for diagnosis.
 The block is one flat level, ``hollyhock_xmisr``, in IHP SG13G2, clocked at
 140 MHz. From release 1.3 it is signed off at 155 MHz (6.45 ns), a speed
 grade that the chip can take in place of the 140 MHz part. It holds 13 single-port SRAM macros of 256 words by 32 bits: three a
-slice for the matrix store and one for the interval log.
+slice for the matrix store and one for the interval log. A deep-store
+derivative, ``hollyhock_xmisr_deep``, holds four store macros a slice and
+32 batch slots at 140 MHz (section 13).
 
 The ports and registers, and every rule that can be seen at them, are given in
 the interface specification (Hollyhock-XMISR interface specification). This

@@ -36,6 +36,12 @@ farthest register from an island   198.7 um         182.8 um         180.8 um
 detailed routing violations        0                0                0
 =================================  ===============  ===============  ===============
 
+The picture of the final layout is ``runs/layout_deep.png``, the small
+picture that ``make deep-layout`` writes as ``build/deep/6_final_small.png``.
+
+.. image:: layout_deep.png
+   :width: 420
+
 With the neck gone the tightest tile moved to a column gap of slice 0's
 row at (1368, 907) um, and the repairs needed 1,584 fewer cells. The
 channels carry at most 317 nets across a cut against 874 horizontal tracks
