@@ -1662,6 +1662,15 @@ built leads are 0.23 to 0.47 ns at the slow corner (run 27). Clock gates
 are moved to the middle of their registers before the tree, as in the
 base.
 
+On the workload at 140 MHz the derivative takes 93.6 mW and its parity
+revision 93.9 mW against 105 mW (run 28), 1.7 mW more than the base's logic
+at the same clock in release 1.2. The difference is in the store: the 16
+macros draw only when accessed and take 25.4 mW, and the pin and capture
+flops of four more macros and the longer drain wiring take 2.4 mW. The
+static drop of the routed layout is 0.12% (VDD) and 0.10% (VSS) at the
+sign-off run's 144 feed points, and the least hold slack at a macro input
+is +0.034 ns at the fast corner and +0.197 ns at the slow corner.
+
 13.10 Spare cells
 -----------------
 
