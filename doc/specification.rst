@@ -1668,8 +1668,9 @@ at the same clock in release 1.2. The difference is in the store: the 16
 macros draw only when accessed and take 25.4 mW, and the pin and capture
 flops of four more macros and the longer drain wiring take 2.4 mW. The
 static drop of the routed layout is 0.12% (VDD) and 0.10% (VSS) at the
-sign-off run's 144 feed points, and the least hold slack at a macro input
-is +0.034 ns at the fast corner and +0.197 ns at the slow corner.
+sign-off run's 144 feed points. The least hold slack is +0.034 ns at the
+fast corner, at a macro data input, and no path at the slow corner has less
+than +0.197 ns.
 
 13.10 Spare cells
 -----------------
