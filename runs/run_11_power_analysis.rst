@@ -3,9 +3,9 @@
    run_11_power_analysis.rst  workload power of release 1.0.1 by unit
    ===========================================================================
 
-=============================================
+==============================================
 Run 11: where the workload power of 1.0.1 goes
-=============================================
+==============================================
 
 Release 1.0.1 (commit 73c7003) signs off at 134.63 mW on the workload run at
 the typical corner. This run reads the sign-off power check's instance table

@@ -80,8 +80,7 @@ u_link_rx                6.33    4.10    -2.23   a gate a buffer entry
 u_store (4 slices)       38.23   37.14   -1.09   a gate on tags and waiting buffer
 u_run_ctrl               1.26    0.20    -1.06   a gate on the golden copy
 u_xalloc (4 slices)      10.86   11.98   +1.12   plane live bits and selects
-u_accum, u_log, APB,     3.68    3.71    +0.03
-crossings, synchronizers
+accum, log, APB, CDC     3.68    3.71    +0.03   (and synchronizers)
 clock root               5.13    5.06    -0.07
 other                    0.00    0.03    +0.03
 total                    134.63  91.83   -42.80
