@@ -55,7 +55,8 @@ writing, so the GDS is compared with those dates zeroed.
 ---------
 
 Every configuration has the views below, named after the top cell
-``hollyhock_xmisr``.
+``hollyhock_xmisr``, and those of the deep-store derivative after
+``hollyhock_xmisr_deep`` (section 10).
 
 =====================  ======================================  ==============================
 View                   File                                    Content
