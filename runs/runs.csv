@@ -27,3 +27,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 26,821d6ed,signoff checks,0.244,0,0.049,0,not run,3998060,deep-store derivative first layout at 7.14 ns (four macros a slice; 17 macros; die 2308.84 x 1731.63 um from its netlist at 52 %; log macro at the top of the band); judged at placement and global route against run 22 (no overflow; tightest tile 124 % in the neck by the log macro); 19 checks passed but drc; drc run stopped when the layout was replaced
 27,b44ccd9,eco,0.756,0,0.044,0,0,3998060,derivative laid out again with the log macro 200 um down the band (tightest tile 119 %; 1584 fewer cells; 178 spare islands; farthest register 180.8 um); parity ECO 426 cells with delay and buffer per tree then 394 with balanced trees; trees moved to the macro pins after a slew miss (66b71ba); equivalent; flow figures
 28,66b71ba,signoff,0.411/0.410,0,0.034/0.046,0,0,3998060,sign-off of the derivative and its parity revision at 7.14 ns with --record and drc extra rules: parity SIGNOFF PASS 30; derivative 27 passed with coverage and mutants stopped on the extra bench sweep then passed after its fix; 93.65/93.94 mW; mutants 28/30 and 20/20; -0.279 ns at 6.45 ns for information
+29,5c01b27,release,0.289/0.285/0.288/0.285/0.411/0.410,0,0.012/0.012/0.012/0.012/0.034/0.046,0,0,3708431/3998060,release 1.5: make signoff --release in a fresh clone of 5c01b27 31 passed 0 failed in 1 h 43 min with two sign-off runs at a time; all six SIGNOFF PASS (29/30/30/30/29/30 passed); the six layouts equal the committed digests (released four as in release 1.4); lock passed in the checkout beside the locked copies
