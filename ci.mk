@@ -6,16 +6,21 @@ CI_OUT   = build/ci
 CI_CORES ?= 8
 
 # Each step runs even when an earlier one failed, and the summary line
-# counts them, so one run shows every miss.
-CI_STEPS = \
+# counts them, so one run shows every miss. The function checks and the
+# placement checks run side by side in two lanes. The derivative's sources
+# are made first in the function lane, long before the layout lane's
+# derivative placement reads them, so the two never make them at once.
+CI_FUNCTION_STEPS = \
+  "deep-function|$(MAKE) --no-print-directory deep-sources && signoff run signoff/$(DEEP_TOP).toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/deep" \
+  "deep-parity-function|$(MAKE) --no-print-directory deep-parity-sources && signoff run signoff/$(DEEP_TOP)_parity.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/deep_parity" \
   "function|signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/function" \
   "parity-function|$(MAKE) --no-print-directory parity-sources && signoff run signoff/$(TOP)_parity.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/parity" \
   "revb-function|$(MAKE) --no-print-directory revb-sources && signoff run signoff/$(TOP)_b.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/revb" \
   "parity-b-function|$(MAKE) --no-print-directory parity-b-sources && signoff run signoff/$(TOP)_parity_b.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/parity_b" \
-  "deep-function|$(MAKE) --no-print-directory deep-sources && signoff run signoff/$(DEEP_TOP).toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/deep" \
-  "deep-parity-function|$(MAKE) --no-print-directory deep-parity-sources && signoff run signoff/$(DEEP_TOP)_parity.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/deep_parity" \
   "model|python3 model/run_models.py --jobs 4" \
-  "unit|tests/unit/run.sh" \
+  "unit|tests/unit/run.sh"
+
+CI_LAYOUT_STEPS = \
   "place|$(MAKE) --no-print-directory place NUM_CORES=$(CI_CORES)" \
   "floorplan-check|$(MAKE) --no-print-directory floorplan-check NUM_CORES=$(CI_CORES)" \
   "floorplan-check-fails|tests/check_floorplan_bad.sh $(BUILD)/3_place.def" \
@@ -27,22 +32,35 @@ CI_STEPS = \
   "deep-equivalence|$(MAKE) --no-print-directory deep-equiv NUM_CORES=$(CI_CORES)" \
   "deep-early|signoff run signoff/$(DEEP_TOP).toml --early $(DEEP)/3_place.def -j $(CI_CORES) --out $(CI_OUT)/deep_early"
 
+# A step's log goes to build/ci/NAME.log and its verdict to NAME.status,
+# and each lane keeps its own transcript, shown whole at the end
 .PHONY: ci floorplan-check
 ci:
 	@mkdir -p $(CI_OUT)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  name=$${step%%|*}; command=$${step#*|}; \
-	  echo "=== $$name: $$command"; \
-	  if bash -o pipefail -c "$$command" > $(CI_OUT)/$$name.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "=== $$name: pass"; \
-	  else \
-	    failed=$$((failed + 1)); echo "=== $$name: FAIL"; tail -n 30 $(CI_OUT)/$$name.log; \
-	  fi; \
-	  grep -E '^(SIGNOFF|BENCH|FIGURE)|EQUIVALENT|passed, .* failed' $(CI_OUT)/$$name.log | tail -n 5 || true; \
-	done; \
+	@rm -f $(CI_OUT)/*.status $(CI_OUT)/lane_*.txt
+	@run_lane() { \
+	  lane=$$1; shift; \
+	  for step in "$$@"; do \
+	    name=$${step%%|*}; command=$${step#*|}; \
+	    echo "=== $$name: $$command"; \
+	    if bash -o pipefail -c "$$command" > $(CI_OUT)/$$name.log 2>&1; then \
+	      echo pass > $(CI_OUT)/$$name.status; echo "=== $$name: pass"; \
+	    else \
+	      echo FAIL > $(CI_OUT)/$$name.status; echo "=== $$name: FAIL"; tail -n 30 $(CI_OUT)/$$name.log; \
+	    fi; \
+	    grep -E '^(SIGNOFF|BENCH|FIGURE)|EQUIVALENT|passed, .* failed' $(CI_OUT)/$$name.log | tail -n 5 || true; \
+	  done > $(CI_OUT)/lane_$$lane.txt 2>&1; \
+	}; \
+	run_lane function $(CI_FUNCTION_STEPS) & \
+	run_lane layout $(CI_LAYOUT_STEPS) & \
+	wait; \
+	cat $(CI_OUT)/lane_function.txt $(CI_OUT)/lane_layout.txt; \
+	passed=$$(grep -l '^pass$$' $(CI_OUT)/*.status | wc -l); \
+	failed=$$(grep -l '^FAIL$$' $(CI_OUT)/*.status | wc -l); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	steps=$$(printf '%s\n' $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) | wc -l); \
+	test $$((passed + failed)) -eq $$steps || echo "ci: $$((passed + failed)) of $$steps steps gave a verdict"; \
+	test $$failed -eq 0 && test $$((passed + failed)) -eq $$steps
 
 # The placed design held to the floorplan and scan targets
 floorplan-check: $(BUILD)/3_place.odb
