@@ -28,6 +28,9 @@ SYNTH_RUN = $(SYNTH_ENV) gatesyn tools/synth.tcl
 
 PNR_EXE = /usr/local/bin/laypnr
 
+# Opens, dead ends and joints of the metal change's spliced wires
+PNR_WIRING_CHECK = $(abspath tools/hooks/wiring_check.tcl)
+
 # The tree builder takes the flow's clock settings as options of its own.
 # -max_skew keeps it from spending skew on timing, and the flow's values
 # are read where the stage runs.
