@@ -56,10 +56,17 @@ parity-b-synth: parity-b-sources
 METAL_BASE      ?= $(abspath build/flow)
 METAL_CHAINS    ?= $(firstword $(wildcard $(METAL_BASE)/scan_chains.txt) \
                      $(METAL_BASE)/orfs/results/ihp-sg13g2/$(TOP)/base/scan_chains.txt)
-METAL_SCRIPTS    = flow/eco_revb.tcl flow/report_final.tcl flow/image.tcl
+METAL_SCRIPTS    = flow/eco_revb.tcl flow/eco_revb_route.tcl flow/def_splice.py flow/eco_revb_final.tcl \
+                   flow/report_final.tcl flow/image.tcl $(PNR_WIRING_CHECK)
 METAL_FROZEN    ?= $(abspath signoff/hollyhock_xmisr_b.frozen.toml)
-STAMP_metal      = $(METAL_BASE)/6_final.odb $(METAL_CHAINS) $(METAL_SCRIPTS) flow/config.mk
-SETTINGS_metal   = $(ORFS_ARGS)
+STAMP_metal      = $(METAL_BASE)/6_final.odb $(METAL_BASE)/6_final.def $(METAL_CHAINS) $(METAL_SCRIPTS) flow/config.mk
+SETTINGS_metal   = $(ORFS_ARGS) $(METAL_ARGS)
+
+# The masks that a change made with spares may use (specification, 12.3):
+# Metal1 to Metal3 and the cuts between them. Every other mask is held.
+METAL_LAYERS     = Metal1-Metal3
+METAL_RESULTS    = $(abspath $(ORFS_RESULTS))
+METAL_ARGS       = ECO_LAYERS=$(METAL_LAYERS) ECO_REPORTS=$(abspath $(BUILD))/reports
 
 .PHONY: revb-layout parity-b-layout metal-layout
 
@@ -75,11 +82,18 @@ metal-layout: $(STAMPS)/metal.done
 $(STAMPS)/metal: $(STAMPS)/synth
 
 $(STAMPS)/metal.done: $(STAMPS)/metal
-	rm -rf $(ORFS_HOME) && mkdir -p $(ORFS_RESULTS) $(BUILD)/reports
+	rm -rf $(ORFS_HOME) $(BUILD)/reports && mkdir -p $(ORFS_RESULTS) $(BUILD)/reports
 	cp $(METAL_BASE)/6_final.sdc $(ORFS_RESULTS)/5_route.sdc
 	cp $(METAL_BASE)/6_final.sdc $(ORFS_RESULTS)/6_1_fill.sdc
 	$(call ORFS_RUN,flow/eco_revb.tcl) ECO_BASE_DB=$(METAL_BASE)/6_final.odb \
-	  ECO_BASE_CHAINS=$(METAL_CHAINS) ECO_REPORTS=$(abspath $(BUILD))/reports
+	  ECO_BASE_CHAINS=$(METAL_CHAINS) $(METAL_ARGS)
+	$(call ORFS_RUN,flow/eco_revb_route.tcl) $(METAL_ARGS)
+	python3 flow/def_splice.py --lef $(IHP_PLATFORM)/lef/sg13g2_tech.lef \
+	  --base $(METAL_BASE)/6_final.def --frozen $(BUILD)/reports/eco_revb_frozen.toml \
+	  --patched $(METAL_RESULTS)/eco_revb_patched.def --routed $(METAL_RESULTS)/eco_revb_branches.def \
+	  --branches $(METAL_RESULTS)/eco_revb_branches.txt --output $(METAL_RESULTS)/eco_revb_spliced.def \
+	  > $(BUILD)/reports/eco_revb_splice.txt || { cat $(BUILD)/reports/eco_revb_splice.txt; exit 1; }
+	$(call ORFS_RUN,flow/eco_revb_final.tcl) $(METAL_ARGS) ECO_WIRING_CHECK=$(PNR_WIRING_CHECK)
 	$(ORFS) do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	cp $(addprefix $(ORFS_RESULTS)/,$(filter-out 6_final.gds,$(FINAL_FILES))) $(BUILD)/

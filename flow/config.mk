@@ -124,12 +124,3 @@ export ROUTE_LAYER_ADJUSTMENT = 0.0
 
 # Fill cells only, since the kit's decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-
-# ----------------------------------------------------------------------------
-# Metal-only change
-# ----------------------------------------------------------------------------
-
-# The masks that a change made with spares may use (specification, 12.3).
-# The router joins a new branch to its net's nearest wire, on Metal4 or
-# Metal5 where the net runs there, so the change keeps only the top metals.
-export ECO_LAYERS = Metal1-Metal5

@@ -197,14 +197,18 @@ proc take_spare {kind point} {
 
 # A net that loses a pin has its wires taken up and is routed again, so it
 # must lie within the masks. A net that only gains pins keeps its wires,
-# and the router adds the branches.
-set ::lost   [dict create]
-set ::gained [dict create]
+# and its new pins get a branch of their own (see the end).
+set ::lost     [dict create]
+set ::gained   [dict create]
+set ::new_pins [dict create]
 proc lose {net} {
   dict set ::lost [$net getName] $net
 }
-proc gain {net} {
+proc gain {net {iterms {}}} {
   dict set ::gained [$net getName] $net
+  foreach iterm $iterms {
+    dict lappend ::new_pins [$net getName] $iterm
+  }
 }
 
 # Layers of a net's wires, vias by their cut and metal layers
@@ -246,35 +250,21 @@ proc within_masks {net} {
 
 # Spares are chosen in the order of the list, each nearest to the middle of
 # its inputs that are known by then, and get their output nets. The inputs
-# are connected afterwards, since the held flop feeds its own select. An
-# input whose net has wires on a held mask pulls its spare to its driver:
-# the router joins a new branch to the nearest wire of the net, and next to
-# the driver that is the pin's own low-metal stub.
+# are connected afterwards, since the held flop feeds its own select.
 set chosen [dict create]
 foreach function $functions {
   lassign $function name kind pins
   set sum_x 0
   set sum_y 0
   set count 0
-  set high {}
-  foreach {pin source} $pins {
-    if {![dict exists $signals $source]} continue
-    lassign [dict get $signals $source] net point
-    if {[net_layers $net] ne {} && ![within_masks $net]} {
-      lappend high $point
-    }
-  }
   foreach {pin source} $pins {
     if {![dict exists $signals $source]} continue
     lassign [lindex [dict get $signals $source] 1] x y
-    if {[llength $high]} {
-      if {[list $x $y] ni $high} continue
-    }
     incr sum_x $x
     incr sum_y $y
     incr count
   }
-  if {$name eq "error" && ![llength $high]} {
+  if {$name eq "error"} {
     lassign [center $error_flop] x y
     incr sum_x $x
     incr sum_y $y
@@ -329,7 +319,6 @@ foreach net [$block getNets] {
     if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} { incr flops }
   }
   if {$flops == 0 || $flops != $sinks || $sinks >= $fanout_limit || ![ungated $net]} continue
-  if {![within_masks $net]} continue
   lassign [center $driver] x y
   lassign [center $held] hx hy
   set gap [expr {abs($x - $hx) + abs($y - $hy)}]
@@ -392,10 +381,9 @@ proc tap {net point name} {
     if {$driver eq "NULL"} continue
     lassign [center $driver] x y
     set gap [expr {abs($x - $px) + abs($y - $py)}]
-    if {![within_masks $copy]} continue
     if {[load_count $copy] < $::fanout_limit} {
       lappend free [list $gap $copy]
-    } else {
+    } elseif {[within_masks $copy]} {
       lappend full [list $gap $copy]
     }
   }
@@ -474,7 +462,7 @@ proc feed {source net iterms} {
     foreach iterm $iterms {
       $iterm connect $net
     }
-    gain $net
+    gain $net $iterms
     return
   }
   set sum_x 0
@@ -508,7 +496,7 @@ proc feed {source net iterms} {
     lose $net
   }
   $input connect $net
-  gain $net
+  gain $net [list $input]
   foreach iterm $iterms {
     $iterm connect $output
   }
@@ -604,14 +592,11 @@ close $map
 puts "eco_revb: [llength $functions] spares take the functions of the change, map in $reports/eco_revb_map.txt"
 
 # ============================================================================
-# Routing on the named masks
+# Nets that the change routes
 # ============================================================================
 
-# Only metal changes: no cell is added, moved or removed. The layer range
-# is set before the session opens, so that the guides of every changed net
-# lie on the change's masks.
-set_routing_layers -signal [lindex $eco_layers 0]-[lindex $eco_layers end]
-global_route -start_incremental
+# Only metal changes: no cell is added, moved or removed. A net that loses
+# a pin is routed again whole, so it must lie within the masks.
 dict for {name net} $::lost {
   if {![within_masks $net]} {
     error "eco_revb: $name loses a pin but has wires on [net_layers $net], outside [join $eco_masks {, }]"
@@ -621,18 +606,43 @@ dict for {name net} $::lost {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco_revb: [dict size $::lost] nets routed again, [dict size $::gained] nets with new branches, on [join $eco_masks {, }]"
 
-global_route -end_incremental
-estimate_parasitics -global_routing
-set global_setup [worst_slack -max]
-set global_hold  [worst_slack -min]
-puts "eco_revb: after global route, worst setup [format %.3f $global_setup] ns, hold [format %.3f $global_hold] ns"
-report_checks -path_delay max -through [$error_flop findITerm D] -format full -digits 3 > $reports/eco_revb_path.rpt
+proc term_count {net} {
+  expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}
+}
 
-detailed_route -output_drc $reports/eco_revb_route_drc.rpt -verbose 1
-set antenna_count [check_antennas -report_file $reports/eco_revb_antenna.rpt]
-puts "eco_revb: $antenna_count antenna violations after detailed route"
+# A net without wires is routed whole. A net that keeps its wires gets a
+# branch to its new pins, which the routing stage starts from one of its
+# old wires.
+set plan [open $::env(RESULTS_DIR)/eco_revb_nets.txt w]
+puts $plan "# Generated by flow/eco_revb.tcl: nets that revision B routes whole, and nets that gain pins"
+puts $plan "# route NET | branch NET NEW_INSTANCE NEW_PIN ..."
+set routed   0
+set branched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [term_count $net] < 2} continue
+  set name [$net getName]
+  if {[$net getWire] eq "NULL"} {
+    if {![dict exists $::lost $name] && ![dict exists $::gained $name] && ![string match revb_* $name]} {
+      error "eco_revb: $name has no wires but the change did not touch it"
+    }
+    puts $plan "route\t$name"
+    incr routed
+    continue
+  }
+  if {![dict exists $::new_pins $name]} continue
+  set line [list branch $name]
+  foreach iterm [dict get $::new_pins $name] {
+    if {[$iterm getNet] eq $net} {
+      lappend line [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $line] == 2} continue
+  puts $plan [join $line \t]
+  incr branched
+}
+close $plan
+puts "eco_revb: $routed nets routed whole, $branched nets gain pins, on [join $eco_masks {, }]"
 
 # ============================================================================
 # Results
@@ -645,10 +655,8 @@ dict for {kind insts} $::spares {
 }
 puts $summary "spares used      [expr {$unused_before - $unused_after}] ([llength $functions] functions, the rest buffers)"
 puts $summary "cells added      0"
-puts $summary "nets rerouted    [dict size $::lost] (taken up), [dict size $::gained] (new branches)"
+puts $summary "nets             $routed routed whole ([dict size $::lost] of them taken up), $branched nets that gain pins"
 puts $summary "masks            [join $eco_masks {, }]"
-puts $summary "setup / hold after global route, estimate   [format %.3f $global_setup] / [format %.3f $global_hold] ns"
-puts $summary "antenna violations $antenna_count"
 close $summary
 
 # The frozen check of sign-off holds every mask that the change does not
@@ -661,4 +669,5 @@ puts $frozen "layers = \[[join [lmap layer $held_masks {format {"%s"} $layer}] {
 puts $frozen "except = \[\"[string map {\\ {}} [$held getName]]\"\]"
 close $frozen
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/eco_revb_patched.odb
+write_def $::env(RESULTS_DIR)/eco_revb_patched.def
