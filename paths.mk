@@ -43,3 +43,23 @@ CHANNEL_CUTS ?= 450 900 1350 1790
 .PHONY: channel-load
 channel-load:
 	CHANNEL_ODB=$(CHANNEL_ODB) CHANNEL_CUTS='$(CHANNEL_CUTS)' $(PNR_EXE) -exit -no_init -threads 1 scripts/channel_load.tcl
+
+# Setup and hold slack at the register inputs on a metal change's nets, in
+# every mode at both corners, one session each
+ECO_ENDPOINTS_RUN  ?= build/signoff/$(TOP)_b
+ECO_ENDPOINTS_NETS ?= revb_*
+ECO_ENDPOINTS_OUT  ?= build/checks/eco_endpoints.txt
+
+.PHONY: eco-endpoints
+eco-endpoints:
+	@mkdir -p $(dir $(ECO_ENDPOINTS_OUT))
+	@printf '%-40s %-8s %-18s %-5s %s\n' endpoint mode corner check slack_ns > $(ECO_ENDPOINTS_OUT)
+	@for mode in func shift capture; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  ECO_ENDPOINTS_RUN=$(ECO_ENDPOINTS_RUN) ECO_ENDPOINTS_MODE=$$mode ECO_ENDPOINTS_CORNER=$$corner \
+	  ECO_ENDPOINTS_NETS='$(ECO_ENDPOINTS_NETS)' FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads 4 scripts/eco_endpoints.tcl > $(ECO_ENDPOINTS_OUT).log 2>&1 || \
+	  { tail -5 $(ECO_ENDPOINTS_OUT).log; exit 1; }; \
+	  grep -E '^[^ ]+ +(func|shift|capture) ' $(ECO_ENDPOINTS_OUT).log >> $(ECO_ENDPOINTS_OUT) || \
+	  { echo "eco-endpoints: no figures for $$mode $$corner"; exit 1; }; \
+	done; done
+	@cat $(ECO_ENDPOINTS_OUT)

@@ -91,7 +91,8 @@ $(STAMPS)/metal.done: $(STAMPS)/metal
 	python3 flow/def_splice.py --lef $(IHP_PLATFORM)/lef/sg13g2_tech.lef \
 	  --base $(METAL_BASE)/6_final.def --frozen $(BUILD)/reports/eco_revb_frozen.toml \
 	  --patched $(METAL_RESULTS)/eco_revb_patched.def --routed $(METAL_RESULTS)/eco_revb_branches.def \
-	  --branches $(METAL_RESULTS)/eco_revb_branches.txt --output $(METAL_RESULTS)/eco_revb_spliced.def \
+	  --branches $(METAL_RESULTS)/eco_revb_branches.txt --plan $(METAL_RESULTS)/eco_revb_nets.txt \
+	  --output $(METAL_RESULTS)/eco_revb_spliced.def \
 	  > $(BUILD)/reports/eco_revb_splice.txt || { cat $(BUILD)/reports/eco_revb_splice.txt; exit 1; }
 	$(call ORFS_RUN,flow/eco_revb_final.tcl) $(METAL_ARGS) ECO_WIRING_CHECK=$(PNR_WIRING_CHECK)
 	$(ORFS) do-6_final.sdc do-6_report

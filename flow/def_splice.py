@@ -134,6 +134,9 @@ def segment_points(segment):
     points = []
     index = 0
     while index < len(words):
+        if words[index] == "RECT":
+            index = words.index(")", index) + 1
+            continue
         if words[index] == "(" and index + 2 < len(words):
             x, y = words[index + 1], words[index + 2]
             if points:
@@ -163,7 +166,7 @@ def straight(segment):
     """Layer, axis, fixed coordinate and span of a plain two-point path."""
     words = segment.split()
     points = segment_points(segment)
-    if len(points) != 2 or words.count("(") != 2 or words[-1] != ")":
+    if len(points) != 2 or words.count("(") != 2 or words[-1] != ")" or "RECT" in words:
         return None
     (x1, y1), (x2, y2) = points
     if y1 == y2 and x1 != x2:
@@ -209,6 +212,46 @@ def trim_overlaps(fresh, old):
     return result
 
 
+def wire_length(nets):
+    """Length of the paths on each layer, in database units."""
+    length = collections.Counter()
+    for other, segments in nets.values():
+        for segment in segments:
+            points = segment_points(segment)
+            layer = segment.split()[0]
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                length[layer] += abs(x2 - x1) + abs(y2 - y1)
+    return length
+
+
+def layer_table(base, result, vias, units):
+    """Wire length and via count of each layer, before and after."""
+    base_wire = wire_length(base)
+    result_wire = wire_length(result)
+    cuts = {name: layers[1] for name, layers in vias.items() if len(layers) == 3}
+    base_cuts = collections.Counter()
+    result_cuts = collections.Counter()
+    for name, count in via_count(base, vias).items():
+        base_cuts[cuts.get(name, name)] += count
+    for name, count in via_count(result, vias).items():
+        result_cuts[cuts.get(name, name)] += count
+    print(f"{'layer':<10} {'base':>14} {'result':>14} {'change':>12}")
+    for layer in sorted(set(base_wire) | set(result_wire)):
+        before = base_wire[layer] / units
+        after = result_wire[layer] / units
+        print(f"{layer:<10} {before:>11.1f} um {after:>11.1f} um {after - before:>9.1f} um")
+    for layer in sorted(set(base_cuts) | set(result_cuts)):
+        print(f"{layer:<10} {base_cuts[layer]:>14} {result_cuts[layer]:>14} "
+              f"{result_cuts[layer] - base_cuts[layer]:>12}")
+
+
+def def_units(text):
+    match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not match:
+        fail("no UNITS in the DEF")
+    return int(match.group(1))
+
+
 def via_count(nets, vias):
     count = collections.Counter()
     for other, segments in nets.values():
@@ -251,6 +294,7 @@ def main():
     parser.add_argument("--patched", help="DEF with the changed connections and old wires")
     parser.add_argument("--routed", help="DEF of the session that routed the change")
     parser.add_argument("--branches", help="nets whose new wires are added to their old ones")
+    parser.add_argument("--plan", help="the change's list of nets routed whole and nets that gain pins")
     parser.add_argument("--output", help="spliced DEF")
     parser.add_argument("--check", help="only compare this DEF with the base on the held masks")
     args = parser.parse_args()
@@ -262,18 +306,22 @@ def main():
     base = read_nets(base_text)
 
     if args.check:
-        changed = compare_held(base, read_nets(open(args.check).read()), vias, held)
+        result = read_nets(open(args.check).read())
+        layer_table(base, result, vias, def_units(base_text))
+        changed = compare_held(base, result, vias, held)
         if changed:
             fail(f"{len(changed)} nets of {args.check} differ from the base on {', '.join(sorted(held))}")
         print(f"def_splice: {args.check} equals the base on {', '.join(sorted(held))}")
         return
 
-    for option in ("patched", "routed", "branches", "output"):
+    for option in ("patched", "routed", "branches", "plan", "output"):
         if getattr(args, option) is None:
             fail(f"--{option} is needed to splice")
     patched_text = open(args.patched).read()
     # Held nets stand in the routed DEF's NETS section too, without wires
     routed = {name: net for name, net in read_nets(open(args.routed).read()).items() if net[1]}
+    gaining = {line.split("\t")[1].strip() for line in open(args.plan)
+               if line.startswith("branch\t")}
     branches = {}
     for line in open(args.branches):
         if line.strip() and not line.startswith("#"):
@@ -287,6 +335,7 @@ def main():
     added = collections.Counter()
     removed = collections.Counter()
     counts = collections.Counter()
+    branch_lengths = {}
     for statement in statements(patched_text[begin:end]):
         name, other, segments = parse_net(statement)
         if name not in routed:
@@ -303,6 +352,7 @@ def main():
             if not joins_at(fresh, layer, point, vias):
                 fail(f"the new wires of {name} do not end at {point} on {layer}, where its old wire is")
             fresh = trim_overlaps(fresh, segments)
+            branch_lengths[name] = sum(wire_length({name: ([], fresh)}).values())
             result = segments + fresh
             counts["branched"] += 1
         else:
@@ -313,7 +363,7 @@ def main():
                 if segment not in kept:
                     removed.update(w for w in segment.split() if w in vias)
             if segments and result != segments and sorted(result) != sorted(segments):
-                counts["rewired"] += 1
+                counts["grown" if name in gaining else "moved"] += 1
             elif not segments:
                 counts["routed whole"] += 1
         added.update(w for s in fresh for w in s.split() if w in vias)
@@ -335,7 +385,7 @@ def main():
     spliced_vias = via_count(spliced, vias)
     base_vias = via_count(base, vias)
     print(f"def_splice: {counts['routed whole']} nets routed whole, {counts['branched']} branched, "
-          f"{counts['rewired']} movable nets rewired")
+          f"{counts['grown']} within the masks grown, {counts['moved']} others moved to make way")
     print(f"{'via':<30} {'base':>8} {'patched':>8} {'added':>8} {'removed':>8} {'spliced':>8}")
     wrong = []
     for name in sorted(set(base_vias) | set(spliced_vias) | set(added)):
@@ -347,6 +397,10 @@ def main():
     if wrong:
         fail(f"via counts of the spliced DEF do not add up for {', '.join(wrong)}")
 
+    units = def_units(base_text)
+    for name, length in sorted(branch_lengths.items(), key=lambda item: -item[1]):
+        print(f"branch {name:<40} {length / units:>8.1f} um")
+    layer_table(base, spliced, vias, units)
     changed = compare_held(base, spliced, vias, held)
     if changed:
         fail(f"{len(changed)} nets differ from the base on {', '.join(sorted(held))}")
