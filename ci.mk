@@ -18,7 +18,8 @@ CI_FUNCTION_STEPS = \
   "revb-function|$(MAKE) --no-print-directory revb-sources && signoff run signoff/$(TOP)_b.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/revb" \
   "parity-b-function|$(MAKE) --no-print-directory parity-b-sources && signoff run signoff/$(TOP)_parity_b.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/parity_b" \
   "model|python3 model/run_models.py --jobs 4" \
-  "unit|tests/unit/run.sh"
+  "unit|tests/unit/run.sh" \
+  "def-splice-fails|tests/def_splice_bad.sh"
 
 CI_LAYOUT_STEPS = \
   "place|$(MAKE) --no-print-directory place NUM_CORES=$(CI_CORES)" \
@@ -100,6 +101,7 @@ SIGNOFF_STEPS = \
   "parity-layout|$(MAKE) --no-print-directory parity-layout NUM_CORES=$(SIGNOFF_CORES)" \
   "revb-layout|$(MAKE) --no-print-directory revb-layout NUM_CORES=$(SIGNOFF_CORES)" \
   "parity-b-layout|$(MAKE) --no-print-directory parity-b-layout NUM_CORES=$(SIGNOFF_CORES)" \
+  "revb-held-masks|$(MAKE) --no-print-directory revb-held-masks" \
   "deep-layout|$(MAKE) --no-print-directory deep-layout NUM_CORES=$(SIGNOFF_CORES)" \
   "deep-floorplan-check|$(MAKE) --no-print-directory deep-floorplan-check NUM_CORES=$(SIGNOFF_CORES)" \
   "deep-floorplan-check-fails|tests/check_floorplan_deep_bad.sh $(DEEP)/3_place.def $(DEEP_CONFIG)" \
@@ -128,7 +130,9 @@ SIGNOFF_RUNS = \
   "signoff-deep-parity|signoff run signoff/$(DEEP_TOP)_parity.toml -j $(SIGNOFF_CORES) --out build/signoff/$(DEEP_TOP)_parity $(SIGNOFF_ARGS)"
 
 SIGNOFF_AFTER = \
-  "power-table|$(MAKE) --no-print-directory power-table NUM_CORES=$(SIGNOFF_CORES) && tests/power_by_unit_bad.sh"
+  "power-table|$(MAKE) --no-print-directory power-table NUM_CORES=$(SIGNOFF_CORES) && tests/power_by_unit_bad.sh" \
+  "revb-endpoints|$(MAKE) --no-print-directory eco-endpoints ECO_ENDPOINTS_RUN=build/signoff/$(TOP)_b ECO_ENDPOINTS_OUT=build/checks/eco_endpoints_b.txt" \
+  "parity-b-endpoints|$(MAKE) --no-print-directory eco-endpoints ECO_ENDPOINTS_RUN=build/signoff/$(TOP)_parity_b ECO_ENDPOINTS_OUT=build/checks/eco_endpoints_parity_b.txt"
 
 # The six final layouts against the digests of the signed-off build
 .PHONY: layout-digests

@@ -122,3 +122,16 @@ parity-b-equiv:
 
 metal-equiv: $(STAMPS)/metal.done
 	$(EQUIV_RECIPE)
+
+# ----------------------------------------------------------------------------
+# Held masks of the final layouts
+# ----------------------------------------------------------------------------
+
+# Every net of each revision B's final DEF against its revision's on the
+# masks that the [frozen] table holds
+SPLICE_CHECK = python3 flow/def_splice.py --lef $(IHP_PLATFORM)/lef/sg13g2_tech.lef
+
+.PHONY: revb-held-masks
+revb-held-masks:
+	$(SPLICE_CHECK) --base build/flow/6_final.def --frozen signoff/$(TOP)_b.frozen.toml --check $(REVB)/6_final.def
+	$(SPLICE_CHECK) --base $(PARITY)/6_final.def --frozen signoff/$(TOP)_parity_b.frozen.toml --check $(PARITY_B)/6_final.def
