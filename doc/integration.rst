@@ -418,6 +418,12 @@ apb_prdata, the same read              the macro word, undefined  0
 every other port and access            unchanged                  unchanged
 =====================================  =========================  ===========================
 
+Revision B changes Metal1, Via1, Metal2, Via2 and Metal3 of the revision it
+is made on and holds every other mask, so a mask set of base B or parity B
+takes Cont, Via3, Metal4, Via4, Metal5 and the top masks of its revision
+unchanged (section 9.3, run 30). Release 1.4's revision B changed Metal1 to
+Metal5 and Via1 to Via4.
+
 Software that reads the interval log in revision B must take PSLVERR on a
 LOG read as "interval not written" and not as a bus fault. The chip's
 integration takes every view of a configuration from its own folder:
@@ -469,11 +475,33 @@ database of the configuration that it changes:
 3. Give any new flop a clock leaf with a free fanout, reset and scan enable
    copies with a free fanout, and a splice into a shortest chain. Name the
    flop under ``except`` of the [frozen] table, since it adds a clock sink.
-4. Route with the masks of ``ECO_LAYERS``, and let sign-off's frozen check
-   hold the others, with base_layers, pins, pin order, outline and clock
-   tree kept and no cell added.
+4. Route the new wires with every wire on a held mask held as special
+   wiring (``eco_revb_route.tcl``), splice them into the patched DEF
+   (``def_splice.py``) and write the final database from it
+   (``eco_revb_final.tcl``), with the masks of ``METAL_LAYERS`` in
+   ``revb.mk``. Let sign-off's frozen check hold the other masks, with
+   base_layers, pins, pin order, outline and clock tree kept and no cell
+   added.
 5. Prove the final netlist equal to the patched RTL and run the patched
    bench on it, then the whole sign-off.
+
+Revision B changes five masks, listed below with those that it holds, in
+the order of the mask set (run 30). A later change made the same way can
+expect to change the same five. It needs a Via1 on every cell pin that it
+connects, and the spares' outputs are open in the base, so Metal1 and Via1
+change with any spare taken. Its branches join the nets that it reads where
+they come down to Metal3, which is up to 380 um from the spares in
+revision B, and they need room on Metal2 and Metal3 near the spares.
+
+=========================  ==========================================  ==========================
+Configuration              Changed                                     Held
+=========================  ==========================================  ==========================
+base B, parity B (1.6)     Metal1, Via1, Metal2, Via2, Metal3          Cont, Via3, Metal4, Via4,
+                                                                       Metal5, TopVia1, TopMetal1,
+                                                                       TopVia2, TopMetal2
+base B, parity B (1.4)     Metal1 to Metal5, Via1 to Via4              Cont, TopVia1, TopMetal1,
+                                                                       TopVia2, TopMetal2
+=========================  ==========================================  ==========================
 
 A change whose cone does not fit the spares near it, or misses timing from
 them, goes back to the spare plan and a new base layout. Cells are never

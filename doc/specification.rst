@@ -1348,16 +1348,47 @@ of 1,897 flops in the base (1,896 in the parity revision), which makes it
 the log writer's islands, 50 um apart, and the or into the response error
 stands at run control, about 350 um away.
 
-The change uses the masks of Metal1 to Metal5 and the vias between them,
-and holds Cont, TopVia1, TopMetal1 and the chip's TopMetal2. The router
-joins a new branch to the nearest wire of its net. Four of the nets that
-the change reads (``read_valid`` and three of the log's counter and word
-bits) run on Metal4 and Metal5 beside the spares, and every attempt to keep
-the change on Metal1 to Metal3 left new vias on them (run 23). Nets that
-lose a pin (the spares' ties, the old input of the response error flop, the
-scan wire at the splice and a full source whose load moved behind a buffer)
-are taken up and routed again, 38 in all, and 106 nets keep their wires and
-gain a branch.
+The change uses Metal1, Via1, Metal2, Via2 and Metal3, five masks, and holds
+Cont, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 and TopVia2 with the
+chip's TopMetal2. The router loads every regular wire as its own, may move
+one to make way for a new wire, and joins a new branch to the nearest wire
+of its net, on Metal4 or Metal5 where the net runs there, so the change of
+release 1.4 used nine masks (run 23). The new wires are therefore routed in
+a session of their own, in which every wire with a shape on a held mask is
+special wiring that the router keeps as it is. A net that keeps its wires
+and gains pins gets a branch from the centre of one of its vias on Metal2 or
+Metal3, the one nearest to its new pins, and the branch is drawn on Metal2
+and Metal3 alone. The new wires are then spliced into the patched DEF, from
+which the final database, netlist and GDS are written (run 30). The spares,
+the map and the chains are those of run 23, and the nets are treated as
+listed below.
+
+===========================================  ===========  ===========
+Nets in run 30                               Base B       Parity B
+===========================================  ===========  ===========
+routed whole, new or taken up (taken up)     97 (38)      97 (38)
+kept, with a branch from one of their vias   23           24
+kept, within the masks, gaining pins         16           15
+moved on Metal2 and Metal3 to make way       109          113
+===========================================  ===========  ===========
+
+Nets that lose a pin (the spares' ties, the old input of the response error
+flop, the scan wire at the splice and a full source whose load moved behind a
+buffer) lie within Metal1 to Metal3 and are routed again whole. The branches
+are up to 380 um long, because a source that runs on Metal4 or Metal5 above
+the spares can only be joined where it comes down to Metal3 (``written[25]``
+and ``written[26]`` reach run control's islands from the log writer).
+
+Metal1 cannot be held. Every new connection to a cell pin needs a Via1, and
+sign-off's frozen check counts the via's Metal1 enclosure as a change of
+Metal1 (165 changes in base B), even where it lies within the pin. The
+spares' outputs are open in the base layers, so any change that takes a spare
+changes Metal1 and Via1. A later metal-only change can expect to keep Via3
+and above in the same way. Three things limit it: the spares within the
+200 um reach of its registers, the vias onto Metal3 of the nets that it
+reads, which set how long the branches run, and the room on Metal2 and
+Metal3 around the log writer and run control, where the routing session
+reported pins hemmed in by held wires and moved 109 nets to make way.
 
 13 Deep-store derivative
 ========================
