@@ -1359,9 +1359,12 @@ special wiring that the router keeps as it is. A net that keeps its wires
 and gains pins gets a branch from the centre of one of its vias on Metal2 or
 Metal3, the one nearest to its new pins, and the branch is drawn on Metal2
 and Metal3 alone. The new wires are then spliced into the patched DEF, from
-which the final database, netlist and GDS are written (run 30). The spares,
-the map and the chains are those of run 23, and the nets are treated as
-listed below.
+which the final database, netlist and GDS are written (run 30). The spares
+and the map are those of run 23. In parity B the held flop goes into
+another of the shortest chains (chain 4 after ``planes[259]``, 317.6 um
+away), because the scan wire at run 23's splice point runs on Metal4 and
+Metal5 and a net that loses a pin must lie within the masks. The nets are
+treated as listed below.
 
 ===========================================  ===========  ===========
 Nets in run 30                               Base B       Parity B
