@@ -1390,8 +1390,8 @@ changes Metal1 and Via1. A later metal-only change can expect to keep Via3
 and above in the same way. Three things limit it: the spares within the
 200 um reach of its registers, the vias onto Metal3 of the nets that it
 reads, which set how long the branches run, and the room on Metal2 and
-Metal3 around the log writer and run control, where the routing session
-reported pins hemmed in by held wires and moved 109 nets to make way.
+Metal3 around the log writer and run control, where the router moved 109
+nets to make way.
 
 13 Deep-store derivative
 ========================
