@@ -428,11 +428,12 @@ Software that reads the interval log in revision B must take PSLVERR on a
 LOG read as "interval not written" and not as a bus fault. The chip's
 integration takes every view of a configuration from its own folder:
 ``build/views/base/``, ``parity/``, ``base_b/`` or ``parity_b/``. Against
-its revision, a revision B's LEF keeps the size, the 367 pins with their
-shapes and antenna figures, and the Metal1 to Metal4 obstructions. Its
-Metal5 obstructions differ by a few shapes where the change's new wires run
-(3,421 against 3,418 rectangles in base B, 3,381 against 3,380 in parity B,
-run 25), so each configuration's LEF goes with its GDS. Against release 1.3,
+its revision, a revision B's LEF has the same size, the same 367 pins with
+their shapes and antenna figures, and the same obstructions on every layer
+(3,418 Metal5 rectangles in base B, 3,380 in parity B, run 31). Only the
+order of the pins differs, with the supply pins first, because the final
+database is read from the spliced DEF. In release 1.4 the Metal5
+obstructions of revision B differed by a few shapes where its new wires ran. Against release 1.3,
 the base's LEF keeps its size, pins and pin shapes, while the pins' antenna
 figures and the Metal5 obstructions follow the new routing.
 
