@@ -20,14 +20,14 @@ hollyhock_xmisr_b,die_area_um2,3.70843e+06
 hollyhock_xmisr_b,eco_cells_added,0
 hollyhock_xmisr_b,excepted_endpoints,496
 hollyhock_xmisr_b,exceptions,17
-hollyhock_xmisr_b,hold_slack_ns,0.011974
+hollyhock_xmisr_b,hold_slack_ns,0.011958
 hollyhock_xmisr_b,max_delays_ns,6.45
 hollyhock_xmisr_b,period_ns,6.45
-hollyhock_xmisr_b,power_mw,100.669
-hollyhock_xmisr_b,setup_slack_ns,0.288335
+hollyhock_xmisr_b,power_mw,100.671
+hollyhock_xmisr_b,setup_slack_ns,0.287409
 hollyhock_xmisr_b,synth_cells,66464
 hollyhock_xmisr_b,timed_endpoints,93878
-hollyhock_xmisr_b,wire_length_um,5.989e+06
+hollyhock_xmisr_b,wire_length_um,5.98948e+06
 hollyhock_xmisr_deep,bench_link_rate_pct,100
 hollyhock_xmisr_deep,cell_area_um2,1.65951e+06
 hollyhock_xmisr_deep,core_area_um2,3.91028e+06
@@ -82,8 +82,8 @@ hollyhock_xmisr_parity_b,exceptions,17
 hollyhock_xmisr_parity_b,hold_slack_ns,0.012331
 hollyhock_xmisr_parity_b,max_delays_ns,6.45
 hollyhock_xmisr_parity_b,period_ns,6.45
-hollyhock_xmisr_parity_b,power_mw,101.037
-hollyhock_xmisr_parity_b,setup_slack_ns,0.28489
+hollyhock_xmisr_parity_b,power_mw,101.04
+hollyhock_xmisr_parity_b,setup_slack_ns,0.284226
 hollyhock_xmisr_parity_b,synth_cells,67223
 hollyhock_xmisr_parity_b,timed_endpoints,93870
-hollyhock_xmisr_parity_b,wire_length_um,6.03329e+06
+hollyhock_xmisr_parity_b,wire_length_um,6.03421e+06
