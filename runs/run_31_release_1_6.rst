@@ -61,3 +61,16 @@ B's setup from +0.2849 to +0.2842 ns.
 In this run's views, each revision B's LEF has the same size, pins, pin
 shapes, antenna figures and obstructions as its revision's, and only the
 order of the pins differs (integration notes, section 9.1).
+
+CI on the landing
+-----------------
+
+The landing's CI on ac9ad78 failed after 362 s with exit code 1, and its
+output was not kept, so the failing step is not known. At the time the
+machine's disk had 1.5 GB free, because the release run's build (27 GB)
+and older clones were still on it, while a CI run takes about 2.5 GB in
+``build/``. The old builds were removed (70 GB free), and ``bash .ci/run``
+in a fresh clone of ac9ad78 then passed 19 of 19 steps in 15 min 52 s.
+``.ci/run`` now prints the free space first and stops with a plain message
+below 4 GB, so a full disk shows as such. It stops on a demanded 1,000 GB
+(``CI_FREE_GB=1000``), which shows the check failing.
