@@ -66,10 +66,10 @@ CI on the landing
 -----------------
 
 The landing's CI on ac9ad78 failed after 362 s with exit code 1, and its
-output was not kept, so the failing step is not known. At the time the
-machine's disk had 1.5 GB free, because the release run's build (27 GB)
-and older clones were still on it, while a CI run takes about 2.5 GB in
-``build/``. The old builds were removed (70 GB free), and ``bash .ci/run``
+output was not kept, so the failing step is not known. When the failure
+was found, the machine's disk had 1.5 GB free, because the release run's
+build (27 GB) and older clones were still on it, while a CI run takes
+about 2.5 GB in ``build/``. That is the likely cause. The old builds were removed (70 GB free), and ``bash .ci/run``
 in a fresh clone of ac9ad78 then passed 19 of 19 steps in 15 min 52 s.
 ``.ci/run`` now prints the free space first and stops with a plain message
 below 4 GB, so a full disk shows as such. It stops on a demanded 1,000 GB
