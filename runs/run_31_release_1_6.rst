@@ -74,3 +74,5 @@ in a fresh clone of ac9ad78 then passed 19 of 19 steps in 15 min 52 s.
 ``.ci/run`` now prints the free space first and stops with a plain message
 below 4 GB, so a full disk shows as such. It stops on a demanded 1,000 GB
 (``CI_FREE_GB=1000``), which shows the check failing.
+A fresh clone of 89ade6c, which has the new check, passed 19 of 19 in
+15 min 38 s with 95 GB free.
