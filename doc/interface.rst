@@ -66,24 +66,25 @@ A slice's eliminator frees a slot every 32 cycles for as long as batches wait
 in its store, and a close that waits for a slot takes it in the cycle after the
 slot is freed, which is then the only cycle in which ``chan_ready`` can be high.
 
-A run starts in the core cycle in which the core accepts START (section 4).
-``chan_ready`` can rise in the next cycle.
+A run starts at the edge T at which the core takes START (section 6.1).
+``result_done``, ``result_pass`` and ``result_fail`` are low from T, and
+``chan_ready`` can rise at edge T+1.
 
 3 Result outputs
 ================
 
 ``result_done``, ``result_pass`` and ``result_fail`` are flops in the core
-domain. All three are low after ``core_rst_n`` and fall in the cycle in which a
-run starts. When the run ends, ``result_done`` rises together with exactly one
-of ``result_pass`` and ``result_fail``, and all three hold until the next run
-starts or the core is reset. ``result_pass`` is high if every slice's
-accumulator equals its GOLDEN register as copied at START, and no slice set its
-X-overflow flag during the run.
+domain. All three are low after ``core_rst_n`` and fall at the edge T at which
+a run starts (section 2). When the run ends, ``result_done`` rises together
+with exactly one of ``result_pass`` and ``result_fail``, and all three hold
+until the next run starts or the core is reset. ``result_pass`` is high if
+every slice's accumulator equals its GOLDEN register as copied at START, and
+no slice set its X-overflow flag during the run.
 If the run logged an interval, ``result_done`` rises at least two core cycles
 after LOG_COUNT has counted the last one.
 
-In a run of a single beat, ``result_done`` rises at ``core_clk`` edge T + 41 + h,
-where T is the edge that transfers the beat and h is the largest number of
+In a run of a single beat, ``result_done`` rises at ``core_clk`` edge B + 41 + h,
+where B is the edge that transfers the beat and h is the largest number of
 cycles for which the beat holds a slice (block specification, section 3.3).
 
 4 APB register map
@@ -91,9 +92,14 @@ cycles for which the beat holds a slice (block specification, section 3.3).
 
 The register file is an APB3 slave. Addresses are byte addresses, and only
 word-aligned accesses are decoded (bits 1:0 of ``apb_paddr`` are ignored). Local
-registers are in the APB domain and complete with no wait state. Core-side
-registers are read from the core domain through the handshake, and hold
-``apb_pready`` low until the core has answered.
+registers are in the APB domain. A CTRL write and a read of STATUS, ACCn or
+LOG go to the core through the handshake and hold ``apb_pready`` low until the
+core has answered (section 6.1). Every other access, a CTRL read included,
+completes with no wait state, and so does a core-side access that ends with
+PSLVERR because CORE_RESET is 1 (section 5.2). The exception is an access set
+up at the second ``apb_pclk`` rising edge after ``apb_presetn`` rises, which
+takes one wait state. Section 5.2 also gives the case in which the reset
+synchronizer takes one more cycle.
 ``apb_pslverr`` and ``apb_prdata`` are 0 in every cycle in which
 ``apb_pready`` is 0.
 
@@ -124,10 +130,13 @@ Bits     Name          Meaning
 1        DONE          result_done
 2        PASS          result_pass
 3        FAIL          result_fail
-7:4      XOVF          sticky X-overflow flag of slices 3 to 0
+7:4      XOVF          X-overflow flag of slices 3 to 0, bit 4 for slice 0.
+                       Cleared by a core reset and by an accepted START. Set
+                       during the run in a cycle that is free, and always
+                       before result_done rises
 11:8     PERR          parity error flags of slices 3 to 0; read 0 in the base revision
-12       LOG_FULL      the 64th interval has been written
-22:16    LOG_COUNT     intervals written in this run, 0 to 64
+12       LOG_FULL      LOG_COUNT is 64
+22:16    LOG_COUNT     intervals counted in this run, 0 to 64 (section 7)
 31:23    (zero)
 =======  ============  =========================================================
 
@@ -140,22 +149,33 @@ registers have no reset. Their values are undefined until written.
 =========================================  ===========================================
 Access                                     Outcome
 =========================================  ===========================================
-write CTRL, START = 1, core idle           OKAY; a run starts, with PATTERNS and
-                                           GOLDEN0 to GOLDEN3 copied by the core
-write CTRL, START = 1, run active          PSLVERR; no effect
+write CTRL, START = 1, run not active      OKAY; a run starts, with PATTERNS and
+(BUSY as a STATUS read taken at the same   GOLDEN0 to GOLDEN3 copied by the core
+edge returns it)
+write CTRL, START = 1, run active (BUSY    PSLVERR; no effect
+as a STATUS read taken at the same edge
+returns it)
 write CTRL, START = 1, PATTERNS = 0        PSLVERR; no run starts
 write CTRL, START = 0                      OKAY; no effect
 write PATTERNS or GOLDENn                  OKAY at any time; takes effect at the
                                            next START, never in a run in progress
 read STATUS, ACCn or LOG                   OKAY with the value at the time the core
                                            answers, except a LOG read in revision B
-any core-side access while CORE_RESET = 1  PSLVERR, PRDATA 0
+any core-side access that sees CORE_RESET  PSLVERR, PRDATA 0
+= 1 (section 5.2)
 core reset while a core-side access waits  PSLVERR, PRDATA 0; a START so ended may
                                            have started a run, which the reset ended
 write to APBSTAT, STATUS, ACCn or LOG      PSLVERR; no effect
-read CTRL                                  OKAY, 0
+read CTRL                                  OKAY, 0, with no wait state. PSLVERR,
+                                           PRDATA 0 while CORE_RESET = 1
 any other offset                           PSLVERR, PRDATA 0
 =========================================  ===========================================
+
+The core takes a CTRL write at edge T (section 6.1). It refuses a START as
+made during a run exactly when BUSY, as a STATUS read taken at T returns it,
+is 1. With E the edge at which ``result_done`` rises, a START taken at
+T <= E is refused and one taken at T >= E+1 starts a run, unless PATTERNS
+is 0.
 
 In the base and parity revisions a LOG read ends as the table gives, and a word
 that the current run has not written returns undefined data with OKAY. In
@@ -194,10 +214,12 @@ Case                                            Outcome
 START while a run is active                     refused with PSLVERR, as above
 PATTERNS or GOLDEN written during a run         the run uses the values copied at
                                                 its START
-LOG read while interval log writes are pending  the read waits for the writes; it
-                                                returns the word as written, or as
-                                                before if its interval is not
-                                                written yet (order free)
+LOG read while interval log writes are pending  the read is issued once no entry
+                                                waits (section 7). It returns the
+                                                word as written if the log takes
+                                                the word's entry before the read
+                                                is issued, else as before (order
+                                                free)
 LOG read of a word not written in this run      undefined data, OKAY
 ACC read during a run                           the accumulator value at some cycle
                                                 during the access (order free)
@@ -280,8 +302,22 @@ apb_presetn        3 apb_pclk cycles (60 ns)      the core must see the request
                                                   fall before a new one
 =================  =============================  ===============================
 
-An access may start in the first ``apb_pclk`` cycle after ``apb_presetn`` rises.
-A core-side access that starts before CORE_RESET has fallen ends with PSLVERR.
+An access may start in the first ``apb_pclk`` cycle after ``apb_presetn`` rises,
+so that its setup edge is the second ``apb_pclk`` rising edge after the rise.
+The register file leaves reset only after that edge and takes such an access
+up in its access phase. A local access set up there therefore takes one wait
+state, and a core-side access is taken by the core as if it had been set up
+at the fourth rising edge (section 6.1). Where ``apb_presetn`` rises close to
+an ``apb_pclk`` edge, the reset synchronizer can take one more cycle in
+silicon. A local access set up at the second edge then takes two wait states
+and one set up at the third edge takes one, and a core-side access set up at
+the second to fourth edge is taken as if it had been set up at the fifth.
+
+A core-side access ends with PSLVERR if an APBSTAT read set up at the same
+edge would return CORE_RESET as 1. It then completes with no wait state,
+unless it is set up in the first ``apb_pclk`` cycles after ``apb_presetn``
+rises, as above.
+
 After ``core_rst_n`` rises, ``chan_ready`` stays low until START.
 
 6 Parity revision
@@ -339,14 +375,17 @@ the read returns the flag as 1         when T >= R+3
 STATUS DONE and FAIL rise
 =====================================  ========================================
 
-The core takes a core-side read at edge T, the third ``core_clk`` rising edge
-after the ``apb_pclk`` rising edge that follows the read's setup edge. The
-setup edge is the ``apb_pclk`` edge at which PSEL is 1 and PENABLE is 0. This
-holds when CORE_RESET is 0 and no other core-side access waits. In silicon T
-can be one core cycle later, since each synchronizer may take an extra cycle
-to resolve. The read returns STATUS as it stands in the core cycle before edge
-T, so the first STATUS read that shows a flag is the first one taken at
-T >= R+3. A read taken at T = R+2 returns the flag as 0.
+The core takes a core-side access at edge T, the third ``core_clk`` rising
+edge after the ``apb_pclk`` rising edge that follows the access's setup edge.
+The setup edge is the ``apb_pclk`` edge at which PSEL is 1 and PENABLE is 0.
+This holds when CORE_RESET is 0 and no other core-side access waits. A
+core-side access set up at the second or third ``apb_pclk`` rising edge after
+``apb_presetn`` rises is taken as if it had been set up at the fourth, and
+section 5.2 gives the case in which the reset synchronizer takes one more
+cycle. In silicon T can be one core cycle later, since each synchronizer may
+take an extra cycle to resolve. A STATUS read returns STATUS as it stands in
+the core cycle before edge T, so the first STATUS read that shows a flag is
+the first one taken at T >= R+3. A read taken at T = R+2 returns the flag as 0.
 
 At run end, ``result_done`` and ``result_fail`` rise at the same edge E, and
 STATUS shows DONE and FAIL from the cycle that starts at E. L is the edge at
@@ -392,15 +431,19 @@ any other access, port or register     sections 1 to 6             unchanged
 Log word w (offset 0x400 + 4w, w = 0 to 255) holds the entry of slice w[1:0]
 for the interval with index m = w[7:2]. The block specification numbers this
 interval m + 1 (Hollyhock-XMISR block specification, section 3.8). LOG_COUNT
-counts an interval once all four of its entries are written, and it is 0
-after a core reset and after an accepted START. A LOG read ends with PSLVERR
+counts an interval from the edge at which the log takes the last of its four
+entries, one edge before the log macro writes that entry. It is 0 after a
+core reset and after an accepted START. A LOG read ends with PSLVERR
 and PRDATA 0 if m >= LOG_COUNT in the core cycle after the read is issued to
 the log macro, and OKAY with the word otherwise. In that cycle LOG_COUNT
 holds exactly the entries that the macro has written before it reads the
 word, so the error and the data agree.
 
-A read is issued to the macro in a cycle with no log entry waiting, so a read
-that meets pending interval log writes is issued after them (section 4.2).
+The log issues a LOG read taken at edge T (section 6.1) to the macro in the
+first cycle, counting from the one that starts at T, in which no entry waits.
+An entry waits from the edge at which its slice hands it over (section 6.1)
+until the edge at which the log takes it. A read that meets waiting entries
+is therefore issued after them (section 4.2).
 The core answers two cycles after the decision, when the log macro's read
 data returns to run control. The APB side ends the transfer once the
 acknowledge has crossed back, as for every core-side access, and returns

@@ -156,7 +156,8 @@ Interval m (m = 1 to 64) ends with pattern 64m-1. When slice s has folded in
 the X-free bits of the last batch of pattern 64m-1, its accumulator value is
 the log entry of slice s for interval m, written to word 4(m-1)+s of the
 interval log. Intervals after the 64th are not logged, and the status flag
-LOG_FULL is set when the 64th interval has been written. Patterns after the
+LOG_FULL is set when LOG_COUNT reaches 64 (Hollyhock-XMISR interface
+specification, sections 4 and 7). Patterns after the
 last multiple of 64 are not logged, and their effect is only in the final
 accumulators. Revision B ends a LOG read of a word whose interval LOG_COUNT
 does not yet count with an error (section 12).
@@ -910,8 +911,9 @@ write-data mux
 --------------
 
 The rules below fix what sets and clears a flag and what is seen where events
-meet. Cycle numbers are ``core_clk`` cycles. A START is accepted when it starts
-a run.
+meet. Cycle numbers are ``core_clk`` cycles, and cycle t ends at ``core_clk``
+edge t. A START is accepted when it starts a run, and T is the edge at which
+the core takes it (interface specification, section 6.1).
 
 ==============================================  ==============================================
 Event                                           Outcome
@@ -921,9 +923,9 @@ in cycle t
 core reset                                      every flag clears with the other core flops,
                                                 and reads 0 from the first cycle after the
                                                 reset
-START accepted in cycle a                       every flag clears and reads 0 from cycle
-                                                a + 2; the run then reports only its own
-                                                reads
+START accepted, taken at edge T                 every flag clears at edge T + 1 and reads
+                                                0 from cycle T + 2; the run then reports
+                                                only its own reads
 START refused (run active, or PATTERNS = 0)     no effect on the flags
 a run that starts with a flag set               the START clears the flag, so the run passes
                                                 if its signatures match and none of its own
@@ -1259,14 +1261,15 @@ specification, section 7).
 -------------
 
 Log word w holds the entry of slice w[1:0] for interval w[7:2] + 1 (section
-3.8). LOG_COUNT counts an interval once all four of its entries are written.
-It is cleared by a core reset and by an accepted START, and it is 64 at
-LOG_FULL. It steps at the edge at which the log writer takes an interval's
-last entry, one edge before the macro writes it, and a read issued from then
-on samples the macro after that write. The count that decides a LOG read is the count in the cycle after
-the read is issued to the log macro, which holds exactly the entries that the
-macro has written before it reads the word. If w[7:2] >= that count, the
-transfer ends with PSLVERR and PRDATA 0. Otherwise it ends OKAY with the word,
+3.8). LOG_COUNT counts an interval from the edge at which the log writer
+takes the last of its four entries, one edge before the macro writes that
+entry (interface specification, section 7), so a read issued from then on
+samples the macro after that write. LOG_COUNT is cleared by a core reset and
+by an accepted START, and it is 64 at LOG_FULL. The count that decides a LOG
+read is the count in the cycle after the read is issued to the log macro,
+which holds exactly the entries that the macro has written before it reads
+the word. If w[7:2] >= that count, the transfer ends with PSLVERR and
+PRDATA 0. Otherwise it ends OKAY with the word,
 as in the base. The core answers two cycles later, when the read data
 returns to run control.
 

@@ -59,6 +59,14 @@ slot occupancy is not visible at the ports in general. The run test=store_full
 checks it at the ports where one slice's store alone is full and chan_valid is
 low, because chan_ready then rises only for the cycle of the waiting close.
 
+After an APB reset the bench checks the data and outcome of every access, but
+it counts wait states only on accesses set up from the third ``apb_pclk``
+rising edge after ``apb_presetn`` rises, and it does not check the edge at
+which the core takes a core-side access set up before the fourth. The wait
+state and the take edges that interface section 5.2 gives for those accesses
+were derived from the RTL of the register file, its reset synchronizer and
+the handshake, and no test checks them.
+
 2 Coverage and mutants
 ======================
 
