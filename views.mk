@@ -202,3 +202,25 @@ views: $(foreach revision,$(VIEWS_REVISIONS),$(VIEWS_FILES_$(revision)))
 	@test -n "$(VIEWS_REVISIONS)" || { echo "views: no revision has a final layout"; exit 1; }
 	@for file in $^; do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
 	@echo "views: $(VIEWS_REVISIONS) in $(VIEWS_DIR)"
+
+# ----------------------------------------------------------------------------
+# Figures of the integration notes
+# ----------------------------------------------------------------------------
+
+# Worst slack read from one revision's views in OpenSTA at the slow and fast
+# corners, then the slow model's pin timing
+define views_figures
+	rm -f $(VIEWS_DIR)/$(1)/figures.txt
+	$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(foreach mode,func shift,
+	VIEW_DIR=$(VIEWS_DIR)/$(1) VIEW_TOP=$(VIEWS_TOP_$(1)) VIEW_CORNER=$(corner) VIEW_SRAM_CORNER=$(VIEWS_SRAM_$(corner)) \
+	  VIEW_RC=$(VIEWS_RC_$(corner)) VIEW_MODE=$(mode) sta -no_init -exit scripts/views_slack.tcl \
+	  > $(VIEWS_DIR)/$(1)/logs/views_slack.log 2>&1 || { cat $(VIEWS_DIR)/$(1)/logs/views_slack.log; exit 1; }
+	grep '^views_slack ' $(VIEWS_DIR)/$(1)/logs/views_slack.log >> $(VIEWS_DIR)/$(1)/figures.txt))
+	python3 scripts/pin_timing.py $(VIEWS_DIR)/$(1)/$(VIEWS_TOP_$(1))_slow_1p08V_125C.lib >> $(VIEWS_DIR)/$(1)/figures.txt
+	cat $(VIEWS_DIR)/$(1)/figures.txt
+
+endef
+
+.PHONY: views-figures
+views-figures: views
+	$(foreach revision,$(VIEWS_REVISIONS),$(call views_figures,$(revision)))
