@@ -115,12 +115,24 @@ The parasitics are extracted once with the platform's rules
 (``IHP_rcx_patterns.rules``), which are nominal, after the via resistances
 of the technology LEF are set. The maximum and minimum files are the
 nominal file with its capacitance unit set to 1.12 pF and 0.88 pF, and
-resistance kept, as the sign-off extraction does. On the base layout of
-run 14 the router's extraction read 2.2 % more total capacitance than the
-sign-off extraction. The func slack from the base views of release 1.3
-(setup +0.118 ns at the slow corner, hold +0.056 ns at the fast corner) is
-within 22 ps of sign-off's (+0.096 ns and +0.053 ns, run 20), and the shift
-hold (+0.021 ns) within 1 ps. Release 1.2's views were within 11 ps.
+resistance kept, as the sign-off extraction does.
+
+The worst slack that OpenSTA reads from each configuration's netlist,
+parasitics and constraints views (``make views-figures``, run 32) is listed
+below against sign-off's (runs 24 and 30). Setup is read with the
+slow cells and the maximum parasitics, hold with the fast cells and the
+minimum parasitics. The views give 11 ps less setup slack than sign-off and
+the same hold slack within 1 ps.
+
+==============  ==================  ==================  ==================
+Configuration   Setup, func         Hold, func          Hold, shift
+                (views, sign-off)   (views, sign-off)   (views, sign-off)
+==============  ==================  ==================  ==================
+base            +0.278, +0.289 ns   +0.057, +0.056 ns   +0.011, +0.012 ns
+parity          +0.274, +0.285 ns   +0.072, +0.071 ns   +0.012, +0.012 ns
+base B          +0.276, +0.287 ns   +0.057, +0.056 ns   +0.011, +0.012 ns
+parity B        +0.273, +0.284 ns   +0.072, +0.071 ns   +0.012, +0.012 ns
+==============  ==================  ==================  ==================
 
 The constraints of each mode are read on the layout with all three corners
 and their parasitics loaded, and written back. The port delays therefore
@@ -168,26 +180,20 @@ corners                every late clock-to-output, clock tree path and
                        minimum period falls from slow to typical to fast
 =====================  =========================================================
 
-The netlist, the nominal parasitics and each mode's constraints of the base
-revision were also read into OpenSTA, whose slack at the typical corner
-equals the router's within 2 ps.
-
 3 Block boundary
 ================
 
-The die is 2223.64 x 1667.73 um, fixed again in release 1.2 for the logic of
-release 1.1 and kept in release 1.3. Releases 1.0 and 1.1 were 2288.12 x
-1716.09 um, so the LEF outline and the south pins of releases 1.2 and 1.3
-differ from theirs, while the pin order along each edge is the same. The
-LEF of release 1.3 has the size, pins, pin shapes, layers and directions of
-release 1.2's. Its pin antenna figures and Metal5 obstruction shapes
-differ, because the router wired the new layout differently. The west pins keep their places, and
-the south pins move with the narrower quarters of the edge (``chan_data[0]``
-from x = 231.84 to 223.68 um, ``chan_ready`` from 1145.76 to 1113.60 um).
-The chip's fuse bank takes the 260 x 260 um
-square at the northeast corner, where the block draws nothing on Metal1 to
-Metal4. The block routes signals on Metal1 to Metal5, and TopMetal2 is left
-to the chip, and the block has no shape on it.
+The die is 2223.64 x 1667.73 um. Its outline, pins, pin shapes, layers and
+directions are those of release 1.2, and the pin order along each edge is
+that of release 1.0. Releases 1.0 and 1.1 had a die of 2288.12 x 1716.09 um,
+with the same west pins and the south pins spread over the wider edge
+(``chan_data[0]`` at x = 231.84 um, ``chan_ready`` at 1145.76 um, against
+223.68 and 1113.60 um now). The pins' antenna figures and the Metal5
+obstructions of the abstract follow the routing of each layout. The chip's
+fuse bank takes the 260 x 260 um square at the northeast corner, where the
+block draws nothing on Metal1 to Metal4. The block routes signals on Metal1
+to Metal5, and TopMetal2 is left to the chip, and the block has no shape on
+it.
 
 The GDS holds no metal, poly or active fill. The block's DRC was run with
 the kit's deck, and the sign-off run notes that density was not checked.
@@ -213,12 +219,22 @@ The block takes 1.5 % of the 3 % a rail, and its flow fails a placement
 above that share. The chip's grid from the pads or bumps to the feed points
 may therefore drop at most 1.5 % a rail.
 
-The block takes 101.2 mW (base) and 101.6 mW (parity revision) on the
-bench's workload at 155 MHz at the typical corner, against a budget of 105
-mW (run 20). Of that, the 13 macros take 27.7 mW and the clock tree 23.6
-mW. At 140 MHz release 1.2 took 91.9 and 92.3 mW (run 17). The
-figure comes from an activity without cell delays, so glitch power is left
-out.
+The power of each configuration on the bench's workload at 155 MHz at the
+typical corner is listed below, against a budget of 105 mW. Base and parity
+are from run 24 and the revisions B from run 30, on the layouts that are
+delivered. In the base the 13 macros take 27.8 mW and the clock tree 23.2 mW
+(power table of run 25). The figures come from an activity without cell
+delays, so glitch power is left out. No figure was taken at 140 MHz on these
+layouts.
+
+==============  ==========
+Configuration   Power
+==============  ==========
+base            100.8 mW
+parity          101.1 mW
+base B          100.7 mW
+parity B        101.0 mW
+==============  ==========
 
 5 Clocks
 ========
@@ -227,27 +243,32 @@ out.
 -------------------
 
 The insertion delays below are for balancing the chip's clock tree. They
-were measured by ``make views`` on the signed-off base layout of release 1.3
-(runs 19 and 20), at each corner with its own parasitics, from the clock
-port with a zero input transition and without derates. Clock gates are not
-counted as sinks.
+were measured by ``make views`` on the delivered base layout (run 32), at
+each corner with its own parasitics, from the clock port with a zero input
+transition and without derates. Clock gates are not counted as sinks. Each
+configuration's clock insertion views (``hollyhock_xmisr_CORNER_clocks.txt``
+in its views folder) hold its own figures.
 
 ======================  =========  ===============  ===============  ===============
 Sinks                   Count      slow (ns)        typical (ns)     fast (ns)
 ======================  =========  ===============  ===============  ===============
-core_clk registers      14,980     1.699 to 1.928   1.111 to 1.244   0.767 to 0.853
-core_clk SRAM clocks    13         1.381 to 1.598   0.916 to 1.045   0.647 to 0.726
-apb_pclk registers      200        0.994 to 1.117   0.630 to 0.709   0.433 to 0.478
+core_clk registers      14,980     1.583 to 1.841   1.060 to 1.205   0.732 to 0.836
+core_clk SRAM clocks    13         1.181 to 1.483   0.793 to 0.987   0.567 to 0.699
+apb_pclk registers      200        1.005 to 1.098   0.636 to 0.698   0.435 to 0.473
 ======================  =========  ===============  ===============  ===============
 
-The core_clk registers arrive 0.09 to 0.11 ns later at the slow corner than in
-release 1.2 (1.594 to 1.842 ns), so the chip's tree must be balanced again
-for the grade.
+Base B has the same figures with one more register (14,981). The parity
+revision and parity B have 14,972 and 14,973 core_clk registers, which
+arrive at most 0.009 ns later (1.850 ns at the slow corner), and the same
+SRAM and APB figures within 0.005 ns. Releases 1.4 to 1.6 of these notes
+gave the figures of the release 1.3 layout, from which the core_clk
+registers arrive 0.09 to 0.12 ns and the SRAM clocks 0.11 to 0.20 ns
+earlier at the slow corner, so a chip tree balanced to those figures must
+be balanced again.
 
 The SRAMs are clocked ahead of the registers that capture their read data,
 by design. The timing models give the same paths as minimum and maximum
-clock tree paths against the input transition. The parity revision keeps
-the tree, and its own figures are in its clock insertion views.
+clock tree paths against the input transition.
 
 5.2 Timing budgets
 ------------------
@@ -270,33 +291,35 @@ every port in shift         scan_clk     10 ns         30 ns                   a
 
 core_clk and apb_pclk are asynchronous.
 
-The pin timing of the slow timing model that moved by more than 0.1 ns
-against release 1.2 is listed below, at the smallest input transition and
-load of each table. Input arcs are setup times, and output arcs the delay
-from core_clk or apb_pclk.
+The slow timing model of the base gives the pin timing below, at the
+smallest input transition and load of each table (``make views-figures``,
+run 32). Input arcs are setup times, and output arcs the delay from
+core_clk or apb_pclk. The models of the parity revision and both revisions B
+are within 0.011 ns of these.
 
-=====================  ===========  ============  ============
-Pin                    Arc          Release 1.2   Release 1.3
-=====================  ===========  ============  ============
-chan_valid             setup        0.721 ns      0.174 ns
-chan_pattern_end       setup        0.659 ns      0.031 ns
-chan_data, chan_xflag  setup        -0.678 ns     -0.808 ns
-apb_paddr              setup        4.751 ns      3.540 ns
-apb_psel               setup        3.659 ns      2.638 ns
-apb_pwrite             setup        4.104 ns      2.925 ns
-apb_penable            setup        0.960 ns      0.594 ns
-apb_pwdata             setup        0.163 ns      0.006 ns
-apb_pready             clock to Q   1.722 ns      1.861 ns
-result_pass, _fail,    clock to Q   2.868 to      2.612 to
-_done                               2.945 ns      2.644 ns
-core_clk               min period   6.613 ns      6.332 ns
-=====================  ===========  ============  ============
+=====================  ===========  =======================
+Pin                    Arc          Base, slow
+=====================  ===========  =======================
+chan_valid             setup        0.335 ns
+chan_pattern_end       setup        0.231 ns
+chan_data              setup        -1.058 to -0.711 ns
+chan_xflag             setup        -1.034 to -0.646 ns
+chan_ready             clock to Q   2.596 ns
+result_pass, _fail,    clock to Q   2.581 to 2.593 ns
+_done
+apb_paddr              setup        3.322 to 3.786 ns
+apb_psel               setup        2.725 ns
+apb_pwrite             setup        2.956 ns
+apb_penable            setup        0.607 ns
+apb_pwdata             setup        -0.372 to 0.053 ns
+apb_pready             clock to Q   1.865 ns
+apb_pslverr            clock to Q   1.635 ns
+apb_prdata             clock to Q   1.495 to 1.793 ns
+core_clk               min period   6.173 ns
+=====================  ===========  =======================
 
-Every input now needs less setup and every result output comes earlier,
-because synthesis for 6.45 ns built those paths faster. chan_ready's
-clock-to-output moved from 2.512 to 2.539 ns. The model's minimum period
-of core_clk, 6.332 ns, has no on-chip variation, and sign-off's slack
-at 6.45 ns is 0.096 ns with it.
+The model's minimum period of core_clk has no on-chip variation, and
+sign-off's setup slack at 6.45 ns is 0.289 ns with it (run 24).
 
 6 Resets
 ========
@@ -425,17 +448,14 @@ unchanged (section 9.3, run 30). Release 1.4's revision B changed Metal1 to
 Metal5 and Via1 to Via4.
 
 Software that reads the interval log in revision B must take PSLVERR on a
-LOG read as "interval not written" and not as a bus fault. The chip's
+LOG read as "interval not yet counted" and not as a bus fault. The chip's
 integration takes every view of a configuration from its own folder:
 ``build/views/base/``, ``parity/``, ``base_b/`` or ``parity_b/``. Against
 its revision, a revision B's LEF has the same size, the same 367 pins with
 their shapes and antenna figures, and the same obstructions on every layer
 (3,418 Metal5 rectangles in base B, 3,380 in parity B, run 31). Only the
 order of the pins differs, with the supply pins first, because the final
-database is read from the spliced DEF. In release 1.4 the Metal5
-obstructions of revision B differed by a few shapes where its new wires ran. Against release 1.3,
-the base's LEF keeps its size, pins and pin shapes, while the pins' antenna
-figures and the Metal5 obstructions follow the new routing.
+database is read from the spliced DEF.
 
 9.2 Spare map
 -------------

@@ -30,3 +30,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 29,5c01b27,release,0.289/0.285/0.288/0.285/0.411/0.410,0,0.012/0.012/0.012/0.012/0.034/0.046,0,0,3708431/3998060,release 1.5: make signoff --release in a fresh clone of 5c01b27 31 passed 0 failed in 1 h 43 min with two sign-off runs at a time; all six SIGNOFF PASS (29/30/30/30/29/30 passed); the six layouts equal the committed digests (released four as in release 1.4); lock passed in the checkout beside the locked copies
 30,b4763fa,signoff,0.287/0.284,0,0.012/0.012,0,0,3708431,revision B of both revisions again with every old wire held in its own routing session and the new wires spliced into the patched DEF; Via3 Metal4 Via4 and Metal5 held (5 masks changed against 9 in run 23); five routing trials; frozen 15 of 15; SIGNOFF PASS 31 and 31 with drc extra rules; equivalent; 100.67/101.04 mW; response error flop setup +0.463/+0.429 ns
 31,f24694a,release,0.289/0.285/0.287/0.284/0.411/0.410,0,0.012/0.012/0.012/0.012/0.034/0.046,0,0,3708431/3998060,release 1.6: make signoff in a fresh clone of f24694a; its 25 build and check steps passed in 40 min (held-mask check of both revisions B included); the six sign-off runs refused --release with --record and were made again in the same build with --release alone (9 of 9 in 1 h 26 min); all six SIGNOFF PASS (29/30/30/30/29/30); the six layouts equal the committed digests; figures of both revisions B recorded in runs of their own
+32,3cfd0d8,views,0.278/0.274/0.276/0.273,0,0.011/0.012/0.011/0.012,0,not run,3708431,views of the four released configurations rebuilt on a new machine; layouts equal the committed digests; slack read from the views in OpenSTA (11 ps below sign-off for setup and within 1 ps for hold); insertion delays 1.583 to 1.841 ns at slow (0.09 to 0.12 ns earlier than the release 1.3 figures of the notes); no sign-off run
