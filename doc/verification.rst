@@ -65,7 +65,12 @@ rising edge after ``apb_presetn`` rises, and it does not check the edge at
 which the core takes a core-side access set up before the fourth. The wait
 state and the take edges that interface section 5.2 gives for those accesses
 were derived from the RTL of the register file, its reset synchronizer and
-the handshake, and no test checks them.
+the handshake. A directed RTL simulation, made once and not kept, showed
+them with the nominal synchronizer: one wait state for APBSTAT, GOLDEN0 and
+CTRL reads set up at the second edge and none at the third, and STATUS reads
+set up at the second, third and fourth edges all taken at the third
+``core_clk`` edge after the fifth ``apb_pclk`` edge. No kept test checks
+them, and the case of a slow synchronizer is not simulated.
 
 2 Coverage and mutants
 ======================
